@@ -1,0 +1,26 @@
+// Byte buffer, 128 words of 64 bits, written on clk_pkt and read on clk_core
+module sunshine_byte_buffer (
+  input  logic scan_en,
+  input  logic write_clk,
+  input  logic write_enable,
+  input  logic [6:0] write_address,
+  input  logic [63:0] write_data,
+  input  logic read_clk,
+  input  logic read_enable,
+  input  logic [6:0] read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_ram (
+    .wclk(write_clk),
+    .wen_in(write_enable & ~scan_en),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .rclk(read_clk),
+    .ren_in(read_enable & ~scan_en),
+    .raddr_in(read_address),
+    .rdata_out(read_data)
+  );
+
+endmodule
