@@ -5,7 +5,6 @@ import argparse
 import random
 import sys
 import time
-import zlib
 from collections import deque
 from dataclasses import dataclass, replace
 
@@ -39,6 +38,8 @@ class Scenario:
     flow_order: str = "round_robin"
     supply: str = "full"
     output_ready: float = 1.0
+    slots: int = SLOTS
+    segments: int = SEGMENTS
 
 
 class Crossing:
@@ -129,7 +130,7 @@ class Model:
         self.pipeline = deque()
 
         # Byte supply
-        self.free_slots = set(range(SLOTS))
+        self.free_slots = set(range(scenario.slots))
         self.word_queue = [deque() for _ in range(contexts)]
         self.prefetch_pointer = 0
         self.loads = []
@@ -154,42 +155,40 @@ class Model:
         self.bytes = 0
         self.replays = 0
 
+        # Words always present and records always taken
         if scenario.supply == "ideal":
             for context in range(contexts):
                 self.current[context] = (WORD_BYTES, False, False, None)
 
-    def request_bank(self, context):
-        word = self.current[context]
-        if word[1] and self.position[context] == 0:
-            return self.start_bank[context]
-        return self.state_bank[context]
-
     # Stage 1: per-bank round robin, then four of the eight winners
     def pick(self):
         requests = [[] for _ in range(BANKS)]
+        current = self.current
+        in_flight = self.in_flight
+        position = self.position
         for context in range(self.scenario.contexts):
-            if self.current[context] is not None and not self.in_flight[context]:
-                requests[self.request_bank(context)].append(context)
-        winners = [None] * BANKS
-        for bank in range(BANKS):
-            candidates = requests[bank]
-            if candidates:
-                pointer = self.bank_pointer[bank]
-                winner = candidates[0]
-                for context in candidates:
-                    if context >= pointer:
-                        winner = context
-                        break
-                winners[bank] = winner
+            word = current[context]
+            if word is not None and not in_flight[context]:
+                if word[1] and position[context] == 0:
+                    requests[self.start_bank[context]].append(context)
+                else:
+                    requests[self.state_bank[context]].append(context)
         picks = []
         for step in range(BANKS):
             bank = (self.grant_pointer + step) % BANKS
-            if winners[bank] is not None:
-                picks.append((winners[bank], bank))
-                if len(picks) == LANES:
+            candidates = requests[bank]
+            if not candidates:
+                continue
+            pointer = self.bank_pointer[bank]
+            winner = candidates[0]
+            for context in candidates:
+                if context >= pointer:
+                    winner = context
                     break
-        for context, bank in picks:
-            self.bank_pointer[bank] = context + 1
+            picks.append((winner, bank))
+            self.bank_pointer[bank] = winner + 1
+            if len(picks) == LANES:
+                break
         if picks:
             self.grant_pointer = (picks[-1][1] + 1) % BANKS
         return picks
@@ -210,6 +209,7 @@ class Model:
         for context, bank in finished:
             self.in_flight[context] = False
             word = self.current[context]
+            # The accept flag belongs to the byte, so a replayed step gets the same answer
             if self.accept[context] is None:
                 self.accept[context] = self.rng.random() < self.scenario.accept_rate
             if self.accept[context] and not ideal:
@@ -241,9 +241,12 @@ class Model:
     # Buffer controller: descriptors in, one prefetch read a cycle
     def prefetch_choice(self):
         contexts = self.scenario.contexts
+        word_queue = self.word_queue
+        next_word = self.next_word
+        load_pending = self.load_pending
         for step in range(contexts):
             context = (self.prefetch_pointer + step) % contexts
-            if self.word_queue[context] and self.next_word[context] is None and not self.load_pending[context]:
+            if word_queue[context] and next_word[context] is None and not load_pending[context]:
                 return context
         return None
 
@@ -255,7 +258,7 @@ class Model:
         descriptor = self.descriptors.head(now)
         if descriptor is not None:
             context, slot, count, first, start, last = descriptor
-            if not start or self.segments_used < SEGMENTS:
+            if not start or self.segments_used < self.scenario.segments:
                 self.descriptors.pop(now)
                 if start:
                     segment = self.segment_count
@@ -344,7 +347,7 @@ class Model:
 
 
 def simulate(scenario, warmup, cycles, seed):
-    model = Model(scenario, seed + zlib.crc32(scenario.name.encode()))
+    model = Model(scenario, seed)
     return model.run(warmup, cycles)
 
 
@@ -363,6 +366,8 @@ def scenarios():
         replace(base, name="start-row copies, 256 to 1024 bytes", shortest=256, longest=1024),
         replace(base, name="start-row copies, m_axis_tready high half the time", accept_rate=0.01, output_ready=0.5),
         replace(base, name="start-row copies, every byte accepts", accept_rate=1.0),
+        replace(base, name="start-row copies, 64-entry segment table", segments=64),
+        replace(base, name="start-row copies, 64-slot byte buffer", slots=64),
     ]
 
 
@@ -381,7 +386,7 @@ def accept_limit(target, warmup, cycles, seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cycles", type=int, default=20000)
+    parser.add_argument("--cycles", type=int, default=40000)
     parser.add_argument("--warmup", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--target", type=float, default=3.5)
@@ -393,7 +398,7 @@ def main():
         rate, replays = simulate(scenario, arguments.warmup, arguments.cycles, arguments.seed)
         print(f"{scenario.name:<56} {rate:>11.2f} {replays:>12.3f}")
 
-    limit = accept_limit(arguments.target, arguments.warmup, 2 * arguments.cycles, arguments.seed)
+    limit = accept_limit(arguments.target, arguments.warmup, arguments.cycles, arguments.seed)
     print(f"accept rate at which the rate falls to {arguments.target}: {100 * limit:.2f}% of bytes")
     print(f"model time {time.time() - started:.0f} s", file=sys.stderr)
 
