@@ -1,0 +1,16 @@
+# Team tools and their options, included by the top Makefile
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Place and route, which also runs the flow's steps
+PNR := /usr/local/bin/laypnr
+PNR_RUN = $(PNR) -exit -no_init -threads 8
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_RUN = sh tools/equivalence.sh
