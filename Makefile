@@ -1,0 +1,89 @@
+# Sunshine-DFA build: synthesis, equivalence and the layout flow
+# The tools and their options are in tools/ (see tools/README.rst).
+
+include tools/tools.mk
+
+BUILD ?= build
+FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+DEF_DIR := $(FLOW_DIR)/def
+NETLIST_DIR := $(FLOW_DIR)/netlist
+RESULTS := $(FLOW_DIR)/results/asap7/sunshine_dfa/base
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/sunshine_dfa_func.sdc
+SHIFT_SDC := constraints/sunshine_dfa_shift.sdc
+NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
+PLACED := 3_3_place_gp
+
+# The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
+
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
+
+.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed early ci-flow clean-flow
+
+all: place-detail eqcheck
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/cells.txt
+
+# A new netlist or SDC starts the layout again from the floorplan.
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(RESULTS)/1_2_yosys.v
+	rm -f $(RESULTS)/[123]_*.odb $(RESULTS)/[123]_*.sdc
+	cp $< $@
+
+# Layout stages, each saved as a database and a DEF
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) floorplan
+	$(MAKE) --no-print-directory $(FLOORPLAN_STAGES:%=$(DEF_DIR)/%.def)
+
+place: floorplan
+	$(FLOW) $(PLACED)
+	$(MAKE) --no-print-directory $(PLACE_STAGES:%=$(DEF_DIR)/%.def)
+
+place-detail: place
+	$(FLOW) place
+	$(MAKE) --no-print-directory $(DETAIL_STAGES:%=$(DEF_DIR)/%.def)
+
+$(DEF_DIR)/%.def: $(RESULTS)/%.odb
+	mkdir -p $(DEF_DIR)
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
+
+$(NETLIST_DIR)/%.v: $(RESULTS)/%.odb
+	mkdir -p $(NETLIST_DIR)
+	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_verilog.tcl > $@.log 2>&1
+
+# Checks on the placed design
+check-placed: place
+	ODB_FILE=$(RESULTS)/$(PLACED).odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/check_placed.tcl
+
+early: place
+	signoff run signoff/sunshine_dfa.toml --early $(DEF_DIR)/$(PLACED).def
+
+# Equivalence with the RTL
+eqcheck: $(NETLIST)
+	$(EQUIV_RUN) $(NETLIST) $(FLOW_DIR)/eqcheck/synth $(SYNTH_DIR)/hints $(RTL)
+
+eqcheck-placed: place $(NETLIST_DIR)/$(PLACED).v
+	$(EQUIV_RUN) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed $(SYNTH_DIR)/hints $(RTL)
+
+# Continuous integration: through global placement, then the checks
+ci-flow: check-placed early eqcheck-placed
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

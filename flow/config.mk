@@ -1,0 +1,50 @@
+# Sunshine-DFA layout settings for OpenROAD-flow-scripts, by stage
+
+# Design and platform
+export DESIGN_NAME = sunshine_dfa
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# Libraries and corners
+# LVT is listed first, so flops, clock cells, taps and fill are LVT. SLVT serves late paths only.
+MACROS = fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The fakeregfiles have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells kept out
+# The platform assigns this list after reading this file, so it is overridden. Only DFFHQN has a scan twin,
+# and flops and clock cells stay LVT, as in synthesis.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* DFF*_SL CKINV*_SL
+
+# Synthesis
+export SYNTH_NETLIST_FILES = build/flow/synth/sunshine_dfa.v
+export SDC_FILE = constraints/sunshine_dfa_func.sdc
+
+# Floorplan
+# The outline script starts again from the netlist, so the utilization here only seeds the first rows.
+export CORE_UTILIZATION = 40
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+
+# Taps and power grid
+export PDN_TCL = flow/pdn.tcl
+
+# Global placement
+export PLACE_DENSITY = 0.45
+
+# Reports
+export SKIP_REPORT_METRICS = 1
