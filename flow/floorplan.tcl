@@ -1,0 +1,77 @@
+# Die and core: an L-shaped outline sized from the netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# Cell and macro area
+# Each DFFHQN flop is counted at the area of its SDFH twin, because the scan
+# swap after the floorplan widens it and the outline must not move then.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The die is 1.2 wide for 1 high with its northeast notch 40% of the width by
+# 45% of the height. The core keeps a margin all round, also along the notch,
+# and the rows of that L hold cells and macros at 53%.
+set utilization 0.53
+set aspect 1.2
+set notch_width_share 0.40
+set notch_height_share 0.45
+set margin [expr {4 * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+set a [expr {$aspect - $notch_width_share * $aspect * $notch_height_share}]
+set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+set core_rows [expr {int(ceil(($height - 2 * $margin) / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $margin}]
+set core_sites [expr {int(ceil(($aspect * $die_height - 2 * $margin) / $site_width))}]
+set die_width [expr {$core_sites * $site_width + 2 * $margin}]
+set notch_x [expr {round((1.0 - $notch_width_share) * $die_width / $site_width) * $site_width}]
+set notch_y [expr {round((1.0 - $notch_height_share) * $die_height / $row_height) * $row_height}]
+
+set x0 $margin
+set y0 $margin
+set x1 [expr {$die_width - $margin}]
+set y1 [expr {$die_height - $margin}]
+set nx [expr {$notch_x - $margin}]
+set ny [expr {$notch_y - $margin}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $x0 $y0 $x1 $y0 $x1 $ny $nx $ny $nx $y1 $x0 $y1] \
+  -site [$site getName]
+
+# Tracks
+if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
+  source $::env(MAKE_TRACKS)
+} else {
+  source $::env(PLATFORM_DIR)/make_tracks.tcl
+}
+
+puts [format "Floorplan: die %.3f x %.3f um, notch from x %.3f y %.3f" \
+  $die_width $die_height $notch_x $notch_y]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, L core %.1f um2 at %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]

@@ -1,0 +1,20 @@
+# Picture of a placed layout from its DEF (LAYOUT_DEF to LAYOUT_IMAGE)
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# View
+# Metal below M5 is left out, because the cells' own shapes and the rails hide
+# the macros and the grid at block scale.
+file mkdir [file dirname $::env(LAYOUT_IMAGE)]
+save_image -resolution 0.25 \
+  -display_option {{Layers/M1} false} \
+  -display_option {{Layers/M2} false} \
+  -display_option {{Layers/M3} false} \
+  -display_option {{Layers/M4} false} \
+  -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Clock} false} \
+  -display_option {{Instances/Physical/*} false} \
+  $::env(LAYOUT_IMAGE)
