@@ -1,0 +1,163 @@
+Sunshine-DFA design review
+==========================
+
+The plan was reviewed before any design work by working concrete cases through
+it and recomputing its budgets, with only the requirements and the plan at
+hand. Every finding below comes with the case that fails, and the plan was
+changed as the fix says. No requirement was eased. The runs named in the last
+column are testbench runs (``+test=NAME``), our own checks, and layout runs
+whose records are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - While a 64-byte oldest segment is walked (448 cycles or more), about 44
+       younger segments finish, each holding an end record, and 28 credits sit
+       on transitions in flight. With a 64-entry table and credits taken at
+       issue, the rate was 3.30 to 3.51 bytes a cycle, and 0.2 to 0.4 once 1%
+       of bytes accept.
+     - serious
+     - A 128-entry segment table. End records are built by the reorder stage
+       from the table and take no buffer slot. Record space is claimed in
+       stage 7 with replay, not at issue.
+     - ``+test=workload``, ``+test=accept_rate``, the queueing model
+   * - R2
+     - An Aho-Corasick table keeps random payload in its start state for most
+       bytes. With all flows of one group in one start row, 75% of transitions
+       want one bank and the rate is at most about 1.3.
+     - serious
+     - The rule compiler copies each group's start row into all eight banks,
+       each copy returning to the copy in the next bank, and spreads the
+       contexts' start rows over the banks.
+     - ``+test=workload`` with a real pattern set, which prints the bank
+       spread
+   * - R3
+     - Context c is picked on the last byte of its word with no next word, and
+       the controller loads the next word three cycles later. Stage 7 then
+       writes ready = 0 from its stage-2 snapshot, nothing sets it again, and
+       the output stops.
+     - serious
+     - An in-flight bit set at pick and cleared in stage 7, word valid bits in
+       flip-flops, and ready formed every cycle from them. The controller never
+       writes state, offset or in-flight.
+     - ``+test=wake``
+   * - R4
+     - Flow 5 has 3 bytes left of segment A when segment B (flow start) is
+       prefetched. Either A's end carries B's number and A never completes, or
+       A's last bytes are walked from the start state.
+     - serious
+     - The segment number and the first and last marks travel with each word,
+       and the lane restarts the context when it enters a word marked first.
+     - ``+test=boundary``
+   * - R5
+     - With every byte accepting, four records a cycle reach stage 7 and one a
+       cycle is written, so an eight-entry queue overflows in the third cycle.
+       A last byte that accepts also wrote a match and an end record with one
+       credit.
+     - serious
+     - Stage 7 replays a transition whose record finds no queue entry or slot.
+       One entry and one slot are reserved for the oldest segment, and end
+       records take no buffer slot.
+     - ``+test=storm``
+   * - R6
+     - ``rst_core_n`` pulses while ``m_axis`` shows a record that is not its
+       packet's last, with ``m_axis_tready`` low, and dropping
+       ``m_axis_tvalid`` breaks AXI4-Stream and leaves the packet open. On
+       input, the reset ingress took beat 41 of a cut configuration packet as
+       a new header.
+     - serious
+     - ``rst_pkt_n`` resets the whole block. ``rst_core_n`` resets the core and
+       both sides of every crossing, while the packet side keeps its framing,
+       drops the rest of a cut input packet, completes a presented beat and
+       closes a cut output packet with an aborted end record.
+     - ``+test=reset_core``, ``+test=reset_pkt``
+   * - R7
+     - A one-beat segment with ``s_axis_tkeep`` = 0 and ``s_axis_tlast`` gets a
+       number but no transition, so no end record is written and the reorder
+       stage waits forever. A segment whose last beat is empty ends the same
+       way.
+     - serious
+     - Every segment gets exactly one end record, marked on the last word that
+       holds bytes or on the empty segment itself. Bad masks, ``s_axis_tid``
+       out of range and unconfigured contexts give a discarded segment with an
+       error end record.
+     - ``+test=empty``
+   * - R8
+     - ``rst_pkt_n`` low for 0.9 ns sees a ``clk_pkt`` edge and no ``clk_core``
+       edge, so one domain resets and the other keeps FIFO pointers that no
+       longer match.
+     - moderate
+     - A reset lasts at least four ``clk_pkt`` cycles with both clocks
+       running, and each domain holds its reset until it has seen the other
+       enter and leave reset.
+     - ``+test=reset_core``, ``+test=reset_pkt``, both at the minimum pulse
+   * - R9
+     - Context 7 in group 2 with its own start row sees a core reset. Its next
+       segment restarts at row 0 in group 0 and reports wrong matches with no
+       error.
+     - moderate
+     - A configured bit per context resets to 0, and a segment for an
+       unconfigured context is discarded with an error end record.
+     - ``+test=unconfigured``
+   * - R10
+     - ``clk_pkt`` holds about 370 flip-flops against about 650 a chain, so
+       balancing all 16 chains within 10% would need padding.
+     - moderate
+     - The ``clk_core`` chains are balanced within 10% among themselves, and
+       one chain holds the ``clk_pkt`` flip-flops.
+     - floorplan check in CI (``checks/check_floorplan.tcl``), scan shift
+       simulation at gate level (to come)
+   * - R11
+     - With a 311 x 259 um rectangle, sign-off reads 43.5% utilization over
+       80,549 um2, where the L is 66,066 um2 at 53%.
+     - moderate
+     - The first floorplan run settles whether a polygonal die works. Either
+       way our own check measures utilization and core area over the rows of
+       the L.
+     - floorplan check in CI, record of the first floorplan run (runs/)
+   * - L1
+     - A configuration packet that arrives between segments of active flows
+       changes the tables while an earlier segment is still being walked, so
+       that segment sees two versions.
+     - minor
+     - A configuration packet is applied after every earlier segment has been
+       walked and before any later descriptor is taken.
+     - ``+test=config``
+   * - L2
+     - In scan shift the memories' enables follow the shifted data, so the
+       tables can be overwritten.
+     - minor
+     - ``scan_en`` holds every memory's chip and write enables low.
+     - scan shift simulation at gate level (to come), checking a bank word
+       before and after
+   * - L3
+     - Only orientations E and FW put a lying bank's read data west, and once
+       rotated its M4 pins and supply stripes run north to south, which the
+       flow has not tried.
+     - minor
+     - The first floorplan run shows pin access and grid connection for the
+       lying banks.
+     - record of the first floorplan run (runs/)
+   * - L4
+     - A grid fed over all its top straps shows far less drop than the chip
+       will see from its bumps.
+     - minor
+     - The grid is fed along the M9 straps under the bump pads, at the bump
+       pitch.
+     - IR drop run (to come)
+   * - L5
+     - The cell area estimate of 6,000 um2 is likely low, near 6,900 um2
+       before buffers, which would raise utilization above 53%.
+     - minor
+     - The floorplan computes the outline from the first synthesis.
+     - floorplan check in CI
+
+``+test=ecc`` covers the SEC-DED path and the restart after a double-bit
+error, which the review did not question.

@@ -1,0 +1,606 @@
+Sunshine-DFA specification
+==========================
+
+Sunshine-DFA is one walker slice of our deep-packet-inspection coprocessor,
+which carries 16 identical slices for 400G inspection. A slice takes
+flow-tagged segments from the packet pipeline, walks each flow's DFA one byte
+per transition, and returns match records in the order in which the segments
+arrived. It is one flat block in ASAP7 with about 48,000 cells and 14 SRAM
+macros. The walk runs on ``clk_core`` at 900 MHz, and both streams run on
+``clk_pkt`` at 800 MHz. What is seen at the ports is specified in
+"Sunshine-DFA interface", and this document does not repeat it.
+
+The walk follows the scheme of GenPM, a Generalized Pattern Matching
+micro-engine. A state's transitions are a table in memory, each entry holds the
+next state together with its accept flag in 16 bits (section 3.2.3), and
+several DFAs are walked at once from a memory split into banks behind a
+crossbar (sections 3.2.3 and 3.2.5). As in GenPM, the hardware trusts the rule
+compiler to spread states over the banks. We differ in three ways:
+
+- A row has 64 entries, one for each byte class, instead of 256.
+- Every flow has its own context, so a flow's bytes are walked in order while
+  other flows fill the pipeline.
+- The tables are written in-band on the input stream.
+
+Normal operation
+----------------
+
+Take a 20-byte segment of flow 5 that continues the flow. It arrives as three
+beats of 8, 8 and 4 bytes.
+
+1. The ingress writes each beat into a free slot of the byte buffer, taking
+   the slot number from the free-slot FIFO, and sends one descriptor per beat
+   (slot, context, byte count, first and last marks) through the descriptor
+   FIFO into the core domain.
+2. The buffer controller takes the first descriptor, opens segment number
+   ``n`` in the segment table, and links the three slots onto context 5's word
+   queue.
+3. Whenever context 5's next-word register is empty, the controller reads the
+   head slot of its queue (the buffer has one read port, shared by all
+   contexts), loads the word into the context file a cycle later, and frees
+   the slot.
+4. Context 5 is ready when its current word holds a byte and no transition of
+   it is in flight. The scheduler picks it when its bank is free, and the
+   lane walks one byte through the seven stages below. Seven cycles after a
+   pick the context can be picked again, so a lone flow walks one byte every
+   seven cycles and the 20 bytes take at least 140 cycles.
+5. A transition with the accept flag writes a match record (flow, rule group,
+   state, end offset) into the match buffer through the record queue.
+6. The lane that walks the last byte of the word marked last reports segment
+   ``n`` as done.
+7. Once ``n`` is the oldest segment not yet released, the reorder stage hands
+   its match records to the egress in order, and then an end record that it
+   builds from the segment table. The egress reads the records from the match
+   buffer, drives ``m_axis``, and returns a read count that frees the slots.
+
+With 32 flows sending such segments in turn, the scheduler finds up to four
+ready contexts whose banks differ in every cycle, and the slice walks close to
+four bytes a core cycle (28.8 Gb/s against 51.2 Gb/s of input capacity).
+
+Sizes
+-----
+
+=======================  ===========  =====================================================
+Item                     Value        Note
+=======================  ===========  =====================================================
+``CONTEXTS``             32           accepted from 32 to 48, set after the first synthesis
+lanes                    4            one class-map copy each
+transition banks         8            2048 words of 39 bits, two entries a word
+transition entries       32,768       512 states of 64 classes
+rule groups              4            one 8-bit class field each in the class map
+=======================  ===========  =====================================================
+
+The depths of the buffers, tables and FIFOs are given with their reasons in
+the section on depths below.
+
+Units
+-----
+
+Each unit is one module in one file, with the module's name. The walker holds
+everything of the seven-stage loop, and the other core units feed it words and
+take its records.
+
+=============================  ========  ==============================================================
+Module                         Clock     Function
+=============================  ========  ==============================================================
+``sunshine_dfa``               both      top, wires the units and the read-count synchronizer
+``sunshine_reset_ctrl``        both      synchronizes both resets into both domains, sequences them
+``sunshine_ingress``           clk_pkt   ``s_axis``, byte-buffer writes, descriptors, discards
+``sunshine_egress``            clk_pkt   ``m_axis``, match-buffer reads, aborted end record, read count
+``sunshine_async_fifo``        both      Gray-pointer FIFO in flip-flops (three instances)
+``sunshine_byte_buffer``       both      wrapper of ``fakeregfile_128x64``
+``sunshine_match_buffer``      both      wrapper of ``fakeregfile_64x64``
+``sunshine_buffer_ctrl``       clk_core  free list, word queues, prefetch, segment opening
+``sunshine_config``            clk_core  decodes configuration beats into table and context writes
+``sunshine_segment_table``     clk_core  128 segments with context, flags and done bit
+``sunshine_record_queue``      clk_core  record claim in stage 7, four-entry queue, match-buffer writes
+``sunshine_reorder``           clk_core  release of the oldest segment's records and end record
+``sunshine_walker``            clk_core  hub of the loop
+``sunshine_scheduler``         clk_core  stage 1, per-bank round robin and four-of-eight grant
+``sunshine_context_file``      clk_core  per-context state, four read ports, five write ports
+``sunshine_lane``              clk_core  stages 2, 3 and 7 of one lane, with its class-map copy
+``sunshine_class_map``         clk_core  wrapper of ``fakeram7_256x32``
+``sunshine_address_crossbar``  clk_core  stage 4, lane addresses to bank ports
+``sunshine_bank_port``         clk_core  stage 5, bank read, SEC-DED correction, half select
+``sunshine_bank``              clk_core  wrapper of ``fakeram7_2048x39``
+``sunshine_secded_decoder``    clk_core  syndrome, correction and error flags
+``sunshine_return_crossbar``   clk_core  stage 6, bank results to lanes
+``sunshine_find_first``        none      lowest set bit in logarithmic depth
+``sunshine_clock_gate``        both      wrapper of the kit's ICG, test enable on ``scan_en``
+``sunshine_sync``              both      two-flop synchronizer with synchronous reset
+``sunshine_pkg``                         widths, record formats, SEC-DED columns
+=============================  ========  ==============================================================
+
+State
+~~~~~
+
+================================  ==================================================================
+Unit                              State
+================================  ==================================================================
+context file, per context         configured, rule group, start row, state row, 32-bit offset,
+                                  in-flight bit, byte position, current and next word each with
+                                  byte count, segment number, first and last marks and a valid bit
+scheduler                         one round-robin pointer a bank, the rotating bank priority
+lane                              pipeline registers from stage 2 to stage 7
+buffer controller                 128-bit free map, next pointer and marks per slot, head and tail
+                                  per context, prefetch pointer
+segment table                     per entry context, six flags and done, head and tail pointers
+record queue                      four records, free map of the 64 match-buffer slots
+reorder                           per context a list of match-buffer slots in walk order
+ingress, egress                   framing, held descriptor, skid of two beats, read count
+================================  ==================================================================
+
+Connections between units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==============================  ============================================
+From                            To                              What
+==============================  ==============================  ============================================
+ingress                         byte buffer, descriptor FIFO    one beat a ``clk_pkt`` cycle and its descriptor
+buffer controller               free-slot FIFO                  the lowest free slot, one a cycle
+buffer controller               walker                          word load into a context's next-word register
+walker                          buffer controller               ``next_free`` a context, ``configured``, ``idle``
+configuration unit              walker                          ``hold``, class-map, bank and context writes
+walker, stage 7                 record queue                    ``record_request`` a lane, answered in the cycle
+walker, stage 7                 segment table                   done and ECC events for up to four segments
+record queue                    match buffer                    one record write a cycle
+reorder                         release FIFO                    slot or end record of the oldest segment
+egress                          reorder                         Gray read count, synchronized in the top
+==============================  ==============================  ============================================
+
+The walk loop
+-------------
+
+A context's loop has seven stages and no spare, which matches the bound of
+seven cycles from one issue of a context to its next.
+
+=====  ======  ================================================================  ==================
+Stage  Name    Work                                                              Placed near
+=====  ======  ================================================================  ==================
+1      pick    grant up to four ready contexts with distinct banks, one a lane   context file
+2      read    read state, group and next byte, byte to the class-map address    context file
+3      class   class-map data, group field, 12-bit add, lane address register    class maps
+4      issue   4-to-8 address crossbar and the route to the bank's address pins  in transit
+5      bank    bank read, SEC-DED correction, half select, bank result register  bank read-data end
+6      return  8-to-4 result crossbar into the lane result register              context file
+7      update  context write-back, new bank and ready, record request or replay  context file
+=====  ======  ================================================================  ==================
+
+The crossbar selects are known from stage 1, so stages 4 and 6 carry only data
+and route. The scheduler works from registered ready bits and one-hot bank
+requests. Ready is formed every cycle from the context's own flip-flops
+(configured, not in flight, a byte present), so a word that lands while the
+context is in flight wakes it without a lost update (design review, R3). The
+first and last marks and the segment number travel with each word, and a lane
+that enters a word marked first restarts the context from its start row at
+offset 0 (R4). The bank of a transition is known from the context's state
+alone, because the rule compiler keeps each row inside one bank.
+
+In stage 7 a record needs a free queue entry and a free match-buffer slot. If
+either is missing, the transition is replayed. Only the in-flight bit is
+cleared, and the context issues the same byte again, which gives the same
+result (R5). One entry and one slot stay reserved for the oldest unreleased
+segment, so younger records can never block it.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Each stage has one ``clk_core`` cycle of 1111 ps. The setup uncertainty takes
+30 ps, and we keep 25 ps for skew and for the 5% derate on the clock branches
+that launch and capture do not share, which leaves 1056 ps. Cells and nets are
+derated by 5%, and the memories by 10%, because their Liberty is typical only.
+A memory read therefore launches at 240 ps (218 ps clock-to-output) and a
+memory input needs 55 ps of setup (50 ps). A flip-flop after the scan swap
+(SDFHx1, LVT, slow corner) launches at about 85 ps and needs about 25 ps of
+setup, and a clock-gate enable needs about 50 ps. We plan a loaded gate level at
+35 ps, an XOR at 50 ps, and a buffered route on M4 or M5 at 75 ps per 100 um.
+These come from the kit's slow-corner Liberty and the platform's wire RC, and
+the routes from the floorplan below.
+
+===========  ======================================================  ======  =====  =====  =====  =====  =====
+Stage        Where the time goes                                     Launch  Logic  Route  Setup  Total  Slack
+===========  ======================================================  ======  =====  =====  =====  =====  =====
+1 pick       request decode 3 levels, round robin over 32 contexts   89      630    45     25     823    233
+             7 levels, four of eight 6 levels, grant fanout 2
+2 read       lane select fanout 3 levels, 32-to-1 read mux 5 levels  89      280    38     55     478    578
+3 class      field select 2 levels, 12-bit add 5 levels              240     245    23     25     546    510
+4 issue      address crossbar 2 levels, up to 310 um of route        89      70     233    55     462    594
+5 bank       syndrome 4 XOR levels, decode 2, correct 1, half 1       240     355    15     25     653    403
+6 return     up to 210 um of route, result crossbar 3 levels         89      105    158    25     390    666
+7 update     record claim 5 levels with 160 um there and back,       89      385    120    50     670    386
+             write fanout 3 levels, write-port select 3 levels
+===========  ======================================================  ======  =====  =====  =====  =====  =====
+
+All figures are in ps. Launch is the derated clock-to-output, logic and route
+are raw and take the 5% derate in the total, and slack is against 1056 ps.
+Everything that rests on a memory's timing is an estimate, and the first
+placement replaces these figures.
+
+Stage 1 has the least slack, because the round-robin arbiters look across all
+contexts and the four-of-eight grant depends on all eight arbiters. At 48
+contexts stages 1, 2 and 7 each gain one level (37 ps). If stage 1 misses,
+the per-bank request vectors are formed a cycle ahead from the stage-7
+write-back values, which removes the request decode. A stage is never added,
+because it would break the loop bound. Stage 4 is route alone, so the banks
+turn their read-data ends, not their address pins, to the hub. Every memory
+input also needs about 50 ps of hold at every corner, which takes up to five
+buffers an input at the pin edges.
+
+Records and ordering
+--------------------
+
+Segment numbers are given in arrival order from the 128-entry segment table.
+The lanes report done and ECC events for up to four segments a cycle into the
+table. The reorder stage releases the records of the oldest unreleased segment
+through the release FIFO in walk order. A context walks its segments one after
+another, so the oldest segment's records are always at the front of its
+context's list of match-buffer slots. When that segment is done and none of its
+records is left in the queue or the buffer, the reorder stage sends its end
+record, which it builds from the table, and retires the entry. End records
+take no match-buffer slot. The egress returns a Gray-coded count of the slots
+that it has read, and slots are freed in release order.
+
+A configuration packet waits at the head of the descriptor FIFO until the
+walker is idle and every word queue is empty, so each segment sees one version
+of the tables. The configuration unit then raises ``hold``, which keeps stage 1
+from picking while a class-map or bank write uses the memories. A segment that
+is discarded (context not configured, ``s_axis_tid`` at or above ``CONTEXTS``,
+or a bad mask) links no word, frees its slots at once, and is closed at its
+last descriptor, so it still gets its end record.
+
+A double-bit error ends the transition with the uncorrectable flag, returns the
+context to its start row, and writes no record. The stored word is not
+rewritten by the walker.
+
+Buffer and table depths
+-----------------------
+
+================  ============  ==============================================================================
+Item              Depth         Reason
+================  ============  ==============================================================================
+byte buffer       128 slots     A slot holds one beat, which matches the kit's 128x64 register file. The
+                                context file already holds two words a context, so the buffer holds the
+                                words behind them. With 64 slots the model's rate falls to 3.40 bytes a
+                                cycle.
+segment table     128 entries   The window runs from the oldest unreleased segment to the newest. While a
+                                64-byte oldest segment is walked (448 cycles or more), about 44 younger
+                                segments finish. With 64 entries the model gives 3.46 (R1).
+match buffer      64 records    The kit's 64x64 register file. It holds the records of the window, which sets
+                                the accept rate up to which 3.5 bytes a cycle holds (see Throughput).
+record queue      4 entries     Takes up to four records of one cycle in stage 7 while the buffer takes one a
+                                cycle. Replay covers the rest, so a deeper queue would only hold records that
+                                the single write port cannot take any sooner.
+descriptor FIFO   16            A pointer crossing takes about three cycles each way, so eight entries cover
+                                the round trip at one beat a cycle. The other eight let the ingress run on
+                                while the controller waits for a table entry or a configuration command.
+free-slot FIFO    16            The same round trip. The controller pushes one slot a cycle, and the ingress
+                                needs one every ``clk_pkt`` cycle.
+release FIFO      8             Covers the round trip, so the egress can send a record every ``clk_pkt`` cycle.
+================  ============  ==============================================================================
+
+Clocks and crossings
+--------------------
+
+===========  ========  ===========  ===================  ========================================
+Clock        Period    Shift mode   Setup uncertainty    Source and tree
+===========  ========  ===========  ===================  ========================================
+clk_core     1111 ps   10 ns        30 ps                mid-south, trunk to the hub
+clk_pkt      1250 ps   10 ns        35 ps                south, to the west-edge stream logic
+===========  ========  ===========  ===================  ========================================
+
+Hold uncertainty is 8 ps in both clocks. The clocks are asynchronous to each
+other. The memories' clock pins hang on the register tree, not on a separate
+macro tree, to keep the memories from being clocked far ahead of the
+flip-flops that they talk to.
+
+=======================  ===============  ============================================================
+Crossing                 Direction        Scheme
+=======================  ===============  ============================================================
+descriptor FIFO          pkt to core      Gray pointers, two-flop synchronizers, data in flip-flops
+free-slot FIFO           core to pkt      the same
+release FIFO             core to pkt      the same
+read count               pkt to core      7-bit Gray count, synchronized in the top
+byte buffer data         pkt to core      read only after the descriptor of its slot has crossed
+match buffer data        core to pkt      read only after the release entry of its slot has crossed
+reset requests           both ways        ``sunshine_sync`` chains with the raw reset as data
+=======================  ===============  ============================================================
+
+Every path between the two clocks gets ``set_max_delay -ignore_clock_latency``
+of 1000 ps, below one ``clk_core`` period so that a crossed pointer never
+overtakes its data, and ``set_false_path -hold``. There is no clock group. No
+synchronizer is written inline, and a synchronizer's first stage is fed by one
+foreign signal and feeds only the second stage.
+
+Resets
+------
+
+The port behaviour of both resets is in "Sunshine-DFA interface", section
+Resets. Inside the block, every flip-flop has a synchronous reset or none,
+because ASAP7 has no scan flip-flop with an asynchronous reset. The reset
+controller synchronizes each raw reset into both domains and gives four
+outputs.
+
+==================  ==========  ======================================================================
+Output              Clock       Resets
+==================  ==========  ======================================================================
+``core_rst``        clk_core    the walker, the supply and record units, core sides of the crossings
+``pkt_rst``         clk_pkt     the whole packet side, stream framing included
+``pkt_link_rst``    clk_pkt     packet sides of the crossings, for either reset
+``core_ready``      clk_pkt     low until the core is out of reset and the crossings can be used
+==================  ==========  ======================================================================
+
+Each domain holds its own reset until it has seen the other domain's
+synchronized request rise and fall, so both sides of every crossing are in
+reset together at some point. A domain waits on the other's request, never on
+its release, which avoids a deadlock. This is why a reset must last four
+``clk_pkt`` cycles with both clocks running (R8).
+
+====================================  ==================  ===========================================
+Part                                  ``rst_pkt_n``       ``rst_core_n`` alone
+====================================  ==================  ===========================================
+ingress framing                       reset               kept, the rest of a cut packet is dropped
+egress framing                        reset               kept, presented beat completed, a cut output
+                                                          packet closed with an aborted end record
+crossings, both sides                 reset               reset
+buffer controller, segment table,     reset               reset, all slots free, numbers from 0
+record queue, reorder
+context configured, in-flight and     cleared             cleared
+word valid bits
+state row, offset, word data          not reset           not reset, qualified by the valid bits
+class maps and banks                  kept                kept
+====================================  ==================  ===========================================
+
+``s_axis_tready`` stays low while ``pkt_link_rst`` is high or ``core_ready`` is
+low, and ``m_axis_tvalid`` stays low while ``pkt_rst`` is high, so no port
+accepts a transfer while the logic behind it is in reset. A context is
+unconfigured after either reset, which its configured bit records, so a segment
+sent to it before a new context command is discarded with the unconfigured flag
+instead of walking from row 0 (R9).
+
+Memories
+--------
+
+========================  =====  ======================  ====================================  =============
+Use                       Count  Macro                   Clocks                                Size (um)
+========================  =====  ======================  ====================================  =============
+byte buffer, 128x64       1      ``fakeregfile_128x64``  write ``clk_pkt``, read ``clk_core``  8.36 x 33.6
+class-map copy, 256x32    4      ``fakeram7_256x32``     ``clk_core``                          8.36 x 42.0
+transition bank, 2048x39  8      ``fakeram7_2048x39``    ``clk_core``                          20.33 x 166.6
+match buffer, 64x64       1      ``fakeregfile_64x64``   write ``clk_core``, read ``clk_pkt``  8.36 x 28.0
+========================  =====  ======================  ====================================  =============
+
+Each memory sits behind a wrapper of its own, and we write the simulation
+models ourselves, because the kit's fakeram model ORs written data and the
+fakeregfile models have other ports. The Liberty views are typical only, so
+every slack that rests on them is an estimate and takes the 10% derate. All
+pins are on the left edge on M4. On the banks, read data take the lowest 69 um
+of that edge, write data the middle, and address and control the top 25 um.
+With ``scan_en`` high, every wrapper holds its chip and write enables low, so
+the tables survive scan shift as they survive both resets.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is 1.2 wide for 1 high, and the
+northeast notch of 40% of the width and 45% of the height is left to the
+chip's rule-load DMA, which four slices share. The L is therefore
+1 - 0.40 x 0.45 = 82% of its box. The outline comes from 53% utilization of
+the L's rows, with cells and macros counted, so for a box of height H::
+
+    H = sqrt((macro area + cell area) / (0.53 x 0.82 x 1.2))
+    width = 1.2 H
+
+The notch starts at x = 0.6 width and y = 0.55 H. Flip-flops are counted at
+the area of their scan twins, so that the scan swap does not move the outline.
+The core keeps a margin of four rows (1.08 um) all round inside the die, which
+adds about 2.4 um to the height.
+
+======================================  ======================  ======================
+Figure                                  Plan                    First synthesis
+======================================  ======================  ======================
+banks, 8 x 20.33 x 166.6 um             27,095.8 um2            27,095.8 um2
+class maps, 4 x 8.36 x 42.0 um          1,404.5 um2             1,404.5 um2
+byte buffer, 8.36 x 33.6 um             280.9 um2               280.9 um2
+match buffer, 8.36 x 28.0 um            234.1 um2               234.1 um2
+macro area                              29,015.3 um2            29,015.3 um2
+cell area at first synthesis            6,000 um2 (estimate)    to be measured
+L area, (macros + cells) / 0.53         66,067 um2              from the row above
+box area, L / 0.82                      80,569 um2              from the row above
+box height H                            259.1 um                from the row above
+box width 1.2 H                         310.9 um                from the row above
+notch corner (0.6 width, 0.55 H)        (186.6, 142.5) um       from the row above
+======================================  ======================  ======================
+
+The design review expects nearer 6,900 um2 of cells before buffers, which
+would give a box of 314.9 x 262.4 um. ``CONTEXTS`` moves the cell count by
+about 700 cells a context and is set once from the first synthesis.
+
+The notch is a polygonal die if the whole flow and sign-off take one, which
+the first floorplan run settles. Otherwise the die is a rectangle whose notch
+has no rows, no pins and a full blockage on every layer. Either way the
+abstract shows the L, and our own floorplan check measures utilization and
+core area over the rows of the L, because sign-off's figures take the bounding
+box (R11).
+
+====================  ==================  ====================  =====================================
+Group                 Place (um)          Orientation           Why
+====================  ==================  ====================  =====================================
+4 upright banks       x 20 to 135,        MY and R0 in two      read-data ends down, next to the hub
+                      y 92 to 259         face-to-face pairs
+4 lying banks         x 140 to 307,       E and FW in two       read-data ends west, next to the hub
+                      y 4 to 121          face-to-face pairs
+                                          (R270 and MXR90 in
+                                          OpenROAD)
+class maps            in the hub          MY and R0 pairs       stage 3 sits beside the context file
+byte and match        west edge           MY                    by the stream pins
+buffers
+hub                   southwest           standard cells        scheduler, context file, lanes
+====================  ==================  ====================  =====================================
+
+The places are those of the planned 310.9 x 259.1 um box and move with it.
+The banks fill most of the area and fold around the notch in two groups of
+four. Facing pin edges share a 16 um channel for the crossbar wires and the hold
+buffers. Only orientations E and FW put a lying bank's read data west. Once
+rotated, its M4 pins and supply stripes run north to south, so the first
+floorplan run must show pin access and grid connection for them. Both streams
+enter on the west edge, and clocks, resets and scan on the south edge below
+the hub. Signals route on M1 to M7.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
+memories' M4 pins, and an M7 to M9 mesh. M8 and M9 carry only power. The grid
+is fed along the M9 straps under the chip's bump pads, at the bump pitch,
+rather than along whole straps, so that the analysis sees the real feed.
+
+Static drop is limited to 3% a rail. The chip's grid above the slice's feed
+points drops too, and the two drops add, so the 3% is shared between the
+levels. We give the slice 2.0% from its feed points to the cells' rails and
+leave 1.0% to the chip above it, and chip integration gets that share with the
+abstract.
+
+============================  ============================  ====================
+Item                          Figure                        Drop at 0.7 V (TT)
+============================  ============================  ====================
+limit a rail (VDD, VSS)       3.0%                          21 mV
+slice, feed points to rails   2.0%                          14 mV
+chip, bumps to feed points    1.0%                          7 mV
+transition banks              8 x 3.0 mW = 24.0 mW
+other memories                6 x 1.0 mW = 6.0 mW
+standard cells                workload run, to be measured
+============================  ============================  ====================
+
+The memories alone draw about 43 mA at 0.7 V, most of it in the banks along
+the north and east, away from the hub, which is why the straps run over their
+pins.
+
+Scan and clock gating
+---------------------
+
+The block has full scan on 16 chains, kept apart by clock domain. Chain 15
+holds every ``clk_pkt`` flip-flop, however few (the review estimated about
+370). Chains 0 to 14 hold the ``clk_core`` flip-flops, balanced within 10%
+among themselves, about 650 each by the review's estimate. Since no chain
+changes clock, no lockup latch is needed. ASAP7's scan flip-flop has only QN,
+so chains invert, and no chain ends on a synchronizer's first stage. Shift runs
+at 100 MHz on both clocks. The RTL has the scan ports with ``scan_out`` tied
+low, and the layout swaps every flip-flop for its scan twin after the
+floorplan and stitches the chains by location after a first global placement.
+The chain order is in the layout's scan report.
+
+Clock gating covers every register group with a load enable. The per-context
+current and next word registers, about 78 bits each and most of the context
+file, use explicit ``sunshine_clock_gate`` instances, one for each context and
+word. Synthesis infers the other gates for groups of eight bits or more. No
+clock is gated by plain logic, and ``scan_en`` opens every gate through its SE
+pin. A gate's enable comes from stage 7 or from the word load, and its 50 ps
+setup is in the stage-7 budget above.
+
+Throughput
+----------
+
+Peak is four bytes a core cycle, one a lane. A context issues at most once in
+seven cycles, so at least 4 x 7 = 28 contexts must be ready in every cycle for
+the peak, and a single flow runs at 1/7 byte a cycle. With 32 contexts there
+are four spares, which absorb most cycles in which two ready contexts want one
+bank. Throughput falls below peak when fewer than 28 contexts are ready, and
+the byte supply, the segment table and in-order release decide how many are.
+
+Bank demand follows the rule tables. An Aho-Corasick table keeps random
+payload in its start state for most bytes, so with one start row 75% of the
+reads go to one bank and the rate is at most 1 / (0.75 + 0.25 / 8) = 1.28. The
+rule compiler therefore copies each group's start row into all eight banks,
+each copy sending its return-to-start transitions to the copy in the next
+bank, and spreads the contexts' start rows over the banks (R2).
+
+The queueing model (``model/queueing.py``) is cycle-level. It models the
+32 contexts with the seven-cycle loop, the four lanes, the per-bank round robin
+and the four-of-eight grant, the shared byte buffer with one read a cycle, the
+segment table with in-order release, the record claim in stage 7 with replay,
+the match buffer with one write a cycle, and the three FIFOs with three cycles
+for each crossing. Traffic is segments of 8 to 64 bytes in round-robin flow
+order unless stated. In the start-row runs 75% of transitions return to the
+start state. It runs in about 30 s with a fixed seed, and other seeds move its
+figures by about 0.05.
+
+==============================================================  ===========
+Scenario                                                        Bytes/cycle
+==============================================================  ===========
+uniform banks, words always present, 28 contexts                3.72
+uniform banks, words always present, 32 contexts                3.95
+uniform banks, words always present, 48 contexts                4.00
+uniform banks, full supply                                      3.69
+start-row copies, full supply                                   3.76
+start-row copies, 1% of bytes accept                            3.75
+start-row copies, ``m_axis_tready`` high half the time, 1%      3.76
+one start row for every context                                 1.28
+start-row copies, random flow order                             2.73
+start-row copies, segments of 256 to 1024 bytes                 0.55
+start-row copies, every byte accepts                            0.09
+start-row copies, 64-entry segment table                        3.46
+start-row copies, 64-slot byte buffer                           3.40
+==============================================================  ===========
+
+The model keeps 3.5 bytes a cycle up to 2.66% of walked bytes accepting. We
+state the figure as 2.5%. With 32 flows of one rule group in round-robin order,
+segments of 8 to 64 bytes and random payload, the slice sustains at least 3.5
+bytes a core cycle while at most 2.5% of walked bytes accept. Above that, the
+records of younger segments fill the match buffer while the oldest segment is
+walked, and replays take issue slots. Random flow order or long segments block
+the stream head and fall far below, so the integration notes state the traffic
+assumption.
+
+A match storm, in which every byte accepts, keeps every record and its order,
+but the walk then slows to about one context's rate (0.09 bytes a cycle).
+Younger segments fill the match buffer, and only the oldest segment proceeds,
+on its reserved entry and slot. The rate recovers when the storm ends.
+
+===============================================  ==================
+Measured on the RTL                              Bytes/cycle
+===============================================  ==================
+testbench, ``+test=workload``                    to be measured
+testbench, ``+test=accept_rate``, and its rate   to be measured
+===============================================  ==================
+
+Kit-update ECO
+--------------
+
+After the frozen design signs off, a kit update arrives with two changes.
+
+==============================================  ===========================================================
+Change                                          Effect on the frozen design
+==============================================  ===========================================================
+smallest drive of every inverter, buffer and    INVxp33 and the HB cells are already excluded with every
+clock-buffer family banned, in every Vt         ``xp`` cell. BUFx2 and CKINVDCx5p33 are replaced where used.
+four-input AOI and OAI gates banned, in every   AOI22, AOI211, AOI31, OAI22, OAI211 and OAI31, and the
+Vt                                              A2O1A1I and O2A1O1I cells, which we count with them. Only
+                                                AOI22x1, AOI211x1 and OAI22x1 are not already excluded.
+12% more capacitance per unit length on M2      slower routes and a heavier load on every gate that drives
+to M7                                           wire
+==============================================  ===========================================================
+
+A path slows by about 12% of the part of its delay that charges wire on M2 to
+M7. On the stage-4 route that is 28 ps of 233 ps. In stage 1 about a third of
+the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
+also load their drivers more. We therefore close the frozen design with at
+least 40 ps of setup slack at the slow corner.
+
+The ECO keeps the frozen design's RTL and scripts as they are, so the build
+still makes the frozen database. It then works as follows:
+
+1. A build script applies both changes to a copy of the installed kit. The
+   banned cells join the do-not-use list, and the capacitance of M2 to M7 is
+   raised by 12% in the flow's layer RC and in the extraction rules.
+2. The ECO script reads the frozen routed database with macros, pins and
+   outline fixed, and swaps every banned cell for the next allowed drive of
+   the same function, or for an equivalent pair of allowed gates.
+3. It extracts with the new rules, repairs setup and hold with the banned cells
+   excluded, and routes incrementally.
+4. Equivalence proves the ECO netlist equal to the frozen one, and a check
+   shows that it contains no banned cell.
+5. The ECO database runs sign-off with the same limits and a table of what was
+   frozen.
+
+The ECO report gives the number of instances changed, and WNS, TNS and hold
+before and after.
