@@ -164,6 +164,24 @@ foreach net {VDD VSS} {
   }
 }
 
+# Threshold mix: SLVT is capped at 25% of the standard cells
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr standard
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / max($standard, 1)}]
+if {$share > 25.0} {
+  fail [format "SLVT cells are %.1f%% of %d standard cells, over 25%%" $share $standard]
+} else {
+  puts [format "PASS: SLVT cells are %.1f%% of %d standard cells" $share $standard]
+}
+
 # Timing at this stage, for the record
 estimate_parasitics -placement
 puts [format "INFO: worst setup slack %.1f ps, total negative slack %.1f ps" \
