@@ -519,28 +519,30 @@ The queueing model (``model/queueing.py``) is cycle-level. It models the
 and the four-of-eight grant, the shared byte buffer with one read a cycle, the
 segment table with in-order release, the record claim in stage 7 with replay,
 the match buffer with one write a cycle, and the three FIFOs with three cycles
-for each crossing. Traffic is segments of 8 to 64 bytes in round-robin flow
-order unless stated. In the start-row runs 75% of transitions return to the
-start state. It runs in about 30 s with a fixed seed, and other seeds move its
+for each crossing. The runs use 32 contexts and segments of 8 to 64 bytes in
+round-robin flow order unless the scenario says otherwise. "Words always
+present" runs the walker alone, with every context holding bytes and every
+record taken. In the start-row runs 75% of transitions return to the start
+state. The model runs in about 30 s with a fixed seed, and other seeds move its
 figures by about 0.05.
 
-==============================================================  ===========
-Scenario                                                        Bytes/cycle
-==============================================================  ===========
-uniform banks, words always present, 28 contexts                3.72
-uniform banks, words always present, 32 contexts                3.95
-uniform banks, words always present, 48 contexts                4.00
-uniform banks, full supply                                      3.69
-start-row copies, full supply                                   3.76
-start-row copies, 1% of bytes accept                            3.75
-start-row copies, ``m_axis_tready`` high half the time, 1%      3.76
-one start row for every context                                 1.28
-start-row copies, random flow order                             2.73
-start-row copies, segments of 256 to 1024 bytes                 0.55
-start-row copies, every byte accepts                            0.09
-start-row copies, 64-entry segment table                        3.46
-start-row copies, 64-slot byte buffer                           3.40
-==============================================================  ===========
+========================================================  ===========
+Scenario                                                  Bytes/cycle
+========================================================  ===========
+uniform banks, words always present, 28 contexts          3.72
+uniform banks, words always present                       3.95
+uniform banks, words always present, 48 contexts          4.00
+uniform banks, 8 to 64 bytes, round robin                 3.69
+start-row copies, 8 to 64 bytes, round robin              3.76
+start-row copies, 1% of bytes accept                      3.75
+one start row for every context                           1.28
+start-row copies, random flow order                       2.73
+start-row copies, 256 to 1024 bytes                       0.55
+start-row copies, 1% accept, m_axis_tready half the time  3.76
+start-row copies, every byte accepts                      0.09
+start-row copies, 64-entry segment table                  3.46
+start-row copies, 64-slot byte buffer                     3.40
+========================================================  ===========
 
 The model keeps 3.5 bytes a cycle up to 2.66% of walked bytes accepting. We
 state the figure as 2.5%. With 32 flows of one rule group in round-robin order,

@@ -364,7 +364,7 @@ def scenarios():
         replace(base, name="one start row for every context", spread="single"),
         replace(base, name="start-row copies, random flow order", flow_order="random"),
         replace(base, name="start-row copies, 256 to 1024 bytes", shortest=256, longest=1024),
-        replace(base, name="start-row copies, m_axis_tready high half the time", accept_rate=0.01, output_ready=0.5),
+        replace(base, name="start-row copies, 1% accept, m_axis_tready half the time", accept_rate=0.01, output_ready=0.5),
         replace(base, name="start-row copies, every byte accepts", accept_rate=1.0),
         replace(base, name="start-row copies, 64-entry segment table", segments=64),
         replace(base, name="start-row copies, 64-slot byte buffer", slots=64),
