@@ -18,8 +18,8 @@ crossbar (sections 3.2.3 and 3.2.5). As in GenPM, the hardware trusts the rule
 compiler to spread states over the banks. We differ in three ways:
 
 - A row has 64 entries, one for each byte class, instead of 256.
-- Every flow has its own context, so a flow's bytes are walked in order while
-  other flows fill the pipeline.
+- Each flow has a context of its own. A flow's bytes are walked in order
+  while other flows fill the pipeline.
 - The tables are written in-band on the input stream.
 
 Normal operation
@@ -42,8 +42,8 @@ beats of 8, 8 and 4 bytes.
 4. Context 5 is ready when its current word holds a byte and no transition of
    it is in flight. The scheduler picks it when its bank is free, and the
    lane walks one byte through the seven stages below. Seven cycles after a
-   pick the context can be picked again, so a lone flow walks one byte every
-   seven cycles and the 20 bytes take at least 140 cycles.
+   pick the context can be picked again. A lone flow therefore walks one byte
+   in seven cycles, and the 20 bytes take at least 140 cycles.
 5. A transition with the accept flag writes a match record (flow, rule group,
    state, end offset) into the match buffer through the record queue.
 6. The lane that walks the last byte of the word marked last reports segment
@@ -54,7 +54,7 @@ beats of 8, 8 and 4 bytes.
    buffer, drives ``m_axis``, and returns a read count that frees the slots.
 
 With 32 flows sending such segments in turn, the scheduler finds up to four
-ready contexts whose banks differ in every cycle, and the slice walks close to
+ready contexts whose banks differ in most cycles, and the slice walks close to
 four bytes a core cycle (28.8 Gb/s against 51.2 Gb/s of input capacity).
 
 Sizes
@@ -166,9 +166,9 @@ Stage  Name    Work                                                             
 7      update  context write-back, new bank and ready, record request or replay  context file
 =====  ======  ================================================================  ==================
 
-The crossbar selects are known from stage 1, so stages 4 and 6 carry only data
-and route. The scheduler works from registered ready bits and one-hot bank
-requests. Ready is formed every cycle from the context's own flip-flops
+Because the crossbar selects are known from stage 1, stages 4 and 6 carry only
+data and route. The scheduler works from registered ready bits and one-hot bank
+requests. Ready is formed each cycle from the context's flip-flops
 (configured, not in flight, a byte present), so a word that lands while the
 context is in flight wakes it without a lost update (design review, R3). The
 first and last marks and the segment number travel with each word, and a lane
@@ -180,7 +180,7 @@ In stage 7 a record needs a free queue entry and a free match-buffer slot. If
 either is missing, the transition is replayed. Only the in-flight bit is
 cleared, and the context issues the same byte again, which gives the same
 result (R5). One entry and one slot stay reserved for the oldest unreleased
-segment, so younger records can never block it.
+segment, to keep younger records from blocking it.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -221,9 +221,9 @@ contexts and the four-of-eight grant depends on all eight arbiters. At 48
 contexts stages 1, 2 and 7 each gain one level (37 ps). If stage 1 misses,
 the per-bank request vectors are formed a cycle ahead from the stage-7
 write-back values, which removes the request decode. A stage is never added,
-because it would break the loop bound. Stage 4 is route alone, so the banks
-turn their read-data ends, not their address pins, to the hub. Every memory
-input also needs about 50 ps of hold at every corner, which takes up to five
+because it would break the loop bound. Stage 4 is route alone, which is why the
+banks turn their read-data ends, not their address pins, to the hub. Each memory
+input also needs about 50 ps of hold at all corners, which takes up to five
 buffers an input at the pin edges.
 
 Records and ordering
@@ -241,12 +241,12 @@ take no match-buffer slot. The egress returns a Gray-coded count of the slots
 that it has read, and slots are freed in release order.
 
 A configuration packet waits at the head of the descriptor FIFO until the
-walker is idle and every word queue is empty, so each segment sees one version
-of the tables. The configuration unit then raises ``hold``, which keeps stage 1
+walker is idle and all word queues are empty. Each segment therefore sees one
+version of the tables. The configuration unit then raises ``hold``, which keeps stage 1
 from picking while a class-map or bank write uses the memories. A segment that
 is discarded (context not configured, ``s_axis_tid`` at or above ``CONTEXTS``,
 or a bad mask) links no word, frees its slots at once, and is closed at its
-last descriptor, so it still gets its end record.
+last descriptor. It still gets its end record.
 
 A double-bit error ends the transition with the uncorrectable flag, returns the
 context to its start row, and writes no record. The stored word is not
@@ -259,7 +259,7 @@ Buffer and table depths
 Item              Depth         Reason
 ================  ============  ==============================================================================
 byte buffer       128 slots     A slot holds one beat, which matches the kit's 128x64 register file. The
-                                context file already holds two words a context, so the buffer holds the
+                                context file already holds two words a context, and the buffer holds the
                                 words behind them. With 64 slots the model's rate falls to 3.40 bytes a
                                 cycle.
 segment table     128 entries   The window runs from the oldest unreleased segment to the newest. While a
@@ -268,14 +268,14 @@ segment table     128 entries   The window runs from the oldest unreleased segme
 match buffer      64 records    The kit's 64x64 register file. It holds the records of the window, which sets
                                 the accept rate up to which 3.5 bytes a cycle holds (see Throughput).
 record queue      4 entries     Takes up to four records of one cycle in stage 7 while the buffer takes one a
-                                cycle. Replay covers the rest, so a deeper queue would only hold records that
+                                cycle. Replay covers the rest. A deeper queue would only hold records that
                                 the single write port cannot take any sooner.
-descriptor FIFO   16            A pointer crossing takes about three cycles each way, so eight entries cover
+descriptor FIFO   16            A pointer crossing takes about three cycles each way, and eight entries cover
                                 the round trip at one beat a cycle. The other eight let the ingress run on
                                 while the controller waits for a table entry or a configuration command.
 free-slot FIFO    16            The same round trip. The controller pushes one slot a cycle, and the ingress
-                                needs one every ``clk_pkt`` cycle.
-release FIFO      8             Covers the round trip, so the egress can send a record every ``clk_pkt`` cycle.
+                                needs one each ``clk_pkt`` cycle.
+release FIFO      8             Covers the round trip and lets the egress send a record each ``clk_pkt`` cycle.
 ================  ============  ==============================================================================
 
 Clocks and crossings
@@ -315,7 +315,7 @@ Resets
 ------
 
 The port behaviour of both resets is in "Sunshine-DFA interface", section
-Resets. Inside the block, every flip-flop has a synchronous reset or none,
+Resets. Inside the block, each flip-flop has a synchronous reset or none,
 because ASAP7 has no scan flip-flop with an asynchronous reset. The reset
 controller synchronizes each raw reset into both domains and gives four
 outputs.
@@ -329,7 +329,7 @@ Output              Clock       Resets
 ``core_ready``      clk_pkt     low until the core is out of reset and the crossings can be used
 ==================  ==========  ======================================================================
 
-Each domain holds its own reset until it has seen the other domain's
+Each domain holds its reset until it has seen the other domain's
 synchronized request rise and fall, so both sides of every crossing are in
 reset together at some point. A domain waits on the other's request, never on
 its release, which avoids a deadlock. This is why a reset must last four
@@ -353,8 +353,8 @@ class maps and banks                  kept                kept
 ``s_axis_tready`` stays low while ``pkt_link_rst`` is high or ``core_ready`` is
 low, and ``m_axis_tvalid`` stays low while ``pkt_rst`` is high, so no port
 accepts a transfer while the logic behind it is in reset. A context is
-unconfigured after either reset, which its configured bit records, so a segment
-sent to it before a new context command is discarded with the unconfigured flag
+unconfigured after either reset, as its configured bit records. A segment sent
+to it before a new context command is discarded with the unconfigured flag
 instead of walking from row 0 (R9).
 
 Memories
@@ -369,13 +369,13 @@ transition bank, 2048x39  8      ``fakeram7_2048x39``    ``clk_core``           
 match buffer, 64x64       1      ``fakeregfile_64x64``   write ``clk_core``, read ``clk_pkt``  8.36 x 28.0
 ========================  =====  ======================  ====================================  =============
 
-Each memory sits behind a wrapper of its own, and we write the simulation
+Each memory sits behind a wrapper, and we write the simulation
 models ourselves, because the kit's fakeram model ORs written data and the
 fakeregfile models have other ports. The Liberty views are typical only, so
-every slack that rests on them is an estimate and takes the 10% derate. All
+each slack that rests on them is an estimate and takes the 10% derate. All
 pins are on the left edge on M4. On the banks, read data take the lowest 69 um
 of that edge, write data the middle, and address and control the top 25 um.
-With ``scan_en`` high, every wrapper holds its chip and write enables low, so
+With ``scan_en`` high, each wrapper holds its chip and write enables low, so
 the tables survive scan shift as they survive both resets.
 
 Floorplan
@@ -385,13 +385,13 @@ The outline is an L. Its bounding box is 1.2 wide for 1 high, and the
 northeast notch of 40% of the width and 45% of the height is left to the
 chip's rule-load DMA, which four slices share. The L is therefore
 1 - 0.40 x 0.45 = 82% of its box. The outline comes from 53% utilization of
-the L's rows, with cells and macros counted, so for a box of height H::
+the L's rows, with cells and macros counted. For a box of height H this gives::
 
     H = sqrt((macro area + cell area) / (0.53 x 0.82 x 1.2))
     width = 1.2 H
 
 The notch starts at x = 0.6 width and y = 0.55 H. Flip-flops are counted at
-the area of their scan twins, so that the scan swap does not move the outline.
+the area of their scan twins, to keep the scan swap from moving the outline.
 The core keeps a margin of four rows (1.08 um) all round inside the die, which
 adds about 2.4 um to the height.
 
@@ -418,7 +418,7 @@ about 700 cells a context and is set once from the first synthesis.
 The notch is a polygonal die if the whole flow and sign-off take one, which
 the first floorplan run settles. Otherwise the die is a rectangle whose notch
 has no rows, no pins and a full blockage on every layer. Either way the
-abstract shows the L, and our own floorplan check measures utilization and
+abstract shows the L, and our floorplan check measures utilization and
 core area over the rows of the L, because sign-off's figures take the bounding
 box (R11).
 
@@ -441,7 +441,7 @@ The places are those of the planned 310.9 x 259.1 um box and move with it.
 The banks fill most of the area and fold around the notch in two groups of
 four. Facing pin edges share a 16 um channel for the crossbar wires and the hold
 buffers. Only orientations E and FW put a lying bank's read data west. Once
-rotated, its M4 pins and supply stripes run north to south, so the first
+rotated, its M4 pins and supply stripes run north to south, and the first
 floorplan run must show pin access and grid connection for them. Both streams
 enter on the west edge, and clocks, resets and scan on the south edge below
 the hub. Signals route on M1 to M7.
@@ -452,10 +452,10 @@ Power grid and IR drop
 The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
 memories' M4 pins, and an M7 to M9 mesh. M8 and M9 carry only power. The grid
 is fed along the M9 straps under the chip's bump pads, at the bump pitch,
-rather than along whole straps, so that the analysis sees the real feed.
+rather than along whole straps, to let the analysis see the real feed.
 
 Static drop is limited to 3% a rail. The chip's grid above the slice's feed
-points drops too, and the two drops add, so the 3% is shared between the
+points drops too, and the two drops add. The 3% is therefore shared between the
 levels. We give the slice 2.0% from its feed points to the cells' rails and
 leave 1.0% to the chip above it, and chip integration gets that share with the
 abstract.
@@ -485,44 +485,45 @@ among themselves, about 650 each by the review's estimate. Since no chain
 changes clock, no lockup latch is needed. ASAP7's scan flip-flop has only QN,
 so chains invert, and no chain ends on a synchronizer's first stage. Shift runs
 at 100 MHz on both clocks. The RTL has the scan ports with ``scan_out`` tied
-low, and the layout swaps every flip-flop for its scan twin after the
+low, and the layout swaps each flip-flop for its scan twin after the
 floorplan and stitches the chains by location after a first global placement.
 The chain order is in the layout's scan report.
 
-Clock gating covers every register group with a load enable. The per-context
+Clock gating covers all register groups with a load enable. The per-context
 current and next word registers, about 78 bits each and most of the context
 file, use explicit ``sunshine_clock_gate`` instances, one for each context and
 word. Synthesis infers the other gates for groups of eight bits or more. No
-clock is gated by plain logic, and ``scan_en`` opens every gate through its SE
-pin. A gate's enable comes from stage 7 or from the word load, and its 50 ps
+clock is gated by plain logic, and ``scan_en`` opens all gates through their SE
+pins. A gate's enable comes from stage 7 or from the word load, and its 50 ps
 setup is in the stage-7 budget above.
 
 Throughput
 ----------
 
 Peak is four bytes a core cycle, one a lane. A context issues at most once in
-seven cycles, so at least 4 x 7 = 28 contexts must be ready in every cycle for
-the peak, and a single flow runs at 1/7 byte a cycle. With 32 contexts there
-are four spares, which absorb most cycles in which two ready contexts want one
-bank. Throughput falls below peak when fewer than 28 contexts are ready, and
-the byte supply, the segment table and in-order release decide how many are.
+seven cycles. For the peak, at least 4 x 7 = 28 contexts must therefore have
+bytes to walk at all times, and a single flow runs at 1/7 byte a cycle. With 32
+contexts there are four spares, which absorb most cycles in which two ready
+contexts want one bank. Throughput falls below peak when fewer than 28 contexts
+have bytes, and the byte supply, the segment table and in-order release decide
+how many do.
 
 Bank demand follows the rule tables. An Aho-Corasick table keeps random
-payload in its start state for most bytes, so with one start row 75% of the
+payload in its start state for most bytes. With one start row, 75% of the
 reads go to one bank and the rate is at most 1 / (0.75 + 0.25 / 8) = 1.28. The
 rule compiler therefore copies each group's start row into all eight banks,
 each copy sending its return-to-start transitions to the copy in the next
 bank, and spreads the contexts' start rows over the banks (R2).
 
 The queueing model (``model/queueing.py``) is cycle-level. It models the
-32 contexts with the seven-cycle loop, the four lanes, the per-bank round robin
+contexts with the seven-cycle loop, the four lanes, the per-bank round robin
 and the four-of-eight grant, the shared byte buffer with one read a cycle, the
 segment table with in-order release, the record claim in stage 7 with replay,
 the match buffer with one write a cycle, and the three FIFOs with three cycles
 for each crossing. The runs use 32 contexts and segments of 8 to 64 bytes in
 round-robin flow order unless the scenario says otherwise. "Words always
-present" runs the walker alone, with every context holding bytes and every
-record taken. In the start-row runs 75% of transitions return to the start
+present" runs the walker alone, with all contexts holding bytes and all
+records taken. In the start-row runs 75% of transitions return to the start
 state. The model runs in about 30 s with a fixed seed, and other seeds move its
 figures by about 0.05.
 
@@ -550,10 +551,10 @@ segments of 8 to 64 bytes and random payload, the slice sustains at least 3.5
 bytes a core cycle while at most 2.5% of walked bytes accept. Above that, the
 records of younger segments fill the match buffer while the oldest segment is
 walked, and replays take issue slots. Random flow order or long segments block
-the stream head and fall far below, so the integration notes state the traffic
+the stream head and fall far below, and the integration notes state the traffic
 assumption.
 
-A match storm, in which every byte accepts, keeps every record and its order,
+A match storm, in which every byte accepts, keeps all records in order,
 but the walk then slows to about one context's rate (0.09 bytes a cycle).
 Younger segments fill the match buffer, and only the oldest segment proceeds,
 on its reserved entry and slot. The rate recovers when the storm ends.
@@ -578,7 +579,7 @@ clock-buffer family banned, in every Vt         ``xp`` cell. BUFx2 and CKINVDCx5
 four-input AOI and OAI gates banned, in every   AOI22, AOI211, AOI31, OAI22, OAI211 and OAI31, and the
 Vt                                              A2O1A1I and O2A1O1I cells, which we count with them. Only
                                                 AOI22x1, AOI211x1 and OAI22x1 are not already excluded.
-12% more capacitance per unit length on M2      slower routes and a heavier load on every gate that drives
+12% more capacitance per unit length on M2      slower routes and a heavier load on each gate that drives
 to M7                                           wire
 ==============================================  ===========================================================
 
@@ -588,14 +589,14 @@ the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
 also load their drivers more. We therefore close the frozen design with at
 least 40 ps of setup slack at the slow corner.
 
-The ECO keeps the frozen design's RTL and scripts as they are, so the build
+The ECO keeps the frozen design's RTL and scripts as they are, and the build
 still makes the frozen database. It then works as follows:
 
 1. A build script applies both changes to a copy of the installed kit. The
    banned cells join the do-not-use list, and the capacitance of M2 to M7 is
    raised by 12% in the flow's layer RC and in the extraction rules.
 2. The ECO script reads the frozen routed database with macros, pins and
-   outline fixed, and swaps every banned cell for the next allowed drive of
+   outline fixed, and swaps each banned cell for the next allowed drive of
    the same function, or for an equivalent pair of allowed gates.
 3. It extracts with the new rules, repairs setup and hold with the banned cells
    excluded, and routes incrementally.
