@@ -584,7 +584,7 @@ to M7                                           wire
 ==============================================  ===========================================================
 
 A path slows by about 12% of the part of its delay that charges wire on M2 to
-M7. On the stage-4 route that is 28 ps of 233 ps. In stage 1 about a third of
+M7. On the stage-4 route that is 28 ps of 233 ps. In stage 1 about 30% of
 the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
 also load their drivers more. We therefore close the frozen design with at
 least 40 ps of setup slack at the slow corner.
