@@ -64,6 +64,11 @@ initialize_floorplan \
   -core_area [list $x0 $y0 $x1 $y0 $x1 $ny $nx $ny $nx $y1 $x0 $y1] \
   -site [$site getName]
 
+# Notch
+# Global placement spreads cells over the die's bounding box, so the notch
+# also gets a placement blockage.
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+
 # Tracks
 if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
   source $::env(MAKE_TRACKS)

@@ -2,28 +2,24 @@
 # and scan on the south edge under the hub
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_height [expr {double([$die dy]) / $dbu}]
 
-# Macros placed so far
-set hub_east [expr {double([$die xMax]) / $dbu}]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  switch -glob $master {
-    fakeregfile_128x64 { set byte_box $box }
-    fakeregfile_64x64 { set match_box $box }
-    fakeram7_2048x39 {
-      if {[$inst getOrient] in {R270 MXR90}} {
-        set hub_east [expr {min($hub_east, double([$box xMin]) / $dbu)}]
-      }
-    }
-  }
+# Hub boundaries
+# The pins are placed before the macros, so the hub is found as the macro
+# script will leave it: upright banks down from the core's top edge, lying
+# banks in from its east edge.
+set core_top 0
+set core_east 0
+foreach row [$block getRows] {
+  set core_top [expr {max($core_top, [[$row getBBox] yMax])}]
+  set core_east [expr {max($core_east, [[$row getBBox] xMax])}]
 }
-if {![info exists byte_box] || ![info exists match_box]} {
-  error "pins.tcl: place the stream buffers first"
-}
+set bank_length [[$db findMaster fakeram7_2048x39] getHeight]
+set hub_north [expr {double($core_top - $bank_length) / $dbu}]
+set hub_east [expr {double($core_east - $bank_length) / $dbu}]
+set byte_length [expr {double([[$db findMaster fakeregfile_128x64] getHeight]) / $dbu}]
+set match_length [expr {double([[$db findMaster fakeregfile_64x64] getHeight]) / $dbu}]
 
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set input_stream [lsearch -all -inline -glob $ports s_axis_*]
@@ -31,14 +27,13 @@ set output_stream [lsearch -all -inline -glob $ports m_axis_*]
 set scan [lsearch -all -inline -glob $ports scan_*]
 
 # Streams
-# The segment input spans the byte buffer and the match output the match
-# buffer, each reaching 24 um beyond it, and they meet between the two.
-set reach 24.0
-set boundary [expr {([$byte_box yMax] + [$match_box yMin]) / 2.0 / $dbu}]
-set input_low [expr {max(0.0, double([$byte_box yMin]) / $dbu - $reach)}]
-set output_high [expr {min($die_height, double([$match_box yMax]) / $dbu + $reach)}]
-set_io_pin_constraint -pin_names $input_stream -region left:$input_low-$boundary
-set_io_pin_constraint -pin_names $output_stream -region left:$boundary-$output_high
+# The byte buffer sits just south of the hub's north boundary and the match
+# buffer just north of it. Each stream takes twice its buffer's length of the
+# west edge on its own side of that line.
+set input_low [expr {$hub_north - 2 * $byte_length}]
+set output_high [expr {$hub_north + 2 * $match_length}]
+set_io_pin_constraint -pin_names $input_stream -region left:$input_low-$hub_north
+set_io_pin_constraint -pin_names $output_stream -region left:$hub_north-$output_high
 
 # Clocks and resets
 # clk_core comes in under the middle of the hub, where its trunk starts.
@@ -57,5 +52,4 @@ place_pin -pin_name rst_pkt_n -layer $vertical -location [list [expr {$pkt_x + $
 set scan_east [expr {$hub_east - 4.0}]
 set_io_pin_constraint -pin_names $scan -region bottom:4-$scan_east
 
-place_pins -hor_layers $horizontal -ver_layers $vertical \
-  -exclude top:* -exclude right:*
+place_pins -hor_layers $horizontal -ver_layers $vertical -exclude top:* -exclude right:*
