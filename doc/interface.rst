@@ -221,7 +221,10 @@ Resets
 
 Both resets are asynchronous at the port and may be asserted at any time. A
 reset must stay low for at least four ``clk_pkt`` cycles while both clocks run.
-Both clocks must run while a reset is released.
+Both clocks must run while a reset is released. Each reset is synchronized
+into both clock domains, so it acts three clock cycles after the port goes low,
+and ``assertion`` below means from then on. A beat taken by the input in those
+cycles is dropped with the rest.
 
 ============  ==========================================================================
 Reset         Effect
