@@ -12,6 +12,7 @@
     "rtl/sunshine_reset_ctrl.sv",
     "rtl/sunshine_ingress.sv",
     "rtl/sunshine_egress.sv",
+    "rtl/sunshine_find_first.sv",
     "rtl/sunshine_buffer_ctrl.sv",
     "rtl/sunshine_config.sv",
     "rtl/sunshine_segment_table.sv",
@@ -29,11 +30,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_pkt", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_pkt",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_pkt_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_core_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pkt_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_core_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sunshine_dfa_tb",
     "files": [
@@ -43,16 +62,40 @@
       "tb/macros/fakeregfile_64x64.sv",
       "tb/sunshine_dfa_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sunshine_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sunshine_dfa_func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["GenPM, a Generalized Pattern Matching micro-engine"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sunshine_dfa_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "GenPM, a Generalized Pattern Matching micro-engine"
+    ]
+  }
 }
