@@ -73,7 +73,7 @@ create_blockage -region [list $notch_x $notch_y $die_width $die_height]
 if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
   source $::env(MAKE_TRACKS)
 } else {
-  source $::env(PLATFORM_DIR)/make_tracks.tcl
+  make_tracks
 }
 
 puts [format "Floorplan: die %.3f x %.3f um, notch from x %.3f y %.3f" \

@@ -44,11 +44,13 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gate test enables
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
+}
+foreach inst $gates {
   set enable [$inst findITerm SE]
   set old [$enable getNet]
   if {$old ne $scan_enable} {
@@ -58,14 +60,13 @@ foreach inst [$block getInsts] {
       set driver [[lindex [$old getITerms] 0] getInst]
       if {[string match TIE* [[$driver getMaster] getName]]} {
         odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
       }
-      odb::dbNet_destroy $old
     }
   }
-  incr gates
 }
 
-puts "Scan swap: $swapped flops now SDFH, $gates clock gates enabled by scan_en"
+puts "Scan swap: $swapped flops now SDFH, [llength $gates] clock gates enabled by scan_en"
 if {[llength $others] > 0} {
   puts "Scan swap: [llength $others] flops have no scan twin: [lrange $others 0 9]"
 }
