@@ -3,7 +3,7 @@ module sunshine_bank_port (
   input  logic clk,
   input  logic scan_en,
 
-  // Stage 4: read request from the address crossbar
+  // Stage 4 read request
   input  logic read,
   input  logic [10:0] read_address,
   input  logic read_half,

@@ -204,7 +204,7 @@ module sunshine_context_file #(
 
   assign idle = !(|busy);
 
-  // Read ports: one-hot select, AND-OR per bit
+  // One-hot read ports
   always_comb begin
     for (int i = 0; i < READ_W; i++) begin
       for (int c = 0; c < CONTEXTS; c++) begin

@@ -1,4 +1,4 @@
-// One walk lane: its own class-map copy and the pipeline registers that carry a step from the context
+// A walk lane holds its own class-map copy and the pipeline registers that carry a step from the context
 // read (stage 2) to the write-back (stage 7). The lane classifies the byte, forms the bank word address
 // and half from the row and class, and in stage 7 raises the record request. A request that is not
 // accepted turns the step into a replay, which only clears the context's in-flight bit.
@@ -14,7 +14,7 @@ module sunshine_lane #(
   input  logic [7:0] map_address,
   input  logic [31:0] map_data,
 
-  // Stage 2: pick and context read
+  // Stage 2 pick and context read
   input  logic pick_valid,
   input  logic [CONTEXTS-1:0] pick_select,
   input  logic [2:0] pick_bank,
@@ -25,19 +25,19 @@ module sunshine_lane #(
   input  logic [6:0] read_segment,
   input  logic read_done,
 
-  // Stage 4: bank read
+  // Stage 4 bank read
   output logic issue_valid,
   output logic [2:0] issue_bank,
   output logic [10:0] issue_address,
   output logic issue_half,
 
-  // Stage 6: bank result
+  // Stage 6 bank result
   output logic [2:0] return_bank,
   input  logic [15:0] return_entry,
   input  logic return_corrected,
   input  logic return_uncorrectable,
 
-  // Stage 7: record, event and write-back
+  // Stage 7 record, event and write-back
   output logic record_request,
   output logic [6:0] record_segment,
   output logic [63:0] record_data,
@@ -92,7 +92,7 @@ module sunshine_lane #(
   logic stage7_request;
   logic walked;
 
-  // Stage 2: context id and class-map read
+  // Stage 2 context id and class-map read
   always_comb begin
     pick_context = 6'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -140,7 +140,7 @@ module sunshine_lane #(
     end
   end
 
-  // Stage 3: class and bank word address
+  // Stage 3 class and bank word address
   assign byte_class = class_word[8*stage3.group +: 6];
   assign entry_offset = stage3_row + {6'd0, byte_class};
 
@@ -152,7 +152,7 @@ module sunshine_lane #(
     end
   end
 
-  // Stage 4: issue
+  // Stage 4 issue
   assign issue_valid = stage4_valid;
   assign issue_bank = stage4.bank;
   assign issue_address = stage4_address;
@@ -164,14 +164,14 @@ module sunshine_lane #(
     end
   end
 
-  // Stage 5: bank read
+  // Stage 5 bank read
   always_ff @(posedge clk) begin
     if (stage5_valid) begin
       stage6 <= stage5;
     end
   end
 
-  // Stage 6: return
+  // Stage 6 return
   assign return_bank = stage6.bank;
 
   always_ff @(posedge clk) begin
@@ -196,7 +196,7 @@ module sunshine_lane #(
     end
   end
 
-  // Stage 7: record and event
+  // Stage 7 record and event
   assign walked = stage7_valid && !(stage7_request && !record_accept);
 
   assign record_request = stage7_request;
@@ -209,7 +209,7 @@ module sunshine_lane #(
   assign event_corrected = stage7_corrected;
   assign event_uncorrectable = stage7_uncorrectable;
 
-  // Stage 7: write-back
+  // Stage 7 write-back
   assign write_valid = stage7_valid;
   assign write_context = stage7_context;
   assign write_walked = walked;

@@ -1,7 +1,8 @@
-// Stage 1 of the walk loop: picks up to four ready contexts whose next reads fall in distinct banks.
+// Stage 1 of the walk loop picks up to four ready contexts whose next reads fall in distinct banks.
 // Each bank has its own round-robin arbiter over the contexts that want it, and a rotating priority
 // over the banks then grants at most four of the eight bank winners. The granted bank of rank k goes
-// to lane k, so the picks leave in one-hot form for the context file's read ports.
+// to lane k, and each lane's pick leaves as a one-hot context vector that drives a read port of the
+// context file directly.
 module sunshine_scheduler #(
   parameter int CONTEXTS = 32
 ) (

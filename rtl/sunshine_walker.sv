@@ -1,6 +1,7 @@
-// Walker hub: the context file, the scheduler, four lanes with their class maps and the eight transition
-// banks, joined in a seven-stage loop (pick, read, class, issue, bank, return, update). A context picked
-// in one cycle is written back six cycles later and can be picked again in the cycle after that.
+// The walker hub joins the context file, the scheduler, four lanes with their class maps and the
+// eight transition banks in a seven-stage loop (pick, read, class, issue, bank, return, update).
+// A context picked in one cycle is written back six cycles later and can be picked again in the
+// cycle after that.
 module sunshine_walker #(
   parameter int CONTEXTS = 32
 ) (
