@@ -379,9 +379,9 @@ foreach inst [$block getInsts] {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set driver [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [$driver getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [$driver getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
-        set inverted [expr {$inverted ^ [string match INV* [$driver getName]]}]
+        set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [$driver getName]]}]
       }
     }
     set net $next
