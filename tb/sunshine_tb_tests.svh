@@ -1,0 +1,550 @@
+// Runs of the testbench, chosen by +test=NAME
+
+  // Sustained workload from the model's files, then one flow alone for the loop latency
+  task automatic test_workload();
+    real cycles;
+    real loop;
+    int base;
+    start_bench();
+    check_model_codewords();
+    read_beats("tests/cases/tables_load.hex");
+    read_beats("tests/cases/workload_input.hex");
+    read_model_expected("tests/cases/workload_expected.hex");
+    if (model_expected.size() == 0) begin
+      fail("the model's expected records are missing");
+    end
+    model_compare = 1'b1;
+    wait_idle(200000, "workload");
+    model_compare = 1'b0;
+    if (model_expected.size() != 0) begin
+      fail($sformatf("%0d records of the model's file never came", model_expected.size()));
+    end
+    cycles = core_cycles(first_data_time, last_end_time);
+    $display("workload: %0d bytes walked in %0.1f core cycles, %0d segments, %0d matches",
+             reference.bytes_walked, cycles, reference.segments, reference.match_count);
+    $display("FIGURE bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+    print_bank_spread();
+
+    base = end_times.size();
+    for (int n = 0; n < 6; n++) begin
+      send(data_segment(0, 1'b0, 64));
+    end
+    wait_idle(20000, "single-flow phase");
+    loop = core_cycles(end_times[base + 2], end_times[base + 5]) / (3 * 64);
+    $display("FIGURE loop_cycles %0.2f", loop);
+    if (loop > 7.1 || loop < 6.9) begin
+      fail($sformatf("one flow walks a byte every %0.2f core cycles, not every 7", loop));
+    end
+  endtask
+
+  // Sustained traffic on the group whose random bytes accept at a known share
+  task automatic test_accept_rate();
+    bit [63:0] commands[$];
+    real cycles;
+    start_bench();
+    read_beats("tests/cases/tables_load.hex");
+    read_start_rows();
+    for (int c = 0; c < 32; c++) begin
+      commands.push_back(command_context(6'(c), 1'b1, 2'd2, start_lines[64 * 2 + c][14:0]));
+    end
+    send(config_packet(commands));
+    for (int round = 0; round < 20; round++) begin
+      for (int flow = 0; flow < 32; flow++) begin
+        send(data_segment(flow, round == 0, $urandom_range(64, 8)));
+      end
+    end
+    wait_idle(200000, "accept-rate workload");
+    cycles = core_cycles(first_data_time, last_end_time);
+    $display("accept rate: %0d bytes walked in %0.1f core cycles, %0d matches", reference.bytes_walked, cycles,
+             reference.match_count);
+    $display("FIGURE accept_rate_percent %0.2f", 100.0 * reference.match_count / reference.bytes_walked);
+    $display("FIGURE accept_bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+  endtask
+
+  // Next word arriving while the last byte of the word before is in flight
+  task automatic test_wake();
+    sunshine_tb_packet first;
+    sunshine_tb_packet second;
+    int trial = 0;
+    int waited;
+    int low;
+    int high;
+    start_bench();
+    load_random_tables(35);
+    traffic(32, 4, 12);
+    wait_idle(20000, "warm-up traffic");
+
+    for (int first_bytes = 1; first_bytes <= 8; first_bytes += 7) begin
+      low = (first_bytes == 1) ? 0 : 34;
+      high = (first_bytes == 1) ? 14 : 56;
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int delay = low; delay <= high; delay++) begin
+          if (variant == 0) begin
+            first = data_segment(trial % 32, 1'b0, first_bytes + 8);
+            first.keep[0] = 8'((16'd1 << first_bytes) - 16'd1);
+            first.delay[1] = delay;
+            send(first);
+          end else begin
+            first = data_segment(trial % 32, 1'b0, first_bytes);
+            second = data_segment(trial % 32, variant == 2, 8);
+            second.delay[0] = delay;
+            send(first);
+            send(second);
+          end
+          waited = 0;
+          @(negedge clk_pkt);
+          while (!input_idle() || output_owed()) begin
+            @(negedge clk_pkt);
+            waited++;
+            if (waited > delay + 300) begin
+              fail($sformatf("flow %0d stalled with its next word present (variant %0d, %0d bytes, delay %0d)",
+                             trial % 32, variant, first_bytes, delay));
+              finish_bench();
+            end
+          end
+          trial++;
+        end
+      end
+    end
+    $display("wake: %0d trials", trial);
+
+    // Bursty traffic on every flow, each with a bounded wait
+    gap_percent = 60;
+    traffic(256, 1, 16, 30);
+    wait_idle(60000, "bursty traffic");
+    gap_percent = 0;
+  endtask
+
+  // Segment boundaries of one flow at every byte of the boundary word
+  task automatic test_boundary();
+    int pair = 0;
+    start_bench();
+    load_random_tables(30);
+    for (int split = 0; split <= 30; split += 30) begin
+      for (int flow_start = 0; flow_start < 2; flow_start++) begin
+        for (int length = 1; length <= 24; length++) begin
+          send(data_segment(pair % 32, 1'b0, length, split));
+          send(data_segment(pair % 32, 1'(flow_start), $urandom_range(20, 1), split));
+          send(data_segment(pair % 32, 1'b0, $urandom_range(12, 1), split));
+          pair++;
+        end
+      end
+    end
+    wait_idle(100000, "boundary pairs");
+    $display("boundary: %0d segment pairs", pair);
+  endtask
+
+  // Every byte accepts on half the flows, with m_axis stalled for long stretches
+  task automatic test_storm();
+    bit [63:0] commands[$];
+    bit running = 1'b1;
+    start_bench();
+    build_random_tables(30);
+    tables.random_group(3, 8, 8, 100, 1'b1);
+    tables.load_commands(commands);
+    for (int c = 0; c < 32; c++) begin
+      commands.push_back(command_context(6'(c), 1'b1, (c < 16) ? 2'd3 : 2'(c % 3), tables.start_row(
+                         (c < 16) ? 3 : c % 3, c)));
+    end
+    send(config_packet(commands));
+    traffic(128, 8, 48);
+    fork
+      begin
+        while (running) begin
+          ready_force_low = 1'b1;
+          wait_cycles($urandom_range(1200, 200));
+          ready_force_low = 1'b0;
+          ready_percent = 70;
+          wait_cycles($urandom_range(400, 50));
+        end
+      end
+    join_none
+    wait_idle(200000, "match storm");
+    running = 1'b0;
+    ready_force_low = 1'b0;
+    ready_percent = 100;
+    if (!input_stalled) begin
+      fail("s_axis_tready never fell during the match storm");
+    end
+    $display("storm: %0d match records, input stalled %0d cycles", reference.match_count, input_stall_cycles);
+  endtask
+
+  // Contexts again after a reset, and traffic that checks the tables survived
+  task automatic reconfigure_and_check(int segments);
+    bit [63:0] commands[$];
+    context_commands(commands, 0, 31);
+    send(config_packet(commands));
+    traffic(segments, 1, 40, 20);
+  endtask
+
+  task automatic wait_records(longint count);
+    longint target = records_taken + count;
+    int waited = 0;
+    while (records_taken < target && waited < 20000) begin
+      @(negedge clk_pkt);
+      waited++;
+    end
+  endtask
+
+  // Cut an output packet: a match taken, another presented, then the reset with m_axis stalled
+  task automatic cut_output_packet(bit core);
+    int waited = 0;
+    ready_force_low = 1'b1;
+    send(data_segment(3, 1'b1, 48));
+    while (!(last_taken_valid && !last_taken[64] && last_taken[61:56] == 6'd3 && previous_valid &&
+             !previous_record[64]) && waited < 20000) begin
+      @(posedge clk_pkt);
+      ready_force_low = !(previous_valid && $urandom_range(3) == 0);
+      waited++;
+    end
+    ready_force_low = 1'b1;
+    if (waited >= 20000) begin
+      fail("the output packet could not be cut");
+    end
+    if (core) begin
+      reset_core(4);
+    end else begin
+      reset_pkt(4);
+    end
+    wait_cycles(6);
+    ready_force_low = 1'b0;
+  endtask
+
+  task automatic test_reset_core();
+    bit [63:0] commands[$];
+    longint aborted_before;
+    start_bench();
+    build_random_tables(30);
+    tables.random_group(3, 8, 8, 100, 1'b1);
+    tables.load_commands(commands);
+    context_commands(commands, 0, 31);
+    send(config_packet(commands));
+    traffic(64, 1, 40, 20);
+    wait_idle(60000, "first traffic");
+
+    step("Mid-traffic, minimum pulse, new packet offered in the first cycle after release");
+    ready_percent = 80;
+    traffic(96, 8, 40, 20);
+    wait_records(60);
+    input_hold = 1'b1;
+    while (have_packet) begin
+      @(negedge clk_pkt);
+    end
+    send_queue.delete();
+    reconfigure_and_check(64);
+    reset_core(4);
+    ready_percent = 100;
+    wait_idle(60000, "traffic after a core reset between packets");
+
+    step("Output packet cut by the reset: the presented match stays, then an aborted end record");
+    aborted_before = aborted_seen;
+    cut_output_packet(1'b1);
+    reconfigure_and_check(32);
+    wait_idle(60000, "traffic after a cut output packet");
+    if (aborted_seen == aborted_before) begin
+      fail("no aborted end record after the core reset cut an output packet");
+    end
+
+    step("Data segment cut by the reset: its rest is taken and dropped");
+    gap_percent = 50;
+    send(data_segment(5, 1'b0, 240));
+    while (!(have_packet && active_packet.size() == 30 && beat_index >= 10)) begin
+      @(negedge clk_pkt);
+    end
+    reset_core(4);
+    reconfigure_and_check(48);
+    gap_percent = 0;
+    wait_idle(60000, "traffic after a cut data segment");
+
+    step("Configuration packet cut by the reset: beats after the release would be visible if applied");
+    commands.delete();
+    tables.same_commands(60, commands);
+    gap_percent = 50;
+    send(config_packet(commands));
+    while (!(have_packet && active_packet.user[1] && beat_index >= 20)) begin
+      @(negedge clk_pkt);
+    end
+    poison_on_release = 1'b1;
+    reset_core(4);
+    poison_on_release = 1'b0;
+    gap_percent = 0;
+    commands.delete();
+    context_commands(commands, 0, 15);
+    send(config_packet(commands));
+    traffic(96, 1, 40, 20);
+    wait_idle(60000, "traffic after a cut configuration packet");
+
+    step("Long pulse in heavy traffic, then two resets in quick succession");
+    ready_percent = 60;
+    reconfigure_and_check(96);
+    wait_records(40);
+    reset_core(120);
+    reconfigure_and_check(64);
+    wait_records(30);
+    reset_core(4);
+    wait_cycles(3);
+    reset_core(5);
+    ready_percent = 100;
+    reconfigure_and_check(64);
+    wait_idle(60000, "traffic after repeated core resets");
+  endtask
+
+  task automatic test_reset_pkt();
+    bit [63:0] commands[$];
+    start_bench();
+    build_random_tables(30);
+    tables.random_group(3, 8, 8, 100, 1'b1);
+    tables.load_commands(commands);
+    context_commands(commands, 0, 31);
+    send(config_packet(commands));
+    traffic(64, 1, 40, 20);
+    wait_idle(60000, "first traffic");
+
+    step("Mid-traffic, minimum pulse, new packet in the first cycle after release");
+    ready_percent = 80;
+    traffic(96, 8, 40, 20);
+    wait_records(60);
+    reset_pkt(4);
+    reconfigure_and_check(64);
+    ready_percent = 100;
+    wait_idle(60000, "traffic after an interface reset");
+
+    step("Output packet cut: no end record closes it");
+    cut_output_packet(1'b0);
+    reconfigure_and_check(32);
+    wait_idle(60000, "traffic after a cut output packet");
+
+    step("Input packets cut: the source drops them");
+    gap_percent = 50;
+    send(data_segment(5, 1'b0, 240));
+    while (!(have_packet && active_packet.size() == 30 && beat_index >= 10)) begin
+      @(negedge clk_pkt);
+    end
+    reset_pkt(4);
+    reconfigure_and_check(48);
+    wait_idle(60000, "traffic after a cut data segment");
+    commands.delete();
+    tables.same_commands(60, commands);
+    send(config_packet(commands));
+    while (!(have_packet && active_packet.user[1] && beat_index >= 20)) begin
+      @(negedge clk_pkt);
+    end
+    reset_pkt(4);
+    gap_percent = 0;
+    reconfigure_and_check(64);
+    wait_idle(60000, "traffic after a cut configuration packet");
+
+    step("Long pulse in heavy traffic");
+    ready_percent = 60;
+    reconfigure_and_check(96);
+    wait_records(40);
+    reset_pkt(150);
+    ready_percent = 100;
+    reconfigure_and_check(64);
+    wait_idle(60000, "traffic after a long interface reset");
+  endtask
+
+  // Segments with no byte, empty beats, bad masks and an out-of-range tid, each followed by normal traffic
+  function automatic bit [7:0] bad_mask();
+    bit [7:0] mask;
+    do begin
+      mask = 8'($urandom());
+    end while (mask == 8'd0 || mask_contiguous(mask));
+    return mask;
+  endfunction
+
+  task automatic test_empty();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int flow;
+    int kind;
+    int beat;
+    start_bench();
+    load_random_tables(35);
+    traffic(32, 8, 24);
+    wait_idle(20000, "first traffic");
+
+    for (int n = 0; n < 360; n++) begin
+      flow = $urandom_range(31);
+      kind = n % 10;
+      case (kind)
+        0: packet = data_segment(flow, 1'b0, 0);
+        1: begin
+          packet = data_segment(flow, 1'b0, 0);
+          repeat ($urandom_range(3, 1)) begin
+            packet.add_beat({$urandom(), $urandom()}, 8'd0);
+          end
+        end
+        2: begin
+          packet = data_segment(flow, 1'($urandom()), $urandom_range(24, 1), 20);
+          packet.add_beat({$urandom(), $urandom()}, 8'd0);
+        end
+        3: begin
+          packet = data_segment(flow, 1'($urandom()), $urandom_range(32, 9), 20);
+          for (int extra = 0; extra < 2; extra++) begin
+            beat = $urandom_range(packet.size() - 1);
+            packet.data.insert(beat, {$urandom(), $urandom()});
+            packet.keep.insert(beat, 8'd0);
+            packet.delay.insert(beat, 0);
+          end
+        end
+        4: begin
+          packet = data_segment(flow, 1'b0, $urandom_range(40, 1));
+          beat = $urandom_range(packet.size() - 1);
+          packet.keep[beat] = bad_mask();
+        end
+        5: begin
+          packet = data_segment(flow, 1'b1, $urandom_range(40, 9));
+          beat = $urandom_range(packet.size() - 1, 1);
+          packet.keep[beat] = bad_mask();
+        end
+        6: begin
+          packet = data_segment(63, 1'($urandom()), $urandom_range(40, 1), 20);
+          if ($urandom_range(1)) begin
+            packet.keep[$urandom_range(packet.size() - 1)] = bad_mask();
+          end
+        end
+        7: packet = data_segment(63, 1'($urandom()), 0);
+        8: begin
+          commands.delete();
+          commands.push_back(command_context(6'd63, 1'b1, 2'($urandom()), 15'($urandom())));
+          send(config_packet(commands));
+          packet = data_segment(63, 1'b0, $urandom_range(16, 1));
+        end
+        default: packet = data_segment(flow, 1'b1, $urandom_range(24, 1), 20);
+      endcase
+      send(packet);
+      send(data_segment(flow, 1'b0, $urandom_range(16, 1), 20));
+    end
+    wait_idle(100000, "empty and discarded segments");
+    $display("empty: %0d mask, %0d tid discards", reference.discarded[FLAG_MASK - 16],
+             reference.discarded[FLAG_TID - 16]);
+  endtask
+
+  // Contexts unconfigured by reset, by command, and never configured
+  task automatic test_unconfigured();
+    bit [63:0] commands[$];
+    start_bench();
+    build_random_tables(35);
+    tables.load_commands(commands);
+    context_commands(commands, 0, 15);
+    commands.push_back(command_context(6'd7, 1'b1, 2'd2, tables.start_row(2, 3)));
+    send(config_packet(commands));
+    traffic(96, 1, 32, 20);
+    wait_idle(60000, "traffic with half the contexts configured");
+
+    // Core reset: every context unconfigured, flow start or not
+    reset_core(4);
+    for (int flow = 0; flow < 32; flow++) begin
+      send(data_segment(flow, 1'(flow % 2), $urandom_range(24, 1)));
+    end
+    wait_idle(20000, "traffic after the core reset");
+
+    // Reconfigured with other groups: walks from the new start row at offset 0 without a flow start
+    commands.delete();
+    for (int c = 0; c < 8; c++) begin
+      commands.push_back(command_context(6'(c), 1'b1, 2'((c + 1) % 4), tables.start_row((c + 1) % 4, c + 5)));
+    end
+    send(config_packet(commands));
+    traffic(96, 1, 32, 20);
+    wait_idle(60000, "traffic after reconfiguring");
+
+    // Disabled by command, out-of-range context ignored, reconfigured in mid-flow
+    commands.delete();
+    for (int c = 0; c < 4; c++) begin
+      commands.push_back(command_context(6'(c), 1'b0, 2'($urandom()), 15'($urandom())));
+    end
+    commands.push_back(command_context(6'd63, 1'b1, 2'd1, tables.start_row(1, 0)));
+    commands.push_back(command_context(6'd5, 1'b1, 2'd0, tables.start_row(0, 9)));
+    send(config_packet(commands));
+    traffic(64, 1, 32, 20);
+    send(data_segment(63, 1'b0, 12));
+    wait_idle(60000, "traffic after disabling contexts");
+
+    // Interface reset: unconfigured again until the next context command
+    reset_pkt(4);
+    traffic(32, 1, 16);
+    wait_idle(20000, "traffic after the interface reset");
+    reconfigure_and_check(96);
+    wait_idle(60000, "traffic after reconfiguring everything");
+  endtask
+
+  // Configuration packets between segments of active flows
+  task automatic test_config();
+    bit [63:0] commands[$];
+    bit [7:0] alphabet[$];
+    bit [2:0] bank;
+    bit [11:0] index;
+    int flow;
+    int group;
+    start_bench();
+    load_random_tables(30);
+    for (int v = 0; v < 16; v++) begin
+      alphabet.push_back(8'(v * 7 + 3));
+    end
+    for (int round = 0; round < 90; round++) begin
+      for (int n = $urandom_range(10, 2); n > 0; n--) begin
+        send(data_segment($urandom_range(31), 1'b0, $urandom_range(40, 1), 20, 16));
+      end
+      commands.delete();
+      tables.edit_classes_of(alphabet, 2, commands);
+      group = $urandom_range(3);
+      tables.edit_entries(group, 3, commands);
+
+      // Two writes to one word: the later one stands
+      tables.pick_entry(group, bank, index);
+      commands.push_front(command_bank_word(bank, index[11:1], $urandom()));
+      commands.push_back(tables.word_command(bank, index[11:1]));
+
+      // Context changes: new group and start row, or off for a while
+      flow = $urandom_range(31);
+      if (round % 3 == 0) begin
+        group = $urandom_range(3);
+        commands.push_back(command_context(6'(flow), 1'b1, 2'(group), tables.start_row(group, $urandom_range(1000))));
+      end else if (round % 3 == 1) begin
+        commands.push_back(command_context(6'(flow), 1'b0, 2'd0, 15'd0));
+      end else begin
+        for (int c = 0; c < 32; c += 5) begin
+          commands.push_back(command_context(6'(c), 1'b1, 2'(c % 4), tables.start_row(c % 4, c)));
+        end
+      end
+      send(config_packet(commands));
+
+      // Beats that must be ignored: a short mask and unknown opcodes
+      if (round % 4 == 0) begin
+        send(config_packet(commands));
+        send_queue[$].keep[0] = 8'h7F;
+        send_queue[$].data[0] = command_class_map(alphabet[0], $urandom());
+        send_queue[$].data[send_queue[$].size() - 1] = {4'(($urandom_range(11) + 5) % 16), 60'($urandom())};
+      end
+    end
+    wait_idle(200000, "configuration between segments");
+  endtask
+
+  // Single, double and triple bit errors written raw, then cleared
+  task automatic test_ecc();
+    bit [63:0] commands[$];
+    start_bench();
+    load_random_tables(40);
+    traffic(32, 8, 24);
+    wait_idle(20000, "first traffic");
+    for (int bits = 1; bits <= 3; bits++) begin
+      commands.delete();
+      tables.inject_errors(2, 4, bits, commands);
+      tables.inject_errors(0, 10, bits, commands);
+      tables.inject_errors(1, 6, bits, commands);
+      send(config_packet(commands));
+      traffic(128, 4, 40, 20);
+      wait_idle(60000, $sformatf("traffic over %0d-bit errors", bits));
+    end
+    commands.delete();
+    tables.clear_errors(commands);
+    send(config_packet(commands));
+    traffic(64, 4, 40);
+    wait_idle(60000, "traffic after the errors were cleared");
+    $display("ecc: %0d corrected and %0d uncorrectable reads", reference.corrected_reads,
+             reference.uncorrectable_reads);
+    if (reference.corrected_reads == 0 || reference.uncorrectable_reads == 0) begin
+      fail("the error traffic did not reach both corrected and uncorrectable words");
+    end
+  endtask
