@@ -190,6 +190,7 @@ class Tables:
     def __init__(self):
         self.class_map = [0] * 256
         self.banks = [[None] * BANK_WORDS for _ in range(BANKS)]
+        self.reads = [0] * BANKS
 
     @classmethod
     def from_files(cls, cases=CASES):
@@ -204,6 +205,7 @@ class Tables:
         bank = row >> 12
         entry = ((row & 0xFFF) + klass) % BANK_ENTRIES
         codeword = self.banks[bank][entry >> 1]
+        self.reads[bank] += 1
         if codeword is None:
             raise ValueError(f"walk reads bank {bank} word {entry >> 1}, which was never written")
         data, outcome = decode(codeword)
@@ -340,6 +342,7 @@ def write_workload(name, cases=CASES):
     model = Model(Tables())
     model.run(read_beats(cases / "tables_load.hex"))
     records = model.run(beats)
+    spread = " ".join(f"{100 * count / sum(model.tables.reads):.1f}" for count in model.tables.reads)
 
     segments = sum(1 for beat in beats if beat.last and not beat.user & 2)
     walked = sum(beat.keep.bit_length() for beat in beats if not beat.user & 2)
@@ -354,6 +357,7 @@ def write_workload(name, cases=CASES):
         f"starts at start_rows.hex line {64 * group}+f)",
         "The first segment of every flow carries the flow start (tuser bit 0)",
         f"{len(beats)} beats, {segments} data segments, {walked} bytes walked, {matches} of them accept",
+        f"Bank reads of the walk, banks 0 to 7 (%): {spread}",
         "One beat a line, 88 bits with underscores between the fields:",
         "  87:80  tid",
         "  79:76  tuser (bit 0 flow start, bit 1 configuration packet)",
@@ -372,8 +376,8 @@ def write_workload(name, cases=CASES):
         "                18 mask, 19 tid, 20 unconfigured, 21 aborted), other bits 0",
         "A line of all ones follows the last record",
     ], [f"{record:016x}" for record in records] + ["ffffffffffffffff"])
-    print(f"{name}: group {group}, {len(beats)} beats, {segments} segments, {walked} bytes, "
-          f"{matches} match records, accept rate {matches / walked:.5f}")
+    return (f"{name}: group {group}, {len(beats)} beats, {segments} segments, {walked} bytes, "
+            f"{matches} match records, accept rate {matches / walked:.5f}, bank reads (%) {spread}")
 
 
 def main(arguments):
@@ -384,7 +388,7 @@ def main(arguments):
     options = parser.parse_args(arguments)
     if options.workload:
         for name in WORKLOADS:
-            write_workload(name, options.cases)
+            print(write_workload(name, options.cases))
     if options.input:
         model = Model(Tables())
         model.run(read_beats(Path(options.cases) / "tables_load.hex"))
