@@ -13,6 +13,7 @@ from model.sunshine_model import (BANKS, BANK_ENTRIES, BANK_WORDS, CASES, GROUPS
                                   Tables, bank_word_command, class_map_command, config_beats, encode,
                                   pack_beat, write_hex)
 
+# Groups matched in either case
 CASELESS_GROUPS = (0, 3)
 CLASSES = 64
 ROWS_PER_BANK = BANK_ENTRIES // ROW_ENTRIES
@@ -143,7 +144,7 @@ class Layout:
         return row
 
     def target(self, group, row, state):
-        """Row that a transition from row enters; start means the copy in the next bank."""
+        """Row entered from row. A return to start enters the start copy in the next bank."""
         if state == 0:
             return self.start_rows[group][((row >> 12) + 1) % BANKS]
         return self.rows[group][state]

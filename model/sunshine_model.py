@@ -229,17 +229,26 @@ class Model:
     contexts: int = CONTEXTS
 
     def __post_init__(self):
+        self.pending = []
         self.reset()
 
-    def reset(self):
-        """Either reset: tables stay, contexts and segment numbers do not."""
+    def reset(self, interface=True):
+        """Tables stay through either reset, contexts and segment numbers do not.
+
+        Records cut off by a reset depend on timing, so the caller gives only the beats that were taken.
+        """
         self.context = [Context() for _ in range(self.contexts)]
         self.segment = 0
+        self.dropping = not interface and bool(self.pending)
         self.pending = []
 
     def run(self, beats):
         records = []
         for beat in beats:
+            # Rest of a packet cut by a core reset
+            if self.dropping:
+                self.dropping = not beat.last
+                continue
             self.pending.append(beat)
             if beat.last:
                 packet, self.pending = self.pending, []

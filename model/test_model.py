@@ -142,6 +142,8 @@ def test_start_copies_and_returns(cases):
 
 def test_load_covers_every_read(cases):
     model = loaded_model(cases)
+    image = Tables.from_files(cases)
+    assert image.class_map == model.tables.class_map
     layout = rule_compiler.compile_groups(cases)
     for group, dfa in enumerate(layout.groups):
         rows = layout.start_rows[group] + [layout.rows[group][state] for state in dfa.order[1:]]
@@ -149,8 +151,8 @@ def test_load_covers_every_read(cases):
             for byte in range(256):
                 klass = (model.tables.class_map[byte] >> (8 * group)) & 0x3F
                 entry, outcome = model.tables.read_entry(row, klass)
-                assert outcome == OK
-                assert (entry >> 12) & 7 == (layout.entries[row >> 12][(row & 0xFFF) + klass] >> 12) & 7
+                assert outcome == OK and (entry, outcome) == image.read_entry(row, klass)
+                assert entry == layout.entries[row >> 12][(row & 0xFFF) + klass]
 
 
 def test_accept_share_of_group_two(cases):
@@ -245,6 +247,18 @@ def test_configuration_packets(cases):
     configure(model, 7, 2, start_rows[128 + 7])
     model.reset()
     assert model.run(data_beats(7, b"'")) == [end_record(7, 0, FLAG_UNCONFIGURED)]
+
+    # A core reset drops the rest of a cut packet, an interface reset starts framing afresh
+    configure(model, 7, 2, start_rows[128 + 7])
+    beats = data_beats(7, b"'" * 20, start=True)
+    assert model.run(beats[:2]) == []
+    model.reset(interface=False)
+    assert model.run(beats[2:]) == []
+    configure(model, 7, 2, start_rows[128 + 7])
+    assert model.run(beats[:2]) == []
+    model.reset()
+    records = model.run(beats[2:])
+    assert records == [end_record(7, 0, FLAG_UNCONFIGURED)]
 
 
 def test_error_correction(cases):
