@@ -56,7 +56,9 @@ with ``s_axis_tkeep`` set, from byte 0 up. A beat with ``s_axis_tkeep`` equal to
 If ``s_axis_tuser[0]`` is high, the segment starts a new flow. Its first byte is
 walked from the context's start row, and byte offsets count from 0 again. If it
 is low, the walk continues from the state and offset that the flow's previous
-segment left.
+segment left. A flow start takes effect with the segment's first walked byte, so
+an empty segment, or one discarded before its first byte, leaves the flow as it
+was.
 
 Each data segment gives, on the output stream and in arrival order of segments,
 its match records in byte order and then exactly one end record.
@@ -73,7 +75,8 @@ a beat whose ``s_axis_tkeep`` is not contiguous from    the beats before it  ``m
 byte 0 (for example ``8'b0000_0101``)
 ======================================================  ===================  ===============
 
-In the last case the beat with the bad mask and every later beat of the segment
+Flags add up: a segment of an unconfigured context with a bad mask carries both
+``unconfigured`` and ``mask``. In the last case the beat with the bad mask and every later beat of the segment
 are dropped. Matches found in the earlier beats are still reported, and the flow's
 state and offset are those left by the last byte walked.
 
