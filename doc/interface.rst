@@ -75,10 +75,10 @@ a beat whose ``s_axis_tkeep`` is not contiguous from    the beats before it  ``m
 byte 0 (for example ``8'b0000_0101``)
 ======================================================  ===================  ===============
 
-Flags add up: a segment of an unconfigured context with a bad mask carries both
-``unconfigured`` and ``mask``. In the last case the beat with the bad mask and every later beat of the segment
+In the last case the beat with the bad mask and every later beat of the segment
 are dropped. Matches found in the earlier beats are still reported, and the flow's
-state and offset are those left by the last byte walked.
+state and offset are those left by the last byte walked. Flags add up, so a segment of an
+unconfigured context with a bad mask carries both ``unconfigured`` and ``mask``.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
