@@ -100,6 +100,7 @@ module sunshine_dfa_tb;
   longint records_taken = 0;
   realtime last_end_time = 0.0;
   realtime end_times[$];
+  longint segment_bytes[$];
   bit model_compare = 1'b0;
   record_t model_expected[$];
   longint aborted_seen = 0;
@@ -236,6 +237,7 @@ module sunshine_dfa_tb;
 
   // Packet accepted whole: predict its records
   function automatic void packet_done(sunshine_tb_packet packet);
+    longint walked;
     if (verbose) begin
       $display("[%0.3f ns] packet %s tid %0d user %b beats %0d%s", $realtime, packet.label, packet.tid, packet.user,
                packet.size(), packet.dropped ? " dropped" : "");
@@ -243,7 +245,11 @@ module sunshine_dfa_tb;
     if (packet.dropped) begin
       return;
     end
+    walked = reference.bytes_walked;
     reference.apply_packet(packet, expected);
+    if (!packet.user[1]) begin
+      segment_bytes.push_back(reference.bytes_walked - walked);
+    end
   endfunction
 
   // Record taken from m_axis
@@ -270,6 +276,15 @@ module sunshine_dfa_tb;
     legacy_owed = 1'b0;
     dropped_records = legacy;
     legacy.delete();
+  endfunction
+
+  function automatic bit was_dropped(record_t record);
+    foreach (dropped_records[n]) begin
+      if (dropped_records[n] == record) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void take_record(record_t record);
@@ -299,7 +314,7 @@ module sunshine_dfa_tb;
       leave_legacy();
     end
 
-    if (record inside {dropped_records}) begin
+    if (was_dropped(record)) begin
       fail($sformatf("record %s from before the reset was presented %0.1f ns after it", record_text(record),
                      presented_since - (legacy_deadline - RESET_LATENCY * PKT_PERIOD)));
       note_taken(record);
@@ -407,6 +422,7 @@ module sunshine_dfa_tb;
     end else if (pkt_reset_active) begin
       rst_pkt_n = 1'b1;
       pkt_reset_active = 1'b0;
+      previous_valid = 1'b0;
       if (!core_reset_active) begin
         ready_wait = 0;
       end
@@ -480,17 +496,25 @@ module sunshine_dfa_tb;
     record_t presented;
     presented = {m_axis_tlast, m_axis_tdata};
 
+    if (verbose && (core_reset_active || pkt_reset_active || ready_wait >= 0)) begin
+      $display("[%0.3f ns] rst_core_n %b rst_pkt_n %b s_axis_tready %b m_axis_tvalid %b m_axis_tready %b %s",
+               $realtime, rst_core_n, rst_pkt_n, s_axis_tready, m_axis_tvalid, m_axis_tready, record_text(presented));
+    end
+
     // Reset behaviour at the ports
     if (core_reset_active) begin
       core_reset_age++;
       if (check_reset_outputs && core_reset_age > RESET_LATENCY && s_axis_tready) begin
-        fail("s_axis_tready high during the core reset");
+        fail($sformatf("s_axis_tready high %0d clk_pkt edges into the core reset", core_reset_age - 1));
       end
     end
     if (pkt_reset_active) begin
       pkt_reset_age++;
-      if (check_reset_outputs && pkt_reset_age > RESET_LATENCY && (s_axis_tready || m_axis_tvalid)) begin
-        fail("s_axis_tready or m_axis_tvalid high during the interface reset");
+      if (check_reset_outputs && pkt_reset_age > RESET_LATENCY && s_axis_tready) begin
+        fail($sformatf("s_axis_tready high %0d clk_pkt edges into the interface reset", pkt_reset_age - 1));
+      end
+      if (check_reset_outputs && pkt_reset_age > RESET_LATENCY && m_axis_tvalid) begin
+        fail($sformatf("m_axis_tvalid high %0d clk_pkt edges into the interface reset", pkt_reset_age - 1));
       end
     end
     if (ready_wait >= 0) begin
@@ -702,6 +726,25 @@ module sunshine_dfa_tb;
 
   function automatic real core_cycles(realtime from, realtime to);
     return (to - from) / core_period;
+  endfunction
+
+  // Sustained rate with every flow active: from the end record that closes the second round of 32 segments
+  // to the one that closes the second-to-last, leaving out the start and the drain of the last few flows
+  function automatic void print_steady_rate(string figure);
+    int first = 2 * 32 - 1;
+    int last = segment_bytes.size() - 2 * 32 - 1;
+    longint bytes = 0;
+    real cycles;
+    if (last <= first || end_times.size() < segment_bytes.size()) begin
+      fail("too few segments for a sustained rate");
+      return;
+    end
+    for (int n = first + 1; n <= last; n++) begin
+      bytes += segment_bytes[n];
+    end
+    cycles = core_cycles(end_times[first], end_times[last]);
+    $display("%0d bytes of segments %0d to %0d in %0.1f core cycles", bytes, first + 1, last, cycles);
+    $display("FIGURE %s %0.3f", figure, bytes / cycles);
   endfunction
 
   function automatic void print_bank_spread();

@@ -20,9 +20,10 @@
       fail($sformatf("%0d records of the model's file never came", model_expected.size()));
     end
     cycles = core_cycles(first_data_time, last_end_time);
-    $display("workload: %0d bytes walked in %0.1f core cycles, %0d segments, %0d matches",
-             reference.bytes_walked, cycles, reference.segments, reference.match_count);
-    $display("FIGURE bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+    $display("workload: %0d bytes walked in %0.1f core cycles from the first beat to the last end record, %0.3f a cycle",
+             reference.bytes_walked, cycles, reference.bytes_walked / cycles);
+    $display("workload: %0d segments, %0d matches", reference.segments, reference.match_count);
+    print_steady_rate("bytes_per_cycle");
     print_bank_spread();
 
     base = end_times.size();
@@ -55,10 +56,10 @@
     end
     wait_idle(200000, "accept-rate workload");
     cycles = core_cycles(first_data_time, last_end_time);
-    $display("accept rate: %0d bytes walked in %0.1f core cycles, %0d matches", reference.bytes_walked, cycles,
-             reference.match_count);
+    $display("accept rate: %0d bytes walked in %0.1f core cycles from the first beat to the last end record, %0.3f a cycle",
+             reference.bytes_walked, cycles, reference.bytes_walked / cycles);
     $display("FIGURE accept_rate_percent %0.2f", 100.0 * reference.match_count / reference.bytes_walked);
-    $display("FIGURE accept_bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+    print_steady_rate("accept_bytes_per_cycle");
   endtask
 
   // Next word arriving while the last byte of the word before is in flight
