@@ -101,6 +101,7 @@ module sunshine_dfa_tb;
   realtime last_end_time = 0.0;
   realtime end_times[$];
   longint segment_bytes[$];
+  longint packet_walked = 0;
   bit model_compare = 1'b0;
   record_t model_expected[$];
   longint aborted_seen = 0;
@@ -235,23 +236,6 @@ module sunshine_dfa_tb;
     return expected.size() > 0 || legacy_owed || (legacy_mode && legacy_core && last_taken_valid && !last_taken[64]);
   endfunction
 
-  // Packet accepted whole: predict its records
-  function automatic void packet_done(sunshine_tb_packet packet);
-    longint walked;
-    if (verbose) begin
-      $display("[%0.3f ns] packet %s tid %0d user %b beats %0d%s", $realtime, packet.label, packet.tid, packet.user,
-               packet.size(), packet.dropped ? " dropped" : "");
-    end
-    if (packet.dropped) begin
-      return;
-    end
-    walked = reference.bytes_walked;
-    reference.apply_packet(packet, expected);
-    if (!packet.user[1]) begin
-      segment_bytes.push_back(reference.bytes_walked - walked);
-    end
-  endfunction
-
   // Record taken from m_axis
   function automatic record_t aborted_record(record_t match);
     return end_record(match[61:56], match[53:47], 6'b100000);
@@ -296,9 +280,6 @@ module sunshine_dfa_tb;
         note_taken(record);
         return;
       end
-      if (legacy_owed) begin
-        fail($sformatf("the beat presented when the reset came was not kept: got %s", record_text(record)));
-      end
       if (legacy_core && last_taken_valid && !last_taken[64]) begin
         want = aborted_record(last_taken);
         leave_legacy();
@@ -311,10 +292,13 @@ module sunshine_dfa_tb;
         note_taken(record);
         return;
       end
+      if (legacy_owed) begin
+        fail($sformatf("the beat presented when the reset came was not kept: got %s", record_text(record)));
+      end
       leave_legacy();
     end
 
-    if (was_dropped(record)) begin
+    if ((expected.size() == 0 || record != expected[0]) && was_dropped(record)) begin
       fail($sformatf("record %s from before the reset was presented %0.1f ns after it", record_text(record),
                      presented_since - (legacy_deadline - RESET_LATENCY * PKT_PERIOD)));
       note_taken(record);
@@ -443,11 +427,27 @@ module sunshine_dfa_tb;
         first_data_seen = 1'b1;
         first_data_time = $realtime;
       end
+      if (!active_packet.dropped) begin
+        packet_walked = reference.bytes_walked;
+        reference.begin_packet(active_packet.tid, active_packet.user);
+      end
+    end
+    if (!active_packet.dropped) begin
+      reference.packet_beat(active_packet.data[beat_index], active_packet.keep[beat_index], expected);
     end
     beat_index++;
     beat_wait = 0;
     if (beat_index == active_packet.size()) begin
-      packet_done(active_packet);
+      if (verbose) begin
+        $display("[%0.3f ns] packet %s tid %0d user %b beats %0d%s", $realtime, active_packet.label,
+                 active_packet.tid, active_packet.user, active_packet.size(), active_packet.dropped ? " dropped" : "");
+      end
+      if (!active_packet.dropped) begin
+        reference.end_packet(expected);
+        if (!active_packet.user[1]) begin
+          segment_bytes.push_back(reference.bytes_walked - packet_walked);
+        end
+      end
       have_packet = 1'b0;
       beat_index = 0;
     end
@@ -542,6 +542,9 @@ module sunshine_dfa_tb;
       presented_since = $realtime;
     end
 
+    if (legacy_mode && m_axis_tvalid && presented_since <= legacy_deadline && !pkt_reset_active) begin
+      legacy_owed = 1'b1;
+    end
     if (legacy_mode && !legacy_owed && $realtime > legacy_deadline &&
         !(legacy_core && last_taken_valid && !last_taken[64])) begin
       leave_legacy();

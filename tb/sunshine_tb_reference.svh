@@ -299,69 +299,89 @@ class sunshine_tb_reference;
     offset[context_id]++;
   endfunction
 
-  // A whole packet in arrival order; data segments append their records
-  function void apply_packet(sunshine_tb_packet packet, ref record_t expected[$]);
-    bit [5:0] flags;
-    bit [5:0] tid;
-    bit walked;
-    record_t record;
-    if (packet.user[1]) begin
-      for (int beat = 0; beat < packet.size(); beat++) begin
-        if (packet.keep[beat] == 8'hFF) begin
-          apply_command(packet.data[beat]);
-        end
-      end
+  // Packets are walked beat by beat as they are taken, since records of a segment can leave before its last beat
+  bit [5:0] packet_tid;
+  bit [1:0] packet_user;
+  bit [5:0] packet_flags;
+  bit [6:0] packet_segment;
+  bit packet_walks;
+  bit packet_walked;
+  bit packet_stopped;
+
+  function void begin_packet(bit [5:0] tid, bit [1:0] user);
+    packet_tid = tid;
+    packet_user = user;
+    packet_flags = 6'd0;
+    packet_walks = 1'b0;
+    packet_walked = 1'b0;
+    packet_stopped = 1'b0;
+    if (user[1]) begin
       return;
     end
-
-    tid = packet.tid;
-    flags = 6'd0;
-    walked = 1'b0;
+    packet_segment = segment_number;
+    segment_number++;
     segments++;
     if (tid >= CONTEXTS_MAX) begin
-      flags[FLAG_TID - 16] = 1'b1;
+      packet_flags[FLAG_TID - 16] = 1'b1;
     end else if (tid >= CONTEXTS_MIN) begin
       bench_error($sformatf("segment for tid %0d, which exists only for some CONTEXTS", tid));
     end else if (!configured[tid]) begin
-      flags[FLAG_UNCONFIGURED - 16] = 1'b1;
+      packet_flags[FLAG_UNCONFIGURED - 16] = 1'b1;
     end else begin
-      for (int beat = 0; beat < packet.size(); beat++) begin
-        if (packet.keep[beat] == 8'd0) begin
-          continue;
-        end
-        if (!mask_contiguous(packet.keep[beat])) begin
-          flags[FLAG_MASK - 16] = 1'b1;
-          break;
-        end
-        for (int lane = 0; lane < 8; lane++) begin
-          if (!packet.keep[beat][lane]) begin
-            break;
-          end
-          if (!walked) begin
-            if (packet.user[0]) begin
-              state[tid] = start_row[tid];
-              offset[tid] = 32'd0;
-              restart_open[tid] = 1'b0;
-            end else if (restart_open[tid]) begin
-              bench_error($sformatf("flow %0d continues after a flow start that walked no byte", tid));
-            end
-            walked = 1'b1;
-          end
-          if (walk_byte(tid, packet.data[beat][8*lane +: 8], flags, record)) begin
-            expected.push_back(record);
-          end
-        end
+      packet_walks = 1'b1;
+    end
+  endfunction
+
+  function void packet_beat(bit [63:0] data, bit [7:0] keep, ref record_t expected[$]);
+    record_t record;
+    bit [5:0] tid = packet_tid;
+    if (packet_user[1]) begin
+      if (keep == 8'hFF) begin
+        apply_command(data);
       end
-      if (packet.user[0] && !walked) begin
-        restart_open[tid] = 1'b1;
+      return;
+    end
+    if (!packet_walks || packet_stopped || keep == 8'd0) begin
+      return;
+    end
+    if (!mask_contiguous(keep)) begin
+      packet_flags[FLAG_MASK - 16] = 1'b1;
+      packet_stopped = 1'b1;
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!keep[lane]) begin
+        break;
+      end
+      if (!packet_walked) begin
+        if (packet_user[0]) begin
+          state[tid] = start_row[tid];
+          offset[tid] = 32'd0;
+          restart_open[tid] = 1'b0;
+        end else if (restart_open[tid]) begin
+          bench_error($sformatf("flow %0d continues after a flow start that walked no byte", tid));
+        end
+        packet_walked = 1'b1;
+      end
+      if (walk_byte(tid, data[8*lane +: 8], packet_flags, record)) begin
+        record[53:47] = packet_segment;
+        expected.push_back(record);
       end
     end
+  endfunction
+
+  function void end_packet(ref record_t expected[$]);
+    if (packet_user[1]) begin
+      return;
+    end
+    if (packet_walks && packet_user[0] && !packet_walked) begin
+      restart_open[packet_tid] = 1'b1;
+    end
     for (int flag = 0; flag < 6; flag++) begin
-      if (flags[flag]) begin
+      if (packet_flags[flag]) begin
         discarded[flag]++;
       end
     end
-    expected.push_back(end_record(tid, segment_number, flags));
-    segment_number++;
+    expected.push_back(end_record(packet_tid, packet_segment, packet_flags));
   endfunction
 endclass
