@@ -38,20 +38,65 @@
     end
   endtask
 
-  // Sustained traffic on the group whose random bytes accept at a known share
+  // Bytes that accept from a start row of the model's tables, read from its files
+  function automatic void accepting_bytes(int group, bit [14:0] row, ref bit [7:0] values[$]);
+    bit [5:0] class_index;
+    bit [11:0] entry;
+    bit [31:0] data;
+    for (int n = 0; n < 256; n++) begin
+      map_lines[n] = 32'd0;
+    end
+    for (int n = 0; n < FILE_LINES; n++) begin
+      data_lines[n] = 32'd0;
+    end
+    $readmemh("tests/cases/class_map.hex", map_lines);
+    $readmemh("tests/cases/bank_data.hex", data_lines);
+    for (int value = 0; value < 256; value++) begin
+      class_index = 6'(map_lines[value] >> (8 * group));
+      entry = row[11:0] + 12'(class_index);
+      data = data_lines[2048 * row[14:12] + entry[11:1]];
+      if (entry[0] ? data[31] : data[15]) begin
+        values.push_back(8'(value));
+      end
+    end
+  endfunction
+
+  // Sustained traffic on rule group 2, whose random bytes accept at a known share, with accepting bytes
+  // mixed in until 2.5% of walked bytes accept, the rate up to which the specification holds 3.5
   task automatic test_accept_rate();
     bit [63:0] commands[$];
+    bit [7:0] accepting[$];
+    sunshine_tb_packet packet;
     real cycles;
+    real base;
+    int extra_permille;
     start_bench();
     read_beats("tests/cases/tables_load.hex");
     read_start_rows();
+    accepting_bytes(2, start_lines[64 * 2][14:0], accepting);
+    if (accepting.size() == 0) begin
+      fail("rule group 2 of the model's tables accepts no byte");
+      return;
+    end
+    base = accepting.size() / 256.0;
+    extra_permille = int'(1000.0 * (0.025 - base) / (1.0 - base));
+    $display("accept rate: %0d accepting bytes, %0d per mille of bytes drawn from them on top of uniform payload",
+             accepting.size(), extra_permille);
     for (int c = 0; c < 32; c++) begin
       commands.push_back(command_context(6'(c), 1'b1, 2'd2, start_lines[64 * 2 + c][14:0]));
     end
     send(config_packet(commands));
     for (int round = 0; round < 20; round++) begin
       for (int flow = 0; flow < 32; flow++) begin
-        send(data_segment(flow, round == 0, $urandom_range(64, 8)));
+        packet = data_segment(flow, round == 0, $urandom_range(64, 8));
+        foreach (packet.data[beat]) begin
+          for (int lane = 0; lane < 8; lane++) begin
+            if ($urandom_range(999) < extra_permille) begin
+              packet.data[beat][8*lane +: 8] = accepting[$urandom_range(accepting.size() - 1)];
+            end
+          end
+        end
+        send(packet);
       end
     end
     wait_idle(200000, "accept-rate workload");
