@@ -8,15 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M9 straps stand under the bump pads, one pair every 50 um, and carry the
-# block's supply pins. M8 and M9 hold nothing but power.
+# block's supply pins. M8 and M9 hold nothing but power. The upper straps
+# start 2 um in from the west edge, because the stream buffers there had the
+# deepest drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,13 +30,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Upright macros
+# Small macros
+# The buffers and class maps are only 8.4 um wide, so they get M5 straps of
+# their own every 1.08 um instead of the one or two core straps that cross them.
+define_pdn_grid -name macros_small -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros_small -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid macros_small -layers {M4 M5}
+add_pdn_connect -grid macros_small -layers {M5 M6}
+
+# Upright banks
 # Their M4 supply pins run east to west under the M5 straps.
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros_upright -layers {M4 M5}
 
-# Lying macros
+# Lying banks
 # Turned by 90 degrees, their M4 supply pins run north to south, parallel to
 # M5, so they are joined to the M6 straps that cross them instead.
 define_pdn_grid -name macros_lying -voltage_domains CORE -macro \
