@@ -152,7 +152,7 @@ module sunshine_dfa_tb;
     if (first_error == "") begin
       first_error = text;
     end
-    $display("[%0t ps] BENCH ERROR %s", $time, text);
+    $display("[%0.3f ns] BENCH ERROR %s", $realtime, text);
     if (errors >= 20) begin
       finish_bench();
     end
@@ -801,9 +801,10 @@ module sunshine_dfa_tb;
     finish_bench();
   end
 
+  // The longest run takes about 100 us
   initial begin
-    #(2000000.0);
-    fail("watchdog: the run did not end within 2 ms of simulated time");
+    #(300000.0);
+    fail("watchdog: the run did not end within 300 us of simulated time");
     finish_bench();
   end
 
