@@ -70,7 +70,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wake",
+      "+test=boundary",
+      "+test=storm",
+      "+test=reset_core",
+      "+test=reset_pkt",
+      "+test=empty",
+      "+test=unconfigured",
+      "+test=config",
+      "+test=ecc",
+      "+test=accept_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -225,9 +225,9 @@ Resets
 Both resets are asynchronous at the port and may be asserted at any time. A
 reset must stay low for at least four ``clk_pkt`` cycles while both clocks run.
 Both clocks must run while a reset is released. Each reset is synchronized
-into both clock domains, so it acts three clock cycles after the port goes low,
-and ``assertion`` below means from then on. A beat taken by the input in those
-cycles is dropped with the rest.
+into both clock domains, so it acts within four cycles of each clock after the
+port goes low, and "asserted" below means from then on. A beat taken or
+presented in those cycles counts as before the reset.
 
 ============  ==========================================================================
 Reset         Effect
