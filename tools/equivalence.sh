@@ -1,12 +1,8 @@
 #!/bin/sh
-# Prove a netlist of sunshine_dfa equal to the RTL
-# Usage: equivalence.sh NETLIST FOLDER HINTS RTL...
+# Equivalence of sunshine_dfa netlists
+#   equivalence.sh rtl NETLIST FOLDER HINTS RTL...    the netlist against the RTL, guided by the hints of synthesis
+#   equivalence.sh netlist GOLDEN NETLIST FOLDER      a later netlist against an earlier one, register by register
 set -eu
-
-netlist=$1
-folder=$2
-hints=$3
-shift 3
 
 lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 libraries=""
@@ -20,22 +16,52 @@ for macro in fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
   libraries="$libraries $lib_dir/$macro.lib"
 done
 
-# Inputs lie one folder below the real working folder, never behind a link
+kind=$1
+shift
+case $kind in
+  rtl)
+    netlist=$1
+    folder=$2
+    hints=$3
+    shift 3
+    ;;
+  netlist)
+    golden=$1
+    netlist=$2
+    folder=$3
+    ;;
+  *)
+    echo "equivalence.sh: the first word is rtl or netlist" >&2
+    exit 4
+    ;;
+esac
+
+# Inputs lie one folder below the real working folder, never behind a link.
+# scan_out is taken off both sides, as the RTL ties it low and the layout stitches it.
 rm -rf "$folder"
 mkdir -p "$folder/in"
-gatesyn ref --top sunshine_dfa $(for lib in $libraries; do printf ' --lib %s' "$lib"; done) \
-  --remove-port scan_out -o "$folder/in/reference.v" --findings "$folder/in/reference.findings" "$@"
 python3 tools/drop_port.py "$netlist" scan_out "$folder/in/netlist.v"
-cp -r "$hints" "$folder/in/hints"
+if [ "$kind" = rtl ]; then
+  gatesyn ref --top sunshine_dfa $(for lib in $libraries; do printf ' --lib %s' "$lib"; done) \
+    --remove-port scan_out -o "$folder/in/golden.v" --findings "$folder/in/golden.findings" "$@"
+  cp -r "$hints" "$folder/in/hints"
+else
+  python3 tools/drop_port.py "$golden" scan_out "$folder/in/golden.v"
+fi
 cd "$(realpath "$folder")"
 
 # Job
-# Two asynchronous clocks need control_rule off, so glitches and crossings are left to other checks.
-# scan_en is held at 0 and scan_out is taken off both sides, as the RTL has no scan.
+# Two asynchronous clocks need control_rule off, so glitches and crossings are left to the crossing check.
+# scan_en is held at 0, which is functional mode.
 {
   echo "input_paths:"
-  echo "  - ['in/reference.v', 'in/reference.v.boxes']"
-  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+  if [ "$kind" = rtl ]; then
+    echo "  - ['in/golden.v', 'in/golden.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/golden.v.boxes']"
+  else
+    echo "  - ['in/golden.v']"
+    echo "  - ['in/netlist.v']"
+  fi
   echo "verilog_design1_top: 'sunshine_dfa'"
   echo "verilog_design2_top: 'sunshine_dfa'"
   printf "liberty_files: ["
@@ -46,14 +72,18 @@ cd "$(realpath "$folder")"
   done
   echo "]"
   echo "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']"
-  echo "mode: replace"
-  echo "golden_x: free"
-  echo "coarse_cells: true"
+  if [ "$kind" = rtl ]; then
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock_gates: as_enables"
+    echo "hints: ['in/hints']"
+  else
+    echo "registers: paired"
+  fi
   echo "clock: ['clk_core', 'clk_pkt']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  echo "clock_gates: as_enables"
-  echo "hints: ['in/hints']"
   echo "budget_wall_s: 1800"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
