@@ -75,12 +75,14 @@ check-placed: place
 early: place
 	signoff run signoff/sunshine_dfa.toml --early $(DEF_DIR)/$(PLACED).def
 
-# Equivalence with the RTL
+# Equivalence
+# The synthesized netlist is proved against the RTL, and each later netlist against the synthesized one,
+# register by register, which together prove it against the RTL.
 eqcheck: $(NETLIST)
-	$(EQUIV_RUN) $(NETLIST) $(FLOW_DIR)/eqcheck/synth $(SYNTH_DIR)/hints $(RTL)
+	$(EQUIV_RUN) rtl $(NETLIST) $(FLOW_DIR)/eqcheck/synth $(SYNTH_DIR)/hints $(RTL)
 
-eqcheck-placed: place $(NETLIST_DIR)/$(PLACED).v
-	$(EQUIV_RUN) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed $(SYNTH_DIR)/hints $(RTL)
+eqcheck-placed: eqcheck place $(NETLIST_DIR)/$(PLACED).v
+	$(EQUIV_RUN) netlist $(NETLIST) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed
 
 # Continuous integration: through global placement, then the checks
 ci-flow: check-placed early eqcheck-placed
