@@ -25,7 +25,7 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 
-.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed early ci-flow clean-flow
+.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed early ci ci-bench ci-flow clean-flow
 
 all: place-detail eqcheck
 
@@ -84,7 +84,12 @@ eqcheck: $(NETLIST)
 eqcheck-placed: eqcheck place $(NETLIST_DIR)/$(PLACED).v
 	$(EQUIV_RUN) netlist $(NETLIST) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed
 
-# Continuous integration: through global placement, then the checks
+# Continuous integration: the bench, then the flow through global placement and its checks
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/sunshine_dfa.toml --only lock,design,bench
+
 ci-flow: check-placed early eqcheck-placed
 
 clean-flow:
