@@ -330,9 +330,18 @@
     reset_core(4);
     wait_cycles(3);
     reset_core(5);
+    wait_idle(60000, "traffic after repeated core resets");
+
+    step("Core resets of random length at random moments in heavy traffic");
+    ready_percent = 70;
+    repeat (24) begin
+      reconfigure_and_check(40);
+      wait_cycles($urandom_range(300, 10));
+      reset_core($urandom_range(12, 4));
+    end
     ready_percent = 100;
     reconfigure_and_check(64);
-    wait_idle(60000, "traffic after repeated core resets");
+    wait_idle(60000, "traffic after the reset storm");
   endtask
 
   task automatic test_reset_pkt();
@@ -388,6 +397,38 @@
     ready_percent = 100;
     reconfigure_and_check(64);
     wait_idle(60000, "traffic after a long interface reset");
+
+    step("Interface resets of random length at random moments in heavy traffic");
+    ready_percent = 70;
+    repeat (16) begin
+      reconfigure_and_check(40);
+      wait_cycles($urandom_range(300, 10));
+      reset_pkt($urandom_range(12, 4));
+    end
+    ready_percent = 100;
+    reconfigure_and_check(64);
+    wait_idle(60000, "traffic after the reset storm");
+
+    step("Overlapping resets, released in either order");
+    for (int order = 0; order < 4; order++) begin
+      reconfigure_and_check(48);
+      wait_cycles($urandom_range(200, 20));
+      if (order % 2 == 0) begin
+        core_reset_hold = 10;
+        wait (core_reset_active);
+        wait_cycles(2);
+        pkt_reset_hold = (order < 2) ? 4 : 14;
+      end else begin
+        pkt_reset_hold = 10;
+        wait (pkt_reset_active);
+        wait_cycles(2);
+        core_reset_hold = (order < 2) ? 4 : 14;
+      end
+      wait (core_reset_active && pkt_reset_active);
+      wait (!core_reset_active && !pkt_reset_active);
+    end
+    reconfigure_and_check(64);
+    wait_idle(60000, "traffic after overlapping resets");
   endtask
 
   // Segments with no byte, empty beats, bad masks and an out-of-range tid, each followed by normal traffic
@@ -567,7 +608,8 @@
     wait_idle(200000, "configuration between segments");
   endtask
 
-  // Single, double and triple bit errors written raw, then cleared
+  // Single, double and triple bit errors written raw, then cleared. Errors sit in a few words only, so
+  // that many short segments see exactly one flagged read, on every lane and segment number
   task automatic test_ecc();
     bit [63:0] commands[$];
     start_bench();
@@ -576,11 +618,13 @@
     wait_idle(20000, "first traffic");
     for (int bits = 1; bits <= 3; bits++) begin
       commands.delete();
-      tables.inject_errors(2, 4, bits, commands);
-      tables.inject_errors(0, 10, bits, commands);
-      tables.inject_errors(1, 6, bits, commands);
+      tables.clear_errors(commands);
+      tables.inject_errors(0, 6, bits, commands);
+      tables.inject_errors(1, 16, bits, commands);
+      tables.inject_errors(2, 1, bits, commands);
+      tables.inject_errors(3, 12, bits, commands);
       send(config_packet(commands));
-      traffic(128, 4, 40, 20);
+      traffic(512, 2, 14, 20);
       wait_idle(60000, $sformatf("traffic over %0d-bit errors", bits));
     end
     commands.delete();
@@ -588,8 +632,9 @@
     send(config_packet(commands));
     traffic(64, 4, 40);
     wait_idle(60000, "traffic after the errors were cleared");
-    $display("ecc: %0d corrected and %0d uncorrectable reads", reference.corrected_reads,
-             reference.uncorrectable_reads);
+    $display("ecc: %0d corrected and %0d uncorrectable reads, %0d and %0d segments flagged", reference.corrected_reads,
+             reference.uncorrectable_reads, reference.discarded[FLAG_CORRECTED - 16],
+             reference.discarded[FLAG_UNCORRECTABLE - 16]);
     if (reference.corrected_reads == 0 || reference.uncorrectable_reads == 0) begin
       fail("the error traffic did not reach both corrected and uncorrectable words");
     end
