@@ -1,0 +1,145 @@
+# Clock tree: insertion delay and skew at the registers and the macros' clock pins, slow and fast corners
+# Environment: ODB_FILE (a database after clock tree synthesis), SDC_FILE (the functional SDC),
+# SPEF_FILE (optional, parasitics of a routed database; otherwise they are estimated from placement)
+
+# Our own bar: registers within 10% of the period, and every macro clock pin in that same window
+set skew_share 0.10
+set failures 0
+
+proc fail {text} {
+  global failures
+  incr failures
+  puts "FAIL $text"
+}
+
+# Libraries by corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner code} {slow SS fast FF} {
+  foreach flavor {LVT SLVT} {
+    foreach library [list AO_${flavor}_${code}_nldm_211120.lib.gz INVBUF_${flavor}_${code}_nldm_220122.lib.gz \
+                       OA_${flavor}_${code}_nldm_211120.lib.gz SIMPLE_${flavor}_${code}_nldm_211120.lib.gz \
+                       SEQ_${flavor}_${code}_nldm_220123.lib] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$library
+    }
+  }
+  foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+if {[catch {read_db $::env(ODB_FILE)} message]} {
+  puts "FAIL cannot read the database: $message"
+  exit 1
+}
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+  puts "FAIL cannot read the SDC: $message"
+  exit 1
+}
+set block [ord::get_db_block]
+
+# The derates are cleared so that skew is the tree's own, not on-chip variation without pessimism removal.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
+
+# A clock port that still drives many pins has no tree
+foreach clock {clk_core clk_pkt} {
+  set net [$block findNet $clock]
+  if {$net eq "NULL"} {
+    fail "$clock: no such net"
+    continue
+  }
+  set fanout [llength [$net getITerms]]
+  if {$fanout > 16} {
+    fail "$clock: the port drives $fanout pins directly, so no tree is built"
+  }
+}
+
+# Clock pins of the flops and the macros, by clock
+set sinks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
+    set kind registers
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {$kind eq "registers" && [[$iterm getMTerm] getName] ne "CLK"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend sinks "[get_name $clock] $kind" $pin
+    }
+  }
+}
+
+# Arrivals at the rising edge
+# Over the two corners, the latest arrival is the slow corner's and the earliest the fast corner's.
+proc spread {pins property} {
+  set values [lmap pin $pins {get_property $pin $property}]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+foreach clock {clk_core clk_pkt} {
+  set clock_object [get_clocks -quiet $clock]
+  if {$clock_object eq ""} {
+    fail "$clock: not defined by the SDC"
+    continue
+  }
+  set period [get_property $clock_object period]
+  set window [expr {$skew_share * $period}]
+  set registers {}
+  set macros {}
+  if {[dict exists $sinks "$clock registers"]} {
+    set registers [dict get $sinks "$clock registers"]
+  }
+  if {[dict exists $sinks "$clock macros"]} {
+    set macros [dict get $sinks "$clock macros"]
+  }
+  if {![llength $registers]} {
+    fail "$clock: no register clock pin found"
+    continue
+  }
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    lassign [spread $registers $property] low mean high
+    set skew [expr {$high - $low}]
+    set text [format "%s %s registers (%d): insertion delay %.1f / %.1f / %.1f ps, skew %.1f ps, limit %.1f ps" \
+      $clock $corner [llength $registers] $low $mean $high $skew $window]
+    if {$skew > $window} {
+      fail $text
+    } else {
+      puts "PASS $text"
+    }
+    if {![llength $macros]} {
+      puts "PASS $clock $corner macros: no macro clock pin on this clock"
+      continue
+    }
+    lassign [spread $macros $property] macro_low macro_mean macro_high
+    set combined [expr {max($high, $macro_high) - min($low, $macro_low)}]
+    set text [format "%s %s macros (%d pins): insertion delay %.1f / %.1f / %.1f ps, skew with the registers %.1f ps, limit %.1f ps" \
+      $clock $corner [llength $macros] $macro_low $macro_mean $macro_high $combined $window]
+    if {$combined > $window} {
+      fail $text
+    } else {
+      puts "PASS $text"
+    }
+  }
+}
+
+if {$failures} {
+  exit 1
+}
