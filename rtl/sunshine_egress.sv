@@ -134,6 +134,14 @@ module sunshine_egress (
   always_ff @(posedge clk) begin
     if (output_free && (skid_valid || incoming_valid)) begin
       m_axis_tdata <= skid_valid ? skid_data : incoming_data;
+    end
+  end
+
+  // tlast is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (output_free && (skid_valid || incoming_valid)) begin
       m_axis_tlast <= skid_valid ? skid_last : incoming_last;
     end
   end
