@@ -627,6 +627,19 @@
       traffic(512, 2, 14, 20);
       wait_idle(60000, $sformatf("traffic over %0d-bit errors", bits));
     end
+
+    step("One-byte segments on the flows of group 2, with half its words in error");
+    for (int bits = 1; bits <= 2; bits++) begin
+      commands.delete();
+      tables.clear_errors(commands);
+      tables.inject_errors(2, 8, bits, commands);
+      send(config_packet(commands));
+      for (int n = 0; n < 3072; n++) begin
+        send(data_segment(4 * (n % 8) + 2, 1'b0, 1));
+      end
+      wait_idle(60000, $sformatf("one-byte segments over %0d-bit errors", bits));
+    end
+
     commands.delete();
     tables.clear_errors(commands);
     send(config_packet(commands));
