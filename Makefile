@@ -37,8 +37,10 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt
 
-# A new netlist or SDC starts the layout again from the floorplan.
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+# A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
+LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
 	mkdir -p $(RESULTS)
 	cp $< $@

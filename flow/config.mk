@@ -37,6 +37,10 @@ export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 
+# The flow sizes cells at the floorplan before it applies the list of barred cells, which gave SLVT flops and
+# the platform's small cells. Removing the synthesis buffers there instead leaves all sizing to later steps.
+export REMOVE_ABC_BUFFERS = 1
+
 # Macros
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 
