@@ -6,7 +6,7 @@ module sunshine_dfa_tb;
 
   localparam real PKT_PERIOD = 1.25;
   localparam int READY_LIMIT = 40;
-  localparam int RESET_LATENCY = 3;
+  localparam int RESET_LATENCY = 4;
   localparam int STALL_LIMIT = 6000;
   localparam int FILE_LINES = 16384;
 
