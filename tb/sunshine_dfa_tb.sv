@@ -9,6 +9,9 @@ module sunshine_dfa_tb;
   localparam int RESET_LATENCY = 4;
   localparam int STALL_LIMIT = 6000;
   localparam int FILE_LINES = 16384;
+  localparam int WINDOW_FIRST = 64;
+  localparam int WINDOW_END = 576;
+  localparam int WINDOW_GUARD = 16;
 
   // Clocks and resets
   real core_period = 1.111;
@@ -100,11 +103,23 @@ module sunshine_dfa_tb;
   longint records_taken = 0;
   realtime last_end_time = 0.0;
   realtime end_times[$];
-  longint segment_bytes[$];
-  longint packet_walked = 0;
   bit model_compare = 1'b0;
   record_t model_expected[$];
   longint aborted_seen = 0;
+
+  // Sustained-rate window, seen at the input port
+  bit port_packet_open = 1'b0;
+  bit port_packet_data = 1'b0;
+  longint port_segments = 0;
+  longint port_segment = 0;
+  longint window_bytes = 0;
+  realtime last_input_stall = -1.0e9;
+  realtime window_start = 0.0;
+  realtime window_stop = 0.0;
+  real window_start_gap = 0.0;
+  real window_stop_gap = 0.0;
+  bit window_started = 1'b0;
+  bit window_stopped = 1'b0;
 
   // Reset control
   int core_reset_hold = 0;
@@ -362,6 +377,7 @@ module sunshine_dfa_tb;
     have_packet = 1'b0;
     beat_index = 0;
     beat_wait = 0;
+    port_packet_open = 1'b0;
     foreach (expected[n]) begin
       legacy.push_back(expected[n]);
     end
@@ -428,7 +444,6 @@ module sunshine_dfa_tb;
         first_data_time = $realtime;
       end
       if (!active_packet.dropped) begin
-        packet_walked = reference.bytes_walked;
         reference.begin_packet(active_packet.tid, active_packet.user);
       end
     end
@@ -444,9 +459,6 @@ module sunshine_dfa_tb;
       end
       if (!active_packet.dropped) begin
         reference.end_packet(expected);
-        if (!active_packet.user[1]) begin
-          segment_bytes.push_back(reference.bytes_walked - packet_walked);
-        end
       end
       have_packet = 1'b0;
       beat_index = 0;
@@ -490,6 +502,42 @@ module sunshine_dfa_tb;
     s_axis_tlast = (beat_index == active_packet.size() - 1);
     s_axis_tid = active_packet.tid;
     s_axis_tuser = active_packet.user;
+  endfunction
+
+  // Segments are numbered by their first beat taken. A window end must come shortly after a stall, when the
+  // byte buffer is full and bytes taken equal bytes walked. The walker frees words in bursts, so s_axis_tready
+  // can stay high for about ten beats while the buffer is still full.
+  function automatic void measure_window();
+    if (s_axis_tvalid && !s_axis_tready) begin
+      last_input_stall = $realtime;
+    end
+    if (!(s_axis_tvalid && s_axis_tready)) begin
+      return;
+    end
+    if (!port_packet_open) begin
+      port_packet_open = 1'b1;
+      port_packet_data = !s_axis_tuser[1];
+      if (port_packet_data) begin
+        port_segment = port_segments;
+        port_segments++;
+        if (port_segment == WINDOW_FIRST) begin
+          window_started = 1'b1;
+          window_start = $realtime;
+          window_start_gap = ($realtime - last_input_stall) / PKT_PERIOD;
+        end
+        if (port_segment == WINDOW_END) begin
+          window_stopped = 1'b1;
+          window_stop = $realtime;
+          window_stop_gap = ($realtime - last_input_stall) / PKT_PERIOD;
+        end
+      end
+    end
+    if (port_packet_data && port_segment >= WINDOW_FIRST && port_segment < WINDOW_END) begin
+      window_bytes += $countones(s_axis_tkeep);
+    end
+    if (s_axis_tlast) begin
+      port_packet_open = 1'b0;
+    end
   endfunction
 
   function automatic void sample();
@@ -550,6 +598,7 @@ module sunshine_dfa_tb;
       leave_legacy();
     end
 
+    measure_window();
     input_fire = s_axis_tvalid && s_axis_tready;
     input_stalled = input_stalled || (s_axis_tvalid && !s_axis_tready && !core_reset_active && !pkt_reset_active);
     if (s_axis_tvalid && !s_axis_tready) begin
@@ -731,23 +780,20 @@ module sunshine_dfa_tb;
     return (to - from) / core_period;
   endfunction
 
-  // Sustained rate with every flow active: from the end record that closes the second round of 32 segments
-  // to the one that closes the second-to-last, leaving out the start and the drain of the last few flows
-  function automatic void print_steady_rate(string figure);
-    int first = 2 * 32 - 1;
-    int last = segment_bytes.size() - 2 * 32 - 1;
-    longint bytes = 0;
+  // Bytes of segments 64 to 575 over the time from the first beat of segment 64 to that of segment 576
+  function automatic void print_window_rate(string figure);
     real cycles;
-    if (last <= first || end_times.size() < segment_bytes.size()) begin
-      fail("too few segments for a sustained rate");
+    if (!window_started || !window_stopped) begin
+      fail($sformatf("only %0d data segments reached the input, too few for the rate window", port_segments));
       return;
     end
-    for (int n = first + 1; n <= last; n++) begin
-      bytes += segment_bytes[n];
+    cycles = core_cycles(window_start, window_stop);
+    $display("%0d bytes of segments %0d to %0d in %0.1f core cycles, input stalled %0.0f and %0.0f cycles before the ends",
+             window_bytes, WINDOW_FIRST, WINDOW_END - 1, cycles, window_start_gap, window_stop_gap);
+    if (window_start_gap > WINDOW_GUARD || window_stop_gap > WINDOW_GUARD) begin
+      fail($sformatf("s_axis_tready was not low within %0d cycles before both ends of the rate window", WINDOW_GUARD));
     end
-    cycles = core_cycles(end_times[first], end_times[last]);
-    $display("%0d bytes of segments %0d to %0d in %0.1f core cycles", bytes, first + 1, last, cycles);
-    $display("FIGURE %s %0.3f", figure, bytes / cycles);
+    $display("FIGURE %s %0.3f", figure, window_bytes / cycles);
   endfunction
 
   function automatic void print_bank_spread();

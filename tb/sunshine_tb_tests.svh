@@ -23,7 +23,8 @@
     $display("workload: %0d bytes walked in %0.1f core cycles from the first beat to the last end record, %0.3f a cycle",
              reference.bytes_walked, cycles, reference.bytes_walked / cycles);
     $display("workload: %0d segments, %0d matches", reference.segments, reference.match_count);
-    print_steady_rate("bytes_per_cycle");
+    $display("FIGURE whole_bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+    print_window_rate("bytes_per_cycle");
     print_bank_spread();
 
     base = end_times.size();
@@ -86,9 +87,11 @@
       commands.push_back(command_context(6'(c), 1'b1, 2'd2, start_lines[64 * 2 + c][14:0]));
     end
     send(config_packet(commands));
+
+    // The first two rounds are full length, so that the byte buffer has filled when the rate window opens
     for (int round = 0; round < 20; round++) begin
       for (int flow = 0; flow < 32; flow++) begin
-        packet = data_segment(flow, round == 0, $urandom_range(64, 8));
+        packet = data_segment(flow, round == 0, (round < 2) ? 64 : $urandom_range(64, 8));
         foreach (packet.data[beat]) begin
           for (int lane = 0; lane < 8; lane++) begin
             if ($urandom_range(999) < extra_permille) begin
@@ -104,7 +107,8 @@
     $display("accept rate: %0d bytes walked in %0.1f core cycles from the first beat to the last end record, %0.3f a cycle",
              reference.bytes_walked, cycles, reference.bytes_walked / cycles);
     $display("FIGURE accept_rate_percent %0.2f", 100.0 * reference.match_count / reference.bytes_walked);
-    print_steady_rate("accept_bytes_per_cycle");
+    $display("FIGURE whole_accept_bytes_per_cycle %0.3f", reference.bytes_walked / cycles);
+    print_window_rate("accept_bytes_per_cycle");
   endtask
 
   // Next word arriving while the last byte of the word before is in flight
