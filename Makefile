@@ -17,8 +17,10 @@ NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
 PLACED := 3_3_place_gp
 
 # The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
+BANK_LEF := $(FLOW_DIR)/lef/fakeram7_2048x39.lef
+
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) BANK_LEF=$(BANK_LEF) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -40,7 +42,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
 LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
 	mkdir -p $(RESULTS)
 	cp $< $@
@@ -48,6 +50,10 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
 $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(RESULTS)/1_2_yosys.v
 	rm -f $(RESULTS)/[123]_*.odb $(RESULTS)/[123]_*.sdc
 	cp $< $@
+
+# Run-time abstract of the transition bank
+$(BANK_LEF): flow/bank_lef.tcl
+	tclsh flow/bank_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@
 
 # Layout stages, each saved as a database and a DEF
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

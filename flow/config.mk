@@ -15,7 +15,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The transition bank takes a run-time abstract whose pin edge is cleared for access (flow/bank_lef.tcl),
+# which the top Makefile writes into the build folder.
+BANK_LEF ?= build/flow/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LEFS = $(BANK_LEF) \
+  $(foreach macro,$(filter-out fakeram7_2048x39,$(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The fakeregfiles have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*
@@ -47,8 +52,12 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 # Taps and power grid
 export PDN_TCL = flow/pdn.tcl
 
-# Global placement
+# Global placement, then scan stitching by location
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/bank_access.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
