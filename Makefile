@@ -16,9 +16,9 @@ SHIFT_SDC := constraints/sunshine_dfa_shift.sdc
 NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
 PLACED := 3_3_place_gp
 
-# The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
 BANK_LEF := $(FLOW_DIR)/lef/fakeram7_2048x39.lef
 
+# The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) BANK_LEF=$(BANK_LEF) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
@@ -40,7 +40,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	cat $(SYNTH_DIR)/cells.txt
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
-LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
+LAYOUT_SCRIPTS := flow/config.mk $(filter-out flow/layout_image.tcl,$(wildcard flow/*.tcl))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
