@@ -14,3 +14,7 @@ SIM := poppy
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = sh tools/equivalence.sh
+
+# Gate-level simulation of a netlist with the kit's cell models: $(call SIM_GATES,TOP,FILES)
+SIM_GATES = $(SIM) sim -nospecify --top $(1) $(2)
+SIM_NETLIST = $(SIM) sim -nospecify --top
