@@ -27,7 +27,7 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 
-.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed early ci ci-bench ci-flow clean-flow
+.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow clean-flow
 
 all: place-detail eqcheck
 
@@ -92,13 +92,50 @@ eqcheck: $(NETLIST)
 eqcheck-placed: eqcheck place $(NETLIST_DIR)/$(PLACED).v
 	$(EQUIV_RUN) netlist $(NETLIST) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed
 
-# Continuous integration: the bench, then the flow through global placement and its checks
+# Own checks: floorplan and scan targets on the placed design
+REPORTS := $(FLOW_DIR)/reports/asap7/sunshine_dfa/base
+SCAN_REPORT := $(REPORTS)/scan_chains.txt
+
+check-floorplan: place
+	ODB_FILE=$(RESULTS)/$(PLACED).odb $(PNR_RUN) checks/check_floorplan.tcl
+
+check-scan: place
+	ODB_FILE=$(RESULTS)/$(PLACED).odb SCAN_REPORT=$(SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
+
+# Own checks: size, clock gating and a four-state run of the synthesized netlist
+CHECKS := $(BUILD)/checks
+
+check-size: $(NETLIST)
+	mkdir -p $(CHECKS)
+	cp $(NETLIST) $(CHECKS)/synth.v
+	python3 checks/size.py --netlist $(CHECKS)/synth.v --limits signoff/sunshine_dfa.limits.toml
+
+check-gating: $(NETLIST)
+	mkdir -p $(CHECKS)
+	cp $(NETLIST) $(CHECKS)/synth.v
+	NETLIST_FILE=$(CHECKS)/synth.v $(PNR_RUN) checks/clock_gating.tcl
+
+check-xprop: $(NETLIST)
+	python3 checks/xprop/run.py --netlist $(NETLIST) --out $(CHECKS)/xprop --simulator '$(SIM_NETLIST) sunshine_xprop_tb'
+
+# Own check: scan shift through every chain of the stitched netlist
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_NETLIST := $(NETLIST_DIR)/$(PLACED).v
+
+scan-shift: place $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	python3 checks/scan_shift/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SCAN_DIR)/cells.v
+	$(call SIM_GATES,scan_shift_tb,$(SCAN_DIR)/cells.v $(wildcard tb/macros/*.sv) $(SCAN_NETLIST) \
+	  checks/scan_shift/scan_shift_tb.sv +chains=$(SCAN_REPORT)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^scan shift|FATAL' $(SCAN_DIR)/scan_shift.log; exit $$status
+
+# Continuous integration: the bench and mutants, then the flow through global placement and its checks
 ci: ci-bench ci-flow
 
 ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench
 
-ci-flow: check-placed early eqcheck-placed
+ci-flow: check-placed check-floorplan check-scan early eqcheck-placed
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
