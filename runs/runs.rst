@@ -1,0 +1,24 @@
+Runs
+====
+
+One row a run that decided something. Slacks are setup at the slow corner in
+functional mode unless stated, in ps. The memories have typical-only timing
+views, so every slack that involves them is an estimate.
+
+==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
+Run                         Commit   Stage reached      WNS     TNS      Hold   Overflow     DRC    Area
+==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
+`first_synthesis`_          b1be40c  synthesis          -760    -551000  -      -            -      38,443 um2 with macros
+`floorplan_polygon`_        b1be40c  GDS (scratch)      -       -        -      2 tracks     0      L 75,545 um2, 335.7 x 279.7
+`placement`_                5b497c6  detailed place     +46     0        -      -            -      53.6% of the L
+`throughput_window`_        11942f7  bench              -       -        -      -            -      -
+==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
+
+The synthesis slack is the synthesis estimate before any buffering, on nets of
+fanout 128 and 130. The floorplan run's overflow and DRC are those of global
+and detailed routing in a scratch run with the derived bank abstract.
+
+.. _first_synthesis: first_synthesis.rst
+.. _floorplan_polygon: floorplan_polygon.rst
+.. _placement: placement.rst
+.. _throughput_window: throughput_window.rst
