@@ -112,8 +112,8 @@ whose records are kept in runs/.
      - moderate
      - The ``clk_core`` chains are balanced within 10% among themselves, and
        one chain holds the ``clk_pkt`` flip-flops.
-     - floorplan check in CI (``checks/check_floorplan.tcl``), scan shift
-       simulation at gate level (to come)
+     - scan check in CI (``checks/check_scan.tcl``), scan shift
+       simulation at gate level (``make scan-shift``)
    * - R11
      - With a 311 x 259 um rectangle, sign-off reads 43.5% utilization over
        80,549 um2, where the L is 66,066 um2 at 53%.
@@ -135,7 +135,7 @@ whose records are kept in runs/.
        tables can be overwritten.
      - minor
      - ``scan_en`` holds every memory's chip and write enables low.
-     - scan shift simulation at gate level (to come), checking a bank word
+     - scan shift simulation at gate level (``make scan-shift``), checking a bank word
        before and after
    * - L3
      - Only orientations E and FW put a lying bank's read data west, and once
@@ -151,7 +151,7 @@ whose records are kept in runs/.
      - minor
      - The grid is fed along the M9 straps under the bump pads, at the bump
        pitch.
-     - IR drop run (to come)
+     - IR drop run (not yet run)
    * - L5
      - The cell area estimate of 6,000 um2 is likely low, near 6,900 um2
        before buffers, which would raise utilization above 53%.

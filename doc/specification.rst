@@ -403,17 +403,20 @@ class maps, 4 x 8.36 x 42.0 um          1,404.5 um2             1,404.5 um2
 byte buffer, 8.36 x 33.6 um             280.9 um2               280.9 um2
 match buffer, 8.36 x 28.0 um            234.1 um2               234.1 um2
 macro area                              29,015.3 um2            29,015.3 um2
-cell area at first synthesis            6,000 um2 (estimate)    to be measured
-L area, (macros + cells) / 0.53         66,067 um2              from the row above
-box area, L / 0.82                      80,569 um2              from the row above
-box height H                            259.1 um                from the row above
-box width 1.2 H                         310.9 um                from the row above
-notch corner (0.6 width, 0.55 H)        (186.6, 142.5) um       from the row above
+cell area at first synthesis            6,000 um2 (estimate)    11,024 um2
+L area, (macros + cells) / 0.53         66,067 um2              75,545 um2
+box area, L / 0.82                      80,569 um2              92,128 um2
+box height H                            259.1 um                279.7 um
+box width 1.2 H                         310.9 um                335.7 um
+notch corner (0.6 width, 0.55 H)        (186.6, 142.5) um       (201.4, 153.9) um
 ======================================  ======================  ======================
 
-The design review expects nearer 6,900 um2 of cells before buffers, which
-would give a box of 314.9 x 262.4 um. ``CONTEXTS`` moves the cell count by
-about 700 cells a context and is set once from the first synthesis.
+The first synthesis (59,625 cells at ``CONTEXTS`` = 32, flip-flops at their
+scan twins' area) gave 11,024 um2 of cells, nearly twice the plan's estimate,
+so the box is 8% larger each way than planned. The box height includes the
+core margin. ``CONTEXTS`` moves the cell count by
+about 800 cells a context. It is 32, the smallest value allowed and the one
+nearest the planned 48,000 cells.
 
 The notch is a polygonal die if the whole flow and sign-off take one, which
 the first floorplan run settles. Otherwise the die is a rectangle whose notch
@@ -468,7 +471,7 @@ slice, feed points to rails   2.0%                          14 mV
 chip, bumps to feed points    1.0%                          7 mV
 transition banks              8 x 3.0 mW = 24.0 mW
 other memories                6 x 1.0 mW = 6.0 mW
-standard cells                workload run, to be measured
+standard cells                not yet measured
 ============================  ============================  ====================
 
 The memories alone draw about 43 mA at 0.7 V, most of it in the banks along
@@ -562,8 +565,8 @@ on its reserved entry and slot. The rate recovers when the storm ends.
 ===============================================  ==================
 Measured on the RTL                              Bytes/cycle
 ===============================================  ==================
-testbench, ``+test=workload``                    to be measured
-testbench, ``+test=accept_rate``, and its rate   to be measured
+testbench, ``+test=workload``                    3.804
+testbench, ``+test=accept_rate``, 2.5% accept    3.921
 ===============================================  ==================
 
 Kit-update ECO
