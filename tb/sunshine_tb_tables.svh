@@ -78,6 +78,28 @@ class sunshine_tb_table_builder;
     end
   endfunction
 
+  // One self-looping row per bank at an even offset, so the word a byte reads depends on the byte alone:
+  // classes 0 and 1 share the row's first word
+  function void loop_group(int group, int class_count, int accept_percent);
+    bit [14:0] row;
+    bit [11:0] offset;
+    classes[group] = class_count;
+    rows[group].delete();
+    for (int value = 0; value < 256; value++) begin
+      class_map[value][8*group +: 6] = 6'(value % class_count);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      do begin
+        offset = 12'(2 * $urandom_range(2047));
+      end while (!row_fits(3'(bank), offset, class_count));
+      row = place_row(class_count, bank, offset);
+      rows[group].push_back(row);
+      for (int k = 0; k < class_count; k++) begin
+        set_entry(row, k, ($urandom_range(99) < accept_percent), row);
+      end
+    end
+  endfunction
+
   function void set_entry(bit [14:0] row, int class_index, bit accept, bit [14:0] next);
     bit [11:0] index = row[11:0] + 12'(class_index);
     entry[row[14:12]][index] = {accept, next};
@@ -196,6 +218,11 @@ class sunshine_tb_table_builder;
       error_mask[bank][index[11:1]] = mask;
       commands.push_back(word_command(bank, index[11:1]));
     end
+  endfunction
+
+  function void set_error(int bank, int address, bit [38:0] mask, ref bit [63:0] commands[$]);
+    error_mask[bank][address] = mask;
+    commands.push_back(word_command(bank, address));
   endfunction
 
   function void clear_errors(ref bit [63:0] commands[$]);

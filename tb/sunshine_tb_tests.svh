@@ -612,10 +612,40 @@
     wait_idle(200000, "configuration between segments");
   endtask
 
+  // A segment over the self-looping rows in which exactly one byte reads the row's first word
+  function automatic sunshine_tb_packet loop_segment(int flow, int length);
+    sunshine_tb_packet packet = data_segment(flow, 1'b0, length);
+    int flagged = $urandom_range(length - 1);
+    for (int n = 0; n < length; n++) begin
+      packet.data[n / 8][8*(n % 8) +: 8] = 8'(8 * $urandom_range(31) + ((n == flagged) ? $urandom_range(1) :
+                                                                            $urandom_range(7, 2)));
+    end
+    return packet;
+  endfunction
+
+  // Single data bits, single check bits, then every pair of check bits
+  function automatic bit [38:0] error_sweep(int pattern);
+    int found = 39;
+    if (pattern < 39) begin
+      return 39'd1 << pattern;
+    end
+    for (int first = 32; first < 39; first++) begin
+      for (int second = first + 1; second < 39; second++) begin
+        if (found == pattern) begin
+          return (39'd1 << first) | (39'd1 << second);
+        end
+        found++;
+      end
+    end
+    return 39'd0;
+  endfunction
+
   // Single, double and triple bit errors written raw, then cleared. Errors sit in a few words only, so
-  // that many short segments see exactly one flagged read, on every lane and segment number
+  // that many short segments see exactly one flagged read, on every lane and segment number. A sweep
+  // then puts every single-bit error and every check-bit pair into each bank.
   task automatic test_ecc();
     bit [63:0] commands[$];
+    int address;
     start_bench();
     load_random_tables(40);
     traffic(32, 8, 24);
@@ -649,6 +679,50 @@
     send(config_packet(commands));
     traffic(64, 4, 40);
     wait_idle(60000, "traffic after the errors were cleared");
+
+    step("Self-looping rows in every bank: one flagged read in each segment, under full load on all four lanes");
+    commands.delete();
+    tables.loop_group(2, 8, 20);
+    for (int value = 0; value < 256; value++) begin
+      commands.push_back(command_class_map(8'(value), tables.class_map[value]));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int word = 0; word < 4; word++) begin
+        commands.push_back(tables.word_command(bank, int'(tables.rows[2][bank][11:1]) + word));
+      end
+    end
+    for (int c = 0; c < 32; c++) begin
+      commands.push_back(command_context(6'(c), 1'b1, 2'd2, tables.rows[2][c % 8]));
+    end
+    send(config_packet(commands));
+    for (int bits = 1; bits <= 2; bits++) begin
+      commands.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        address = tables.rows[2][bank][11:1];
+        tables.set_error(bank, address, tables.error_pattern(tables.word_data(bank, address), bits), commands);
+      end
+      send(config_packet(commands));
+      for (int n = 0; n < 2048; n++) begin
+        send(loop_segment(n % 32, $urandom_range(8, 2)));
+      end
+      wait_idle(60000, $sformatf("full load over %0d-bit errors", bits));
+    end
+
+    step("Every single-bit error and every pair of check bits, in every bank");
+    for (int pattern = 0; pattern < 60; pattern++) begin
+      commands.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        tables.set_error(bank, tables.rows[2][bank][11:1], error_sweep(pattern), commands);
+      end
+      send(config_packet(commands));
+      for (int c = 0; c < 8; c++) begin
+        send(loop_segment(c, $urandom_range(3, 1)));
+      end
+    end
+    commands.delete();
+    tables.clear_errors(commands);
+    send(config_packet(commands));
+    wait_idle(60000, "error sweep");
     $display("ecc: %0d corrected and %0d uncorrectable reads, %0d and %0d segments flagged", reference.corrected_reads,
              reference.uncorrectable_reads, reference.discarded[FLAG_CORRECTED - 16],
              reference.discarded[FLAG_UNCORRECTABLE - 16]);
