@@ -129,11 +129,11 @@ scan-shift: place $(SCAN_NETLIST)
 	  checks/scan_shift/scan_shift_tb.sv +chains=$(SCAN_REPORT)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^scan shift|FATAL' $(SCAN_DIR)/scan_shift.log; exit $$status
 
-# Continuous integration: the bench and mutants, then the flow through global placement and its checks
+# Continuous integration: the bench, coverage and mutants, then the flow through global placement and its checks
 ci: ci-bench ci-flow
 
 ci-bench:
-	signoff run signoff/sunshine_dfa.toml --only lock,design,bench
+	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: check-placed check-floorplan check-scan early eqcheck-placed
 
