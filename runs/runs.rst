@@ -12,6 +12,8 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `floorplan_polygon`_        b1be40c  GDS (scratch)      -       -        -      2 tracks     0      L 75,545 um2, 335.7 x 279.7
 `placement`_                5b497c6  detailed place     +46     0        -      -            -      53.6% of the L
 `throughput_window`_        11942f7  bench              -       -        -      -            -      -
+`bench`_                    832e852  bench, mutants     -       -        -      -            -      -
+`own_checks`_               0e24ed7  placement          -       -        -      -            -      -
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -22,3 +24,5 @@ and detailed routing in a scratch run with the derived bank abstract.
 .. _floorplan_polygon: floorplan_polygon.rst
 .. _placement: placement.rst
 .. _throughput_window: throughput_window.rst
+.. _bench: bench.rst
+.. _own_checks: own_checks.rst
