@@ -1,0 +1,262 @@
+Sunshine-DFA integration notes
+==============================
+
+Sunshine-DFA is one walker slice of the deep-packet-inspection coprocessor,
+which places 16 of them. A slice takes flow-tagged segments from the packet
+pipeline on one AXI4-Stream and returns match records on another, in the order
+in which the segments arrived. It is one flat ASAP7 block with 14 SRAM macros.
+The walk runs on ``clk_core`` at 900 MHz and both streams on ``clk_pkt`` at
+800 MHz. These notes give what the chip needs to place the slice, feed it and
+connect it. The ports and their behaviour are specified in "Sunshine-DFA
+interface", and the internals in "Sunshine-DFA specification".
+
+Outline
+-------
+
+The slice is an L. Its bounding box is 1.2 wide for 1 high, and the northeast
+corner, 40% of the width by 45% of the height, is left to the chip's rule-load
+DMA, which four slices share. The die is a polygon, so the slice has no rows,
+pins or wires in the notch, and its abstract shows the L.
+
+==============================  =========================================
+Figure                          Current floorplan
+==============================  =========================================
+bounding box                    335.340 x 279.450 um (1.200 : 1)
+notch                           x 201.204 to 335.340, y 153.630 to 279.450
+notch size                      134.136 x 125.820 um
+area of the L                   76,834 um2
+core margin inside the die      1.08 um all round, along the notch too
+==============================  =========================================
+
+Coordinates are from the southwest corner of the die. The outline is worked
+out from the synthesized netlist on every run, at 53% utilization of the L,
+so it follows the cell area until it is frozen at RTL freeze. The figures
+above moved by about 0.3 um between the first synthesis and the current one.
+
+The eight transition banks fill most of the L. Four stand upright along the
+north edge west of the notch, and four lie along the east edge below it, each
+within about 1 um of the die edge.
+
+Pins
+----
+
+Both streams enter on the west edge on M4, and the clocks, resets and scan on
+the south edge on M5. The north edge, the east edge and both edges of the notch
+have no pins. The pin script derives the regions below from the hub's
+boundaries, and the pin placer puts each pin inside its region.
+
+=======================================  ======  =====  =================  =========================
+Pins                                     Edge    Layer  Region (um)        Placed today (um)
+=======================================  ======  =====  =================  =========================
+``s_axis_*``                             west    M4     y 44.6 to 111.8    y 44.7 to 96.9
+``m_axis_*``                             west    M4     y 111.8 to 167.8   y 111.9 to 134.2
+``clk_pkt``, ``rst_pkt_n``               south   M5     fixed              x 41.9, 43.9
+``clk_core``, ``rst_core_n``             south   M5     fixed              x 83.8, 85.8
+``scan_en``, ``scan_in``, ``scan_out``   south   M5     x 4.0 to 163.7     x 4.1 to 163.6
+=======================================  ======  =====  =================  =========================
+
+The input stream lies just south of the hub's north boundary, next to the byte
+buffer, and the output stream just north of it, next to the match buffer.
+``clk_pkt`` comes in under the west quarter of the hub and ``clk_core`` under
+its middle, where its trunk starts.
+
+Layers
+------
+
+Signals of the slice route on M1 to M7. M8 and M9 carry only the slice's power
+grid. The slice therefore uses every routing layer over the L, and chip wires
+must go around it.
+
+Power
+-----
+
+The slice has one supply (VDD and VSS), and its supply pins are its M9 straps.
+They run north to south, 1.6 um wide, seven for each net at a pitch of 50 um
+with VDD and VSS 25 um apart. West of the notch they run the full height of
+the core (y 1.07 to 278.38), and below the notch they stop at y 152.63.
+
+=====  =======================================  ===================
+Net    Strap centres, x (um)                    Length
+=====  =======================================  ===================
+VSS    3.08, 53.08, 103.08, 153.08              full height
+VSS    203.08, 253.08, 303.08                   up to the notch
+VDD    28.08, 78.08, 128.08, 178.08             full height
+VDD    228.08, 278.08, 328.08                   up to the notch
+=====  =======================================  ===================
+
+The straps stand under the chip's bump pads, one VDD and VSS pair every 50 um.
+The chip must connect its bumps to these straps at the bump pitch. The slice's
+drop is analysed with the feed only at those points, not along whole straps,
+because a strap fed over its full length shows far less drop than the bumps
+will give.
+
+The static drop limit of 3% a rail covers the path from the bumps to the
+cells, and the drops of the two levels add. The limit is shared out as follows
+(section "Power grid and IR drop" of the specification):
+
+==================================  ========  ==================
+Level                               Share     At 0.7 V (TT)
+==================================  ========  ==================
+slice, feed points to cell rails    2.0%      14 mV
+chip, bumps to feed points          1.0%      7 mV
+total                               3.0%      21 mV
+==================================  ========  ==================
+
+The slice's figure is computed with 3.0 mW for each transition bank and
+1.0 mW for each other memory (30 mW for the 14 macros), plus the cells at the
+bench's workload.
+
+Clocks
+------
+
+============  =========  =======  ==================  =================  ==========
+Clock         Function   Period   Setup uncertainty   Hold uncertainty   Scan shift
+============  =========  =======  ==================  =================  ==========
+``clk_core``  900 MHz    1111 ps  30 ps               8 ps               100 MHz
+``clk_pkt``   800 MHz    1250 ps  35 ps               8 ps               100 MHz
+============  =========  =======  ==================  =================  ==========
+
+The two clocks are asynchronous, and the chip need not relate them in
+frequency or phase. Every path between them inside the slice goes through a
+synchronizer or is qualified by a pointer that has crossed, and the slice
+bounds these paths itself. Both clocks must run in scan shift, because chain
+15 shifts on ``clk_pkt``. Each clock's tree starts at its south pin, and the
+memories' clock pins hang on the register tree.
+
+Port timing
+-----------
+
+The stream ports are timed on ``clk_pkt``. A budget counts from the mean
+arrival of the clock at the slice's registers, not from the clock pin, so the
+chip must balance its own stream registers with the slice's insertion delay.
+That delay is not known until the slice's clock trees are built.
+
+=============================================  ============  =======  =======
+Ports                                          Budget        Max      Min
+=============================================  ============  =======  =======
+``s_axis_*`` inputs, ``m_axis_tready``         input delay   560 ps   0 ps
+``m_axis_*`` outputs, ``s_axis_tready``        output delay  500 ps   0 ps
+``scan_in``, ``scan_out`` in scan shift        both          4.0 ns   0 ns
+=============================================  ============  =======  =======
+
+The slice is timed with each input driven by a BUFx4 (LVT) and each output
+loaded with 10 fF. The scan ports are timed against ``clk_core`` for chains 0
+to 14 and ``clk_pkt`` for chain 15.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port. The chip may assert
+and release them at any time without timing them to a clock, because each is
+synchronized into both domains inside the slice. A reset must stay low for at
+least four ``clk_pkt`` cycles (5 ns) with both clocks running, and both clocks
+must run when it is released.
+
+==============  ==================================================================
+Reset           Effect
+==============  ==================================================================
+``rst_pkt_n``   The whole slice. ``s_axis_tready`` and ``m_axis_tvalid`` stay low.
+``rst_core_n``  The walker and both sides of every crossing. The streams keep their
+                framing, so a packet that was cut is closed cleanly on each side.
+==============  ==================================================================
+
+``s_axis_tready`` rises no later than 40 ``clk_pkt`` cycles after the later of
+the two resets is released. The chip may offer a beat in the first cycle after
+release, and it is taken once ``s_axis_tready`` is high. After either reset
+every flow context is unconfigured, while the class maps and banks keep their
+contents. The chip therefore resends the context commands, but not the tables.
+Section "Resets" of the interface gives the exact behaviour of each reset.
+
+Scan
+----
+
+The slice has full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+
+=========  ============  ===========================
+Chains     Clock         Length today (flip-flops)
+=========  ============  ===========================
+0 to 14    ``clk_core``  1,132 to 1,133
+15         ``clk_pkt``   738
+=========  ============  ===========================
+
+ASAP7's scan flip-flop has only an inverted output, so every chain inverts at
+each stage. The order of each chain, and so the polarity that a bit has at
+``scan_out``, is in the layout's scan report. Shift runs at 100 MHz on both
+clocks with ``scan_en`` high. The chip must hold ``scan_en`` low in functional
+mode, since it opens every clock gate and holds every memory's enables low.
+The memories keep their contents through shift.
+
+Throughput and traffic
+----------------------
+
+The slice sustains at least 3.5 bytes a core cycle (25.2 Gb/s) only for the
+traffic below, which the packet pipeline must keep to.
+
+=============================  ====================================
+Condition                      Value
+=============================  ====================================
+active flows                   32, of one rule group
+flow order                     round robin
+segment length                 8 to 64 bytes
+accept rate                    at most 2.5% of walked bytes
+measured on the RTL            3.804 bytes a cycle, 3.921 at 2.5%
+=============================  ====================================
+
+Outside this traffic the rate falls far below. The queueing model gives 2.73
+bytes a cycle with random flow order and 0.55 with segments of 256 to 1024
+bytes, because the segments then block the head of the stream. One flow
+alone runs at one byte in seven cycles. In a match storm, where every byte
+accepts, records stay in order, but the walk slows to about one context's rate
+(about 0.09 bytes a cycle) until the storm ends, because the match buffer
+takes one record a cycle and younger segments fill it.
+
+Configuration
+-------------
+
+The tables are written in-band on the input stream, as configuration packets
+with ``s_axis_tuser[1]`` high. The commands are given in section
+"Configuration packets" of the interface. A configuration packet takes effect
+only after every earlier data segment has been walked, and before any later
+segment is walked. Each segment therefore sees one version of the tables, but
+the walk drains before every configuration packet, so tables should be loaded
+in few, large packets.
+
+Views
+-----
+
+===========  ============================================================  ===============
+View         What                                                          Today
+===========  ============================================================  ===============
+SDC          functional and scan shift constraints (``constraints/``)      exists
+netlist      synthesized and placed netlists, from ``make synth`` and the  exists
+             placement stages
+GDS          routed layout of the slice                                    not yet
+LEF          abstract of the slice, with the L                             not yet
+Liberty      timing view at the slow and fast corners                      not yet
+SPEF         parasitics of the routed slice                                not yet
+===========  ============================================================  ===============
+
+The Makefile does not yet build the views that are missing. A GDS has so far
+come only from a trial run of the floorplan. The SDC files source the sign-off
+command's own ``sdc.tcl`` for the mean clock arrival, so reading them needs
+that command installed. Inside the slice, the transition bank uses a copy of
+the kit's abstract that the build derives, with the pin edge cleared
+("Sunshine-DFA design review", finding R12). Any chip-level check that opens
+the slice must use that copy, and a real layout behind the bank's abstract
+must keep the 0.1 um strip along its pin edge free of metal other than the
+pins.
+
+Not yet signed off
+------------------
+
+The slice is not signed off. The flow has been run through detailed placement.
+The clock trees, routing, extraction, hold at the fast corner, static IR drop,
+DRC, LVS and the full sign-off run are still to come. Every slack so far rests
+on the memories' typical-only timing views and is an estimate. Open items
+that the chip should know of:
+
+- The outline and pin positions follow the netlist until RTL freeze.
+- Clock gating covers 92.1% of the flip-flops. The rest hold through a mux.
+- The lying banks are reached only through the derived bank abstract, which
+  sign-off's macro check must be given.
+- The IR-drop share above has not yet been checked on the slice.
