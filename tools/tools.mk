@@ -18,3 +18,7 @@ EQUIV_RUN = sh tools/equivalence.sh
 # Gate-level simulation of a netlist with the kit's cell models: $(call SIM_GATES,TOP,FILES)
 SIM_GATES = $(SIM) sim -nospecify --top $(1) $(2)
 SIM_NETLIST = $(SIM) sim -nospecify --top
+
+# Clock tree bounds, in the router's own options: skew at most 40 ps, so that
+# the tree spends no skew on timing, and a 55 ps slew aim at the registers.
+export CTS_ARGS = -max_skew 40 -max_slew 55
