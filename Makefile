@@ -13,6 +13,7 @@ RESULTS := $(FLOW_DIR)/results/asap7/sunshine_dfa/base
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/sunshine_dfa_func.sdc
 SHIFT_SDC := constraints/sunshine_dfa_shift.sdc
+FLOW_SDC := constraints/sunshine_dfa_flow.sdc
 NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
 PLACED := 3_3_place_gp
 
@@ -26,8 +27,10 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
+CTS_STAGES := 4_1_cts
+ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow clean-flow
 
 all: place-detail eqcheck
 
@@ -40,7 +43,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	cat $(SYNTH_DIR)/cells.txt
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
-LAYOUT_SCRIPTS := flow/config.mk $(filter-out flow/layout_image.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl,$(wildcard flow/*.tcl))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
@@ -68,6 +71,26 @@ place-detail: place
 	$(FLOW) place
 	$(MAKE) --no-print-directory $(DETAIL_STAGES:%=$(DEF_DIR)/%.def)
 
+cts: place-detail
+	$(FLOW) cts
+	$(MAKE) --no-print-directory $(CTS_STAGES:%=$(DEF_DIR)/%.def)
+
+route: cts
+	$(FLOW) route
+	$(MAKE) --no-print-directory $(ROUTE_STAGES:%=$(DEF_DIR)/%.def)
+
+# Final report and the merged GDS; sign-off reads the DEF of the final database.
+gds: route
+	$(FLOW) finish
+	$(MAKE) --no-print-directory $(DEF_DIR)/6_final.def
+
+# Picture of the final layout, drawn by OpenROAD from the DEF
+LAYOUT_IMAGE := runs/layout.png
+
+layout-image: gds
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=layout_image LAYOUT_DEF=$(abspath $(DEF_DIR)/6_final.def) LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE))
+
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	mkdir -p $(DEF_DIR)
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
@@ -79,6 +102,9 @@ $(NETLIST_DIR)/%.v: $(RESULTS)/%.odb
 # Checks on the placed design
 check-placed: place
 	ODB_FILE=$(RESULTS)/$(PLACED).odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/check_placed.tcl
+
+check-clock-tree: cts
+	ODB_FILE=$(RESULTS)/4_1_cts.odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/clock_tree.tcl
 
 early: place
 	signoff run signoff/sunshine_dfa.toml --early $(DEF_DIR)/$(PLACED).def

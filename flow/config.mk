@@ -56,8 +56,25 @@ export PDN_TCL = flow/pdn.tcl
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
+# Clock tree
+# The memories' clock pins are held off the tree builder and hung on the
+# register tree after it (flow/cts_prepare.tcl, flow/cts.tcl). Timing repair
+# waits for the constraints to be read again for the built tree, and for the
+# shift paths that the flow's SDC leaves free.
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export POST_CTS_TCL = flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = constraints/sunshine_dfa_flow.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = flow/bank_access.tcl
 
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl
+
 # Reports
 export SKIP_REPORT_METRICS = 1
+

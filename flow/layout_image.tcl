@@ -1,4 +1,4 @@
-# Picture of a placed layout from its DEF (LAYOUT_DEF to LAYOUT_IMAGE)
+# Picture of a layout from its DEF (LAYOUT_DEF to LAYOUT_IMAGE)
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -9,7 +9,7 @@ read_def $::env(LAYOUT_DEF)
 # The supply grid and the metal below M5 are left out, because at block scale
 # they hide the macros, the cells and the pins.
 file mkdir [file dirname $::env(LAYOUT_IMAGE)]
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
   -display_option {{Layers/M1} false} \
   -display_option {{Layers/M2} false} \
   -display_option {{Layers/M3} false} \
