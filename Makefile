@@ -165,3 +165,6 @@ ci-flow: check-placed check-floorplan check-scan early eqcheck-placed
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Hand-off views
+include flow/views.mk
