@@ -84,12 +84,14 @@ gds: route
 	$(FLOW) finish
 	$(MAKE) --no-print-directory $(DEF_DIR)/6_final.def
 
-# Picture of the final layout, drawn by OpenROAD from the DEF
+# Picture of the final layout, drawn by OpenROAD from the DEF, then cut to eight colours
+LAYOUT_DRAWING := $(FLOW_DIR)/layout.png
 LAYOUT_IMAGE := runs/layout.png
 
 layout-image: gds
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=flow/layout_image.tcl \
-	  RUN_LOG_NAME_STEM=layout_image LAYOUT_DEF=$(abspath $(DEF_DIR)/6_final.def) LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE))
+	  RUN_LOG_NAME_STEM=layout_image LAYOUT_DEF=$(abspath $(DEF_DIR)/6_final.def) LAYOUT_IMAGE=$(abspath $(LAYOUT_DRAWING))
+	convert $(LAYOUT_DRAWING) -resize 75% -colors 8 $(LAYOUT_IMAGE)
 
 $(DEF_DIR)/%.def: $(RESULTS)/%.odb
 	mkdir -p $(DEF_DIR)

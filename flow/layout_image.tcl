@@ -9,7 +9,7 @@ read_def $::env(LAYOUT_DEF)
 # The supply grid and the metal below M5 are left out, because at block scale
 # they hide the macros, the cells and the pins.
 file mkdir [file dirname $::env(LAYOUT_IMAGE)]
-save_image -resolution 0.5 \
+save_image -resolution 0.25 \
   -display_option {{Layers/M1} false} \
   -display_option {{Layers/M2} false} \
   -display_option {{Layers/M3} false} \
