@@ -43,7 +43,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	cat $(SYNTH_DIR)/cells.txt
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
-LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/views_%,$(wildcard flow/*.tcl))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
