@@ -27,14 +27,11 @@ proc tree_port {net} {
   return ""
 }
 
-# Leaf buffers of the register tree, by clock port
+# Leaf nets of the register tree, by clock port
 # A leaf drives register clock pins and is not behind a clock gate, so a
-# memory hung beside it can never be stopped.
+# memory hung on it can never be stopped.
 set leaves [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
   set driver ""
   set registers 0
   foreach iterm [$net getITerms] {
@@ -49,49 +46,82 @@ foreach net [$block getNets] {
   }
   set port [tree_port $net]
   if {$port ne ""} {
-    dict lappend leaves $port $driver
+    set branch ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set branch [$pin getNet]
+      }
+    }
+    lassign [$driver getLocation] x y
+    dict lappend leaves $port [list $branch $x $y]
   }
 }
 
+# Mean register arrival at the slow corner, by clock port
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean_arrival [dict create]
+foreach port [dict keys $leaves] {
+  set pins [all_registers -clock [get_clocks $port] -clock_pins -edge_triggered]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  dict set mean_arrival $port [expr {$total / [llength $pins]}]
+}
+
 # Memory clock pins
-# Each memory clock pin gets a buffer of its own, a sibling of the nearest
-# leaf buffer on the same branch net and of the same cell, so that it is
-# clocked through as many stages as the registers around it.
+# Each memory clock pin gets a buffer of its own at the pin, a sibling of a
+# leaf buffer. Of the branch nets that drive the eight leaf buffers nearest to
+# the pin, it takes the one that clocks the memory closest to the mean arrival
+# of its clock's registers.
+set tried 8
 set hung 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name port
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
   if {![dict exists $leaves $port]} {
     error "cts.tcl: no leaf of the $port tree for $inst_name/$pin_name"
   }
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set best 1e18
+  set near {}
   foreach leaf [dict get $leaves $port] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+    lassign $leaf branch x y
+    lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $branch]
+  }
+  set branches {}
+  foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$tried - 1}]] {
+    if {[lindex $candidate 1] ni $branches} {
+      lappend branches [lindex $candidate 1]
     }
   }
-  set leaf_input ""
-  foreach pin [$nearest getITerms] {
-    if {[$pin isInputSignal]} {
-      set leaf_input $pin
-    }
-  }
-  $iterm connect [$leaf_input getNet]
+
+  $iterm connect [lindex $branches 0]
   set name "memory_clock_[incr hung]"
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
-    -load_pins [list "[$inst getName]/$pin_name"] \
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list "$inst_name/$pin_name"] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name $name]
+  set input [[$block findInst [get_name $buffer]] findITerm A]
+  set best ""
+  set best_error 1e18
+  foreach branch $branches {
+    $input disconnect
+    $input connect $branch
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
+    set error [expr {abs($arrival - [dict get $mean_arrival $port])}]
+    if {$error < $best_error} {
+      set best $branch
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "Clock tree: %s/%s hung on %s, %.1f ps from the mean register arrival" \
+    $inst_name $pin_name [$best getName] $best_error]
 }
-puts "Clock tree: $hung memory clock pins hung beside leaf buffers"
 detailed_placement
 
 # Constraints for the built tree
