@@ -17,6 +17,7 @@ sdc = ["constraints/sunshine_dfa_shift.sdc"]
 # Macros, with the project's own simulation models
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/flow/lef/fakeram7_2048x39.lef"
 model = ["tb/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
@@ -37,3 +38,96 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched after placement; the RTL has the ports only"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n"]
+modes = ["func"]
+reason = "both raw resets are asynchronous at the pins and enter each domain only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.write_gray", "u_desc_fifo.read_gray", "u_free_fifo.write_gray", "u_free_fifo.read_gray", "u_release_fifo.write_gray", "u_release_fifo.read_gray"]
+gated_by = ["u_reset.core_rst", "u_reset.pkt_link_rst"]
+reason = "Gray pointers of the descriptor, free-slot and release FIFOs, one bit changing a step; each side's reset clears its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.read_count_gray"]
+gated_by = ["u_reset.core_rst"]
+reason = "Gray-coded read count of the match buffer, returned to the core to free its slots; the core reset clears the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_request", "u_reset.link_request", "u_reset.core_rst"]
+reason = "reset handshake: each domain's request and the core reset, levels held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_fifo.memory", "u_free_fifo.memory", "u_release_fifo.memory"]
+reason = "FIFO words, loaded into the read register only once the synchronized write pointer shows them"
+
+# Supply bumps
+# The chip's bumps stand 50 um apart along each M9 strap, VSS from y 25 um and
+# VDD from y 50 um, and each 16 um pad meets its strap at three points.
+[power]
+sources.VDD = [
+  ["M9", 28.08, 44.0], ["M9", 28.08, 50.0], ["M9", 28.08, 56.0],
+  ["M9", 28.08, 94.0], ["M9", 28.08, 100.0], ["M9", 28.08, 106.0],
+  ["M9", 28.08, 144.0], ["M9", 28.08, 150.0], ["M9", 28.08, 156.0],
+  ["M9", 28.08, 194.0], ["M9", 28.08, 200.0], ["M9", 28.08, 206.0],
+  ["M9", 28.08, 244.0], ["M9", 28.08, 250.0], ["M9", 28.08, 256.0],
+  ["M9", 78.08, 44.0], ["M9", 78.08, 50.0], ["M9", 78.08, 56.0],
+  ["M9", 78.08, 94.0], ["M9", 78.08, 100.0], ["M9", 78.08, 106.0],
+  ["M9", 78.08, 144.0], ["M9", 78.08, 150.0], ["M9", 78.08, 156.0],
+  ["M9", 78.08, 194.0], ["M9", 78.08, 200.0], ["M9", 78.08, 206.0],
+  ["M9", 78.08, 244.0], ["M9", 78.08, 250.0], ["M9", 78.08, 256.0],
+  ["M9", 128.08, 44.0], ["M9", 128.08, 50.0], ["M9", 128.08, 56.0],
+  ["M9", 128.08, 94.0], ["M9", 128.08, 100.0], ["M9", 128.08, 106.0],
+  ["M9", 128.08, 144.0], ["M9", 128.08, 150.0], ["M9", 128.08, 156.0],
+  ["M9", 128.08, 194.0], ["M9", 128.08, 200.0], ["M9", 128.08, 206.0],
+  ["M9", 128.08, 244.0], ["M9", 128.08, 250.0], ["M9", 128.08, 256.0],
+  ["M9", 178.08, 44.0], ["M9", 178.08, 50.0], ["M9", 178.08, 56.0],
+  ["M9", 178.08, 94.0], ["M9", 178.08, 100.0], ["M9", 178.08, 106.0],
+  ["M9", 178.08, 144.0], ["M9", 178.08, 150.0], ["M9", 178.08, 156.0],
+  ["M9", 178.08, 194.0], ["M9", 178.08, 200.0], ["M9", 178.08, 206.0],
+  ["M9", 178.08, 244.0], ["M9", 178.08, 250.0], ["M9", 178.08, 256.0],
+  ["M9", 228.08, 44.0], ["M9", 228.08, 50.0], ["M9", 228.08, 56.0],
+  ["M9", 228.08, 94.0], ["M9", 228.08, 100.0], ["M9", 228.08, 106.0],
+  ["M9", 278.08, 44.0], ["M9", 278.08, 50.0], ["M9", 278.08, 56.0],
+  ["M9", 278.08, 94.0], ["M9", 278.08, 100.0], ["M9", 278.08, 106.0],
+  ["M9", 328.08, 44.0], ["M9", 328.08, 50.0], ["M9", 328.08, 56.0],
+  ["M9", 328.08, 94.0], ["M9", 328.08, 100.0], ["M9", 328.08, 106.0],
+]
+sources.VSS = [
+  ["M9", 3.08, 19.0], ["M9", 3.08, 25.0], ["M9", 3.08, 31.0],
+  ["M9", 3.08, 69.0], ["M9", 3.08, 75.0], ["M9", 3.08, 81.0],
+  ["M9", 3.08, 119.0], ["M9", 3.08, 125.0], ["M9", 3.08, 131.0],
+  ["M9", 3.08, 169.0], ["M9", 3.08, 175.0], ["M9", 3.08, 181.0],
+  ["M9", 3.08, 219.0], ["M9", 3.08, 225.0], ["M9", 3.08, 231.0],
+  ["M9", 53.08, 19.0], ["M9", 53.08, 25.0], ["M9", 53.08, 31.0],
+  ["M9", 53.08, 69.0], ["M9", 53.08, 75.0], ["M9", 53.08, 81.0],
+  ["M9", 53.08, 119.0], ["M9", 53.08, 125.0], ["M9", 53.08, 131.0],
+  ["M9", 53.08, 169.0], ["M9", 53.08, 175.0], ["M9", 53.08, 181.0],
+  ["M9", 53.08, 219.0], ["M9", 53.08, 225.0], ["M9", 53.08, 231.0],
+  ["M9", 103.08, 19.0], ["M9", 103.08, 25.0], ["M9", 103.08, 31.0],
+  ["M9", 103.08, 69.0], ["M9", 103.08, 75.0], ["M9", 103.08, 81.0],
+  ["M9", 103.08, 119.0], ["M9", 103.08, 125.0], ["M9", 103.08, 131.0],
+  ["M9", 103.08, 169.0], ["M9", 103.08, 175.0], ["M9", 103.08, 181.0],
+  ["M9", 103.08, 219.0], ["M9", 103.08, 225.0], ["M9", 103.08, 231.0],
+  ["M9", 153.08, 19.0], ["M9", 153.08, 25.0], ["M9", 153.08, 31.0],
+  ["M9", 153.08, 69.0], ["M9", 153.08, 75.0], ["M9", 153.08, 81.0],
+  ["M9", 153.08, 119.0], ["M9", 153.08, 125.0], ["M9", 153.08, 131.0],
+  ["M9", 153.08, 169.0], ["M9", 153.08, 175.0], ["M9", 153.08, 181.0],
+  ["M9", 153.08, 219.0], ["M9", 153.08, 225.0], ["M9", 153.08, 231.0],
+  ["M9", 203.08, 19.0], ["M9", 203.08, 25.0], ["M9", 203.08, 31.0],
+  ["M9", 203.08, 69.0], ["M9", 203.08, 75.0], ["M9", 203.08, 81.0],
+  ["M9", 203.08, 119.0], ["M9", 203.08, 125.0], ["M9", 203.08, 131.0],
+  ["M9", 253.08, 19.0], ["M9", 253.08, 25.0], ["M9", 253.08, 31.0],
+  ["M9", 253.08, 69.0], ["M9", 253.08, 75.0], ["M9", 253.08, 81.0],
+  ["M9", 253.08, 119.0], ["M9", 253.08, 125.0], ["M9", 253.08, 131.0],
+  ["M9", 303.08, 19.0], ["M9", 303.08, 25.0], ["M9", 303.08, 31.0],
+  ["M9", 303.08, 69.0], ["M9", 303.08, 75.0], ["M9", 303.08, 81.0],
+  ["M9", 303.08, 119.0], ["M9", 303.08, 125.0], ["M9", 303.08, 131.0],
+]
