@@ -224,27 +224,34 @@ in few, large packets.
 Views
 -----
 
-===========  ============================================================  ===============
-View         What                                                          Today
-===========  ============================================================  ===============
-SDC          functional and scan shift constraints (``constraints/``)      exists
-netlist      synthesized and placed netlists, from ``make synth`` and the  exists
-             placement stages
-GDS          routed layout of the slice                                    not yet
-LEF          abstract of the slice, with the L                             not yet
-Liberty      timing view at the slow and fast corners                      not yet
-SPEF         parasitics of the routed slice                                not yet
-===========  ============================================================  ===============
+``make views`` writes the hand-off views into ``build/views/`` from the
+final database, each in a session of its own.
 
-The Makefile does not yet build the views that are missing. A GDS has so far
-come only from a trial run of the floorplan. The SDC files source the sign-off
-command's own ``sdc.tcl`` for the mean clock arrival, so reading them needs
-that command installed. Inside the slice, the transition bank uses a copy of
-the kit's abstract that the build derives, with the pin edge cleared
-("Sunshine-DFA design review", finding R12). Any chip-level check that opens
-the slice must use that copy, and a real layout behind the bank's abstract
-must keep the 0.1 um strip along its pin edge free of metal other than the
-pins.
+=================================  ==================================================
+View                               What
+=================================  ==================================================
+``sunshine_dfa.gds``               routed and merged layout
+``sunshine_dfa.lef``               abstract, blockages cut to the L so the notch is
+                                   free for chip wiring
+``sunshine_dfa_{corner}.lib``      timing model at slow, typical and fast, from the
+                                   functional SDC without its driving cells
+``sunshine_dfa.v``                 final netlist, without taps, fill and decap
+``sunshine_dfa_{corner}.spef``     parasitics (the kit has one set of RC rules, so
+                                   the three files are equal)
+``sunshine_dfa_{func,shift}.sdc``  both modes' constraints as the timer read them,
+                                   in plain numbers
+=================================  ==================================================
+
+A LEF macro is a rectangle, so a chip placer treats the whole bounding box as
+taken unless the chip adds its own rule for the notch. The written SDC names one
+register clock pin of this layout for each clock's port budget, and must be
+written again whenever the layout changes. The timing models are written in
+functional mode only, so ``scan_en`` has no arcs. Inside the slice, the
+transition bank uses a copy of the kit's abstract that the build derives, with
+the pin edge cleared ("Sunshine-DFA design review", finding R12). Any
+chip-level check that opens the slice must use that copy, and a real layout
+behind the bank's abstract must keep the 0.1 um strip along its pin edge free
+of metal other than the pins.
 
 Not yet signed off
 ------------------

@@ -414,7 +414,8 @@ notch corner (0.6 width, 0.55 H)        (186.6, 142.5) um       (201.4, 153.9) u
 The first synthesis (59,625 cells at ``CONTEXTS`` = 32, flip-flops at their
 scan twins' area) gave 11,024 um2 of cells, nearly twice the plan's estimate,
 so the box is 8% larger each way than planned. The box height includes the
-core margin. ``CONTEXTS`` moves the cell count by
+core margin. The outline follows the netlist until RTL freeze, and the current
+one is 335.3 x 279.5 um with the notch from (201.2, 153.6). ``CONTEXTS`` moves the cell count by
 about 800 cells a context. It is 32, the smallest value allowed and the one
 nearest the planned 48,000 cells.
 
