@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
 
 all: place-detail eqcheck
 
@@ -164,6 +164,29 @@ ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: check-placed check-floorplan check-scan early eqcheck-placed
+
+# Own checks on the final layout
+FINAL_NETLIST := $(NETLIST_DIR)/6_final.v
+
+check-clock-tree-final: gds
+	ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef $(PNR_RUN) checks/clock_tree.tcl
+
+check-scan-final: gds
+	ODB_FILE=$(RESULTS)/6_final.odb SCAN_REPORT=$(SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
+
+scan-shift-final: gds $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final
+
+# Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
+# The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
+OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-final \
+  check-clock-tree-final scan-shift-final
+
+signoff: gds views
+	mkdir -p $(BUILD)
+	signoff run signoff/sunshine_dfa.toml -j 8; echo $$? > $(BUILD)/signoff.status
+	sh checks/own_checks.sh $(OWN_CHECKS)
+	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
