@@ -631,6 +631,10 @@ module sunshine_dfa_tb;
       reset_control();
       drive_input();
       m_axis_tready = !ready_force_low && ($urandom_range(99) < ready_percent);
+      // Nothing is taken before the first reset has acted, since the block starts in any state
+      if (!check_reset_outputs) begin
+        m_axis_tready = 1'b0;
+      end
       #(PKT_PERIOD / 4.0);
       sample();
     end
