@@ -106,6 +106,7 @@ module sunshine_dfa_tb;
   bit model_compare = 1'b0;
   record_t model_expected[$];
   longint aborted_seen = 0;
+  bit core_abort_window = 1'b0;
 
   // Sustained-rate window, seen at the input port
   bit port_packet_open = 1'b0;
@@ -273,6 +274,10 @@ module sunshine_dfa_tb;
   function automatic void leave_legacy();
     legacy_mode = 1'b0;
     legacy_owed = 1'b0;
+    if (core_abort_window) begin
+      core_abort_window = 1'b0;
+      last_taken_valid = 1'b0;
+    end
     dropped_records = legacy;
     legacy.delete();
   endfunction
@@ -292,6 +297,13 @@ module sunshine_dfa_tb;
       if (legacy.size() > 0 && record == legacy[0] && presented_since <= legacy_deadline) begin
         void'(legacy.pop_front());
         legacy_owed = 1'b0;
+        note_taken(record);
+        return;
+      end
+      if (core_abort_window && last_taken_valid && !last_taken[64] && record == aborted_record(last_taken) &&
+          presented_since <= legacy_deadline) begin
+        leave_legacy();
+        aborted_seen++;
         note_taken(record);
         return;
       end
@@ -382,10 +394,12 @@ module sunshine_dfa_tb;
       legacy.push_back(expected[n]);
     end
     expected.delete();
+    // A core reset that came first can still close its cut packet in this reset's first cycles
+    core_abort_window = legacy_mode && legacy_core;
     legacy_mode = 1'b1;
     legacy_core = 1'b0;
     legacy_owed = 1'b0;
-    last_taken_valid = 1'b0;
+    last_taken_valid = core_abort_window && last_taken_valid;
     previous_valid = 1'b0;
     legacy_deadline = $realtime + RESET_LATENCY * PKT_PERIOD;
     reference.reset();
