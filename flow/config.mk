@@ -66,10 +66,15 @@ export POST_CTS_TCL = flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = constraints/sunshine_dfa_flow.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Global routing
+# Repairs keep a fifth of each slew and load limit in hand for the extracted
+# wires, and run once more after hold repair (flow/global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = flow/bank_access.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
