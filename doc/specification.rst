@@ -414,8 +414,12 @@ notch corner (0.6 width, 0.55 H)        (186.6, 142.5) um       (201.4, 153.9) u
 The first synthesis (59,625 cells at ``CONTEXTS`` = 32, flip-flops at their
 scan twins' area) gave 11,024 um2 of cells, nearly twice the plan's estimate,
 so the box is 8% larger each way than planned. The box height includes the
-core margin. The outline follows the netlist until RTL freeze, and the current
-one is 335.3 x 279.5 um with the notch from (201.2, 153.6). ``CONTEXTS`` moves the cell count by
+core margin.
+
+The RTL is frozen at commit ``e2ac602``. At freeze the standard cells take
+11,464 um2 after global placement, and 53% utilization of the L gives a
+bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2 and the
+notch from (201.2, 153.6). The routed layout holds 12,648 um2 of cells. ``CONTEXTS`` moves the cell count by
 about 800 cells a context. It is 32, the smallest value allowed and the one
 nearest the planned 48,000 cells.
 

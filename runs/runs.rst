@@ -14,6 +14,8 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `throughput_window`_        11942f7  bench              -       -        -      -            -      -
 `bench`_                    832e852  bench, mutants     -       -        -      -            -      -
 `own_checks`_               0e24ed7  placement          -       -        -      -            -      -
+`signoff`_ (first)          cc0b45c  GDS, sign-off      +70     0        +6.3   0            -      12,392 um2 cells
+`signoff`_ (second)         0665734  GDS, sign-off      +111    0        +6.0   0            0      12,648 um2 cells
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -26,3 +28,4 @@ and detailed routing in a scratch run with the derived bank abstract.
 .. _throughput_window: throughput_window.rst
 .. _bench: bench.rst
 .. _own_checks: own_checks.rst
+.. _signoff: signoff.rst
