@@ -256,14 +256,15 @@ of metal other than the pins.
 Not yet signed off
 ------------------
 
-The slice is not signed off. The flow has been run through detailed placement.
-The clock trees, routing, extraction, hold at the fast corner, static IR drop,
-DRC, LVS and the full sign-off run are still to come. Every slack so far rests
-on the memories' typical-only timing views and is an estimate. Open items
-that the chip should know of:
+The slice is not signed off. The last whole sign-off run passed every check
+but two: static drop on VDD (3.14% against 3%, at the stream buffers on the
+west edge) and the record of its figures. Every slack rests on the memories'
+typical-only timing views and is an estimate. Open items that the chip should
+know of:
 
-- The outline and pin positions follow the netlist until RTL freeze.
+- The drop figure above is the slice's own, against the whole 3%. The share
+  of 2.0% that the specification gives the slice is not yet met.
 - Clock gating covers 92.1% of the flip-flops. The rest hold through a mux.
 - The lying banks are reached only through the derived bank abstract, which
   sign-off's macro check must be given.
-- The IR-drop share above has not yet been checked on the slice.
+- Hold slack at the fast corner is 6 ps.
