@@ -41,7 +41,9 @@ rest on the memories' typical-only timing views and are estimates.
 
 The design is **not signed off**. The last whole sign-off run reads SIGNOFF
 FAIL with two items: static IR drop on VDD (3.14% against 3%) and the
-missing record of figures. Every other check passed or had nothing to judge.
+missing record of figures, which a later `--record` run of the placement,
+slack, clocks, power and drop checks has written to `runs/signoff.csv`. Every
+other check passed or had nothing to judge.
 The open items, with their figures, stand in `signoff/pending`:
 
 - IR drop at the two stream buffers on the west edge, 23 um from the nearest
