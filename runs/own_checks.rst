@@ -44,3 +44,14 @@ maps and the segment table's done bits).
 
 The clock-tree figures come from a scratch tree built on a copy of the placed
 database with placement parasitics, not from the flow's own tree.
+
+On the routed layout (commit ``0665734``) the own checks of ``make signoff``
+gave: ``check-placed``, ``check-floorplan``, ``check-size``, ``check-xprop``,
+``check-clock-tree-final`` and ``scan-shift-final`` PASS, ``check-gating``
+open, and ``check-scan-final`` FAIL on one item. Every chain still runs
+unbroken with the right flops, but the chain report, written after global
+placement, lists fewer inversions than the routed chains hold: repair added
+inverter pairs, 2 to 14 a chain. The parity, and so the shifted data, is
+unchanged, as the shift simulation shows. The report is not yet written again
+after routing.
+
