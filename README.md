@@ -56,6 +56,9 @@ The open items, with their figures, stand in `signoff/pending`:
 - Match storms: when every byte accepts, the oldest segment advances one record
   per round trip of its reserved buffer slot, about 0.08 records a cycle.
 - Hold slack at the fast corner is 6 ps, with about 9,000 hold buffers.
+- The scan chain report is written after global placement, so its inversion
+  counts are stale after repair (the shift simulation of the routed netlist
+  passes).
 
 The slice is one flat level, so its sign-off timing is already flat timing.
 
