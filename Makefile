@@ -30,9 +30,9 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree eqcheck eqcheck-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
 
-all: place-detail eqcheck
+all: place-detail equiv
 
 # Synthesis
 synth: $(NETLIST)
@@ -114,11 +114,11 @@ early: place
 # Equivalence
 # The synthesized netlist is proved against the RTL, and each later netlist against the synthesized one,
 # register by register, which together prove it against the RTL.
-eqcheck: $(NETLIST)
-	$(EQUIV_RUN) rtl $(NETLIST) $(FLOW_DIR)/eqcheck/synth $(SYNTH_DIR)/hints $(RTL)
+equiv: $(NETLIST)
+	$(EQUIV_RUN) rtl $(NETLIST) $(FLOW_DIR)/equiv/synth $(SYNTH_DIR)/hints $(RTL)
 
-eqcheck-placed: eqcheck place $(NETLIST_DIR)/$(PLACED).v
-	$(EQUIV_RUN) netlist $(NETLIST) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/eqcheck/placed
+equiv-placed: equiv place $(NETLIST_DIR)/$(PLACED).v
+	$(EQUIV_RUN) netlist $(NETLIST) $(NETLIST_DIR)/$(PLACED).v $(FLOW_DIR)/equiv/placed
 
 # Own checks: floorplan and scan targets on the placed design
 REPORTS := $(FLOW_DIR)/reports/asap7/sunshine_dfa/base
@@ -163,7 +163,7 @@ ci: ci-bench ci-flow
 ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
 
-ci-flow: check-placed check-floorplan check-scan early eqcheck-placed
+ci-flow: check-placed check-floorplan check-scan early equiv-placed
 
 # Own checks on the final layout
 FINAL_NETLIST := $(NETLIST_DIR)/6_final.v

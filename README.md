@@ -84,7 +84,7 @@ placed-design check, the floorplan and scan checks, `signoff run --early` on
 the placed DEF and the equivalence proofs. `make signoff` builds the layout to GDS and the
 hand-off views, runs the whole sign-off and then the own checks. Other targets:
 `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `route`, `gds`,
-`views`, `eqcheck`, `check-size`, `check-gating`, `check-xprop` and
+`views`, `equiv`, `check-size`, `check-gating`, `check-xprop` and
 `scan-shift`. Build output goes to `build/`.
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform
