@@ -90,6 +90,7 @@ module sunshine_buffer_ctrl #(
   logic start_tid;
   logic start_unconfigured;
   logic has_bytes;
+  logic owns_slot;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -101,6 +102,7 @@ module sunshine_buffer_ctrl #(
   assign start_tid = !in_range;
   assign start_unconfigured = in_range && !(|(configured & context_select));
   assign has_bytes = held.count != 4'd0;
+  assign owns_slot = has_bytes || (held.start && held.first);
 
   // Open segment
   logic [6:0] current_segment;
@@ -130,8 +132,9 @@ module sunshine_buffer_ctrl #(
   assign config_read = held_valid && held.config_beat && quiet && !config_busy;
   assign data_take = held_valid && !held.config_beat && !config_busy && !(held.start && table_full);
   assign take = config_read || data_take;
-  assign link = data_take && !discard && has_bytes;
-  assign drop = data_take && discard && has_bytes;
+  // A flow start with no byte is queued as an empty word, so its restart follows the flow's earlier words
+  assign link = data_take && !discard && owns_slot;
+  assign drop = data_take && discard && owns_slot;
 
   assign open_valid = data_take && held.start;
   assign open_context = held.context_id;

@@ -1,7 +1,8 @@
 // Per-context walk state with four read ports for stage 2 and the stage-7 write-back from the four lanes.
 // The buffer controller writes only the next-word register. A context moves its next word into the
 // current one by itself, either when a walk step uses up the current word or when the current word is
-// empty, and its ready bit is formed every cycle from its own flip-flops.
+// empty, and its ready bit is formed every cycle from its own flip-flops. A current word with no byte
+// is a flow start that walked nothing: it restarts the flow in place and never reaches a lane.
 module sunshine_context_file #(
   parameter int CONTEXTS = 32
 ) (
@@ -73,6 +74,8 @@ module sunshine_context_file #(
     logic [14:0] returned_row;
     logic restart;
     logic word_end;
+    logic skip;
+    logic word_done;
     logic [14:0] walk_row;
     logic [31:0] walk_offset;
     logic [7:0] walk_byte;
@@ -99,10 +102,12 @@ module sunshine_context_file #(
     // Next step of the walk
     assign restart = current_word.first && pos == 3'd0;
     assign word_end = {1'b0, pos} + 4'd1 == current_word.count;
+    assign skip = current_valid && current_word.count == 4'd0;
+    assign word_done = (write_back && word_end) || skip;
     assign walk_row = restart ? start_row : state_row;
     assign walk_offset = restart ? 32'd0 : offset;
     assign walk_byte = current_word.data[8*pos +: 8];
-    assign move_on_end = write_back && word_end && next_valid;
+    assign move_on_end = word_done && next_valid;
     assign move_on_idle = !current_valid && next_valid;
 
     // Control bits
@@ -125,7 +130,7 @@ module sunshine_context_file #(
 
         if (move_on_idle) begin
           current_valid <= 1'b1;
-        end else if (write_back && word_end && !next_valid) begin
+        end else if (word_done && !next_valid) begin
           current_valid <= 1'b0;
         end
 
@@ -152,6 +157,9 @@ module sunshine_context_file #(
       end else if (write_back) begin
         state_row <= uncorrectable ? start_row : returned_row;
         offset <= walk_offset + 32'd1;
+      end else if (skip) begin
+        state_row <= start_row;
+        offset <= 32'd0;
       end
     end
 
@@ -187,7 +195,7 @@ module sunshine_context_file #(
     end
 
     // Outputs
-    assign ready[c] = is_configured && !in_flight && current_valid;
+    assign ready[c] = is_configured && !in_flight && current_valid && !skip;
     assign bank_request[c] = 8'(1) << walk_row[14:12];
     assign next_free[c] = !next_valid;
     assign configured[c] = is_configured;

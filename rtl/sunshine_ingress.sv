@@ -3,7 +3,8 @@
 // the byte buffer, and its descriptor is held in one register. The held descriptor goes out when the next
 // one replaces it or once it is known to be final, so the last word with bytes carries last and at most one
 // descriptor is pushed a cycle. Empty last beats and bad masks close the segment through the held
-// descriptor or a descriptor with count 0.
+// descriptor or a descriptor with count 0. A flow start that carries no byte still takes a slot, so that
+// its restart can queue behind the flow's earlier words.
 module sunshine_ingress (
   input  logic clk,
   input  logic rst,
@@ -51,6 +52,7 @@ module sunshine_ingress (
   logic data_empty_last;
   logic data_bad;
   logic config_take;
+  logic restart_only;
   logic held_open;
   logic close_held;
   logic forward_held;
@@ -85,6 +87,7 @@ module sunshine_ingress (
   assign data_empty_last = ~is_config & mask_ok & ~s_axis_tkeep[0] & s_axis_tlast;
   assign data_bad = ~is_config & ~mask_ok;
   assign config_take = is_config & (s_axis_tkeep == 8'hFF);
+  assign restart_only = ~is_config & s_axis_tuser[0] & ~started & (data_empty_last | data_bad);
 
   // An open held descriptor belongs to the current segment and is closed in place
   assign held_open = held_valid & ~held_final;
@@ -168,7 +171,7 @@ module sunshine_ingress (
   end
 
   // Byte buffer write
-  assign free_pop = accept & (data_bytes | config_take);
+  assign free_pop = accept & (data_bytes | config_take | restart_only);
 
   always_ff @(posedge clk) begin
     if (rst || link_rst) begin

@@ -26,7 +26,7 @@ package sunshine_pkg;
     logic [SEGMENT_W-1:0] segment;
   } word_t;
 
-  // Descriptor from the ingress; count 0 means the beat took no slot
+  // Descriptor from the ingress; count 0 means the beat took no slot, unless it opens a flow start
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic [CONTEXT_W-1:0] context_id;
