@@ -298,8 +298,8 @@ class Model:
         if not context.configured:
             return [end_record(tid, segment, flags | FLAG_UNCONFIGURED)]
 
-        # A flow start takes effect with the segment's first byte, so an empty segment leaves the flow as it was
-        if beats[0].user & 1 and payload:
+        # A flow start restarts the flow even when no byte of the segment is walked
+        if beats[0].user & 1:
             context.state = context.start
             context.offset = 0
 

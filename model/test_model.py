@@ -212,9 +212,18 @@ def test_offsets_restarts_and_masks(cases):
     beats = [Beat(0, keep=0, tid=3), Beat(ord("'"), keep=1, tid=3), Beat(0, keep=0, last=True, tid=3)]
     records = model.run(beats)
     assert matches(records) == [1] and flags(records[-1]) == 0
+    assert matches(model.run(data_beats(3, b"x<"))) == [3]
     records = model.run([Beat(0, keep=0, last=True, tid=3, user=1)])
     assert len(records) == 1 and flags(records[0]) == 0
-    assert matches(model.run(data_beats(3, b"<"))) == [2]
+    assert matches(model.run(data_beats(3, b"<"))) == [0]
+
+    # A flow start whose first beat has a bad mask still restarts the flow
+    assert matches(model.run(data_beats(3, b"x<"))) == [2]
+    beats = data_beats(3, b"<<<<<<<<", start=True)
+    beats[0].keep = 0x05
+    records = model.run(beats)
+    assert len(records) == 1 and flags(records[0]) == FLAG_MASK
+    assert matches(model.run(data_beats(3, b"x<"))) == [1]
 
     # Bad mask drops its beat and the rest
     beats = data_beats(3, b"<<<<<<<<" + b"<" * 8 + b"<<", start=True)
