@@ -184,7 +184,15 @@ each stage. The order of each chain, and so the polarity that a bit has at
 ``scan_out``, is in the layout's scan report. Shift runs at 100 MHz on both
 clocks with ``scan_en`` high. The chip must hold ``scan_en`` low in functional
 mode, since it opens every clock gate and holds every memory's enables low.
-The memories keep their contents through shift.
+
+The tables must be loaded again after every scan session. Shift itself writes
+no memory, but the last shift leaves arbitrary values in the configuration
+unit's write registers and in both reset synchronizers, so the first clock edge
+after ``scan_en`` falls, and every capture cycle, can write an arbitrary word
+into a bank or a class map. The class maps have no check bits, so such a word
+shows only as wrong matches. The sequence after scan is: both resets asserted
+for at least four ``clk_pkt`` cycles with both clocks running, every class map
+and bank word written again, then the context commands.
 
 Throughput and traffic
 ----------------------

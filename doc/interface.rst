@@ -56,14 +56,17 @@ with ``s_axis_tkeep`` set, from byte 0 up. A beat with ``s_axis_tkeep`` equal to
 If ``s_axis_tuser[0]`` is high, the segment starts a new flow. Its first byte is
 walked from the context's start row, and byte offsets count from 0 again. If it
 is low, the walk continues from the state and offset that the flow's previous
-segment left. A flow start takes effect with the segment's first walked byte, so
-an empty segment, or one discarded before its first byte, leaves the flow as it
-was.
+segment left. A flow start takes effect even when the segment walks no byte: an
+empty flow-start segment, or one whose first beat has a bad mask, still sets the
+flow's state to the start row and its offset to 0, after the flow's earlier
+segments. A segment discarded for its ``s_axis_tid`` or an unconfigured context
+leaves the flow as it was.
 
 Each data segment gives, on the output stream and in arrival order of segments,
 its match records in byte order and then exactly one end record.
 
-A segment is discarded, with a flag in its end record and no match record, when:
+A segment is discarded, with a flag in its end record, in the cases below. The
+first two walk no byte and give no match record.
 
 ======================================================  ===================  ===============
 Case                                                    Bytes walked         End record flag
@@ -76,9 +79,12 @@ byte 0 (for example ``8'b0000_0101``)
 ======================================================  ===================  ===============
 
 In the last case the beat with the bad mask and every later beat of the segment
-are dropped. Matches found in the earlier beats are still reported, and the flow's
-state and offset are those left by the last byte walked. Flags add up, so a segment of an
-unconfigured context with a bad mask carries both ``unconfigured`` and ``mask``.
+are dropped, even when the earlier beats have long been walked and their match
+records sent (a 2 KB segment with a bad beat 201, for example). Matches found in
+the earlier beats are valid and come before the flagged end record, and the
+flow's state and offset are those left by the last byte walked, so the flow's next
+segment continues from there. Flags add up, so a segment of an unconfigured
+context with a bad mask carries both ``unconfigured`` and ``mask``.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +252,7 @@ rst_core_n    Resets the walker and both sides of every clock crossing. Every se
 
 After either reset every context is unconfigured and segment numbers restart
 at 0. The class maps and transition banks keep their contents through both
-resets and through scan shift. A segment sent after a reset to a context that
+resets in functional mode. A segment sent after a reset to a context that
 is not yet configured again gets an end record with the ``unconfigured`` flag.
 
 ``s_axis_tready`` rises no later than 40 ``clk_pkt`` cycles after the later of
@@ -269,3 +275,11 @@ Scan
 With ``scan_en`` high, every clock gate is open and no memory is read or written.
 Scan chains are stitched in the layout, and their order is in the layout's scan
 report.
+
+The tables do not survive a scan session. The last shift leaves arbitrary values
+in every flip-flop, the configuration unit's write registers and both reset
+synchronizer stages included. Once ``scan_en`` falls, the first clock edge can
+write an arbitrary word of a bank or class map before a held reset has reached
+those registers, and every capture cycle can do the same. After any scan session
+both resets must be applied and every class map word and bank word loaded again,
+before the contexts are configured.

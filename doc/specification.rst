@@ -53,6 +53,17 @@ beats of 8, 8 and 4 bytes.
    builds from the segment table. The egress reads the records from the match
    buffer, drives ``m_axis``, and returns a read count that frees the slots.
 
+A flow start changes little. The first word of the segment carries the first
+mark, and while a context's current word is marked first and its first byte
+not yet walked, both the row it reads and its bank request come from the start
+row, so the scheduler grants the start row's bank. A segment without bytes
+still opens its entry in the segment table, which marks it done at once. If it
+starts a flow, the ingress gives it a slot like a data beat, and an empty word
+marked first goes onto the context's queue. When that word becomes current,
+the context sets its state to the start row and its offset to 0 and moves on
+without a lane, so the restart follows the flow's earlier words. Empty beats
+that neither start a flow nor close a segment are dropped by the ingress.
+
 With 32 flows sending such segments in turn, the scheduler finds up to four
 ready contexts whose banks differ in most cycles, and the slice walks close to
 four bytes a core cycle (28.8 Gb/s against 51.2 Gb/s of input capacity).
@@ -376,7 +387,11 @@ each slack that rests on them is an estimate and takes the 10% derate. All
 pins are on the left edge on M4. On the banks, read data take the lowest 69 um
 of that edge, write data the middle, and address and control the top 25 um.
 With ``scan_en`` high, each wrapper holds its chip and write enables low, so
-the tables survive scan shift as they survive both resets.
+shift itself writes no memory. The tables still do not survive a scan session,
+because the first edge after ``scan_en`` falls, and every capture cycle, acts on
+whatever the last shift left in the write registers. They must be loaded again
+after scan, and the tables keep their contents only through the two functional
+resets.
 
 Floorplan
 ---------
