@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
 
 all: place-detail equiv
 
@@ -145,6 +145,10 @@ check-gating: $(NETLIST)
 
 check-xprop: $(NETLIST)
 	python3 checks/xprop/run.py --netlist $(NETLIST) --out $(CHECKS)/xprop --simulator '$(SIM_NETLIST) sunshine_xprop_tb'
+
+# Own check: the tables after a scan session, overwritten as scan_en falls and whole again after the reload
+check-scan-exit:
+	python3 checks/scan_exit/run.py --out $(BUILD)/scan_exit --simulator '$(SIM_NETLIST) sunshine_scan_exit_tb'
 
 # Own check: scan shift through every chain of the stitched netlist
 SCAN_DIR := $(BUILD)/scan_shift
