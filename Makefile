@@ -183,7 +183,7 @@ scan-shift-final: gds $(FINAL_NETLIST)
 
 # Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
-OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-final \
+OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-scan-final \
   check-clock-tree-final scan-shift-final
 
 signoff: gds views

@@ -73,18 +73,23 @@ Power
 The slice has one supply (VDD and VSS), and its supply pins are its M9 straps.
 They run north to south, 1.6 um wide, seven for each net at a pitch of 50 um
 with VDD and VSS 25 um apart. West of the notch they run the full height of
-the core (y 1.07 to 278.38), and below the notch they stop at y 152.63.
+the core (y 1.07 to 278.38), and below the notch they stop at y 152.63. The
+west column has one more VDD strap, 4 um wide, over the stream buffers.
 
 =====  =======================================  ===================
 Net    Strap centres, x (um)                    Length
 =====  =======================================  ===================
 VSS    3.08, 53.08, 103.08, 153.08              full height
 VSS    203.08, 253.08, 303.08                   up to the notch
+VDD    8.28 (4 um wide)                         full height
 VDD    28.08, 78.08, 128.08, 178.08             full height
 VDD    228.08, 278.08, 328.08                   up to the notch
 =====  =======================================  ===================
 
-The straps stand under the chip's bump pads, one VDD and VSS pair every 50 um.
+The straps stand under the chip's bump pads, one VDD and VSS pair every 50 um,
+and the strap at x 8.28 um takes VDD bumps at the same heights as the other
+VDD straps (y 50, 100, 150, 200 and 250 um), 5.2 um east of the VSS bumps at
+x 3.08 um and offset from them by 25 um in y.
 The chip must connect its bumps to these straps at the bump pitch. The slice's
 drop is analysed with the feed only at those points, not along whole straps,
 because a strap fed over its full length shows far less drop than the bumps

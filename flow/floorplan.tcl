@@ -1,4 +1,4 @@
-# Die and core: an L-shaped outline sized from the netlist
+# Die and core: the L-shaped outline fixed at RTL freeze
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,26 +31,16 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The die is 1.2 wide for 1 high with its northeast notch 40% of the width by
-# 45% of the height. The core keeps a margin all round, also along the notch,
-# and the rows of that L hold cells and macros at 53%.
-set utilization 0.53
-set aspect 1.2
-set notch_width_share 0.40
-set notch_height_share 0.45
+# 45% of the height. Its size was set at RTL freeze from 53% utilization of
+# the L's rows (cells and macros counted), and stays fixed since, so that later
+# fixes to the RTL keep the outline that the chip plans with.
 set margin [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-set a [expr {$aspect - $notch_width_share * $aspect * $notch_height_share}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_rows [expr {int(ceil(($height - 2 * $margin) / $row_height))}]
-set die_height [expr {$core_rows * $row_height + 2 * $margin}]
-set core_sites [expr {int(ceil(($aspect * $die_height - 2 * $margin) / $site_width))}]
-set die_width [expr {$core_sites * $site_width + 2 * $margin}]
-set notch_x [expr {round((1.0 - $notch_width_share) * $die_width / $site_width) * $site_width}]
-set notch_y [expr {round((1.0 - $notch_height_share) * $die_height / $row_height) * $row_height}]
+set die_width 335.340
+set die_height 279.450
+set notch_x 201.204
+set notch_y 153.630
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) \
+  - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 
 set x0 $margin
 set y0 $margin
@@ -78,5 +68,5 @@ if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
 
 puts [format "Floorplan: die %.3f x %.3f um, notch from x %.3f y %.3f" \
   $die_width $die_height $notch_x $notch_y]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, L core %.1f um2 at %.1f%%" \
-  $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, L core %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M9 straps stand under the bump pads, one pair every 50 um, and carry the
 # block's supply pins. M8 and M9 hold nothing but power. The upper straps
-# start 2 um in from the west edge, because the stream buffers there had the
-# deepest drop.
+# start 2 um in from the west edge, because the stream buffers there draw
+# about 5.7 mW each from a column 8.4 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -19,6 +19,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 2.0
+
+# West column
+# The first VSS strap on M9 runs right over the stream buffers, but the first
+# VDD strap ran 23 um east of them, and VDD dropped 3.1% there. A 4 um VDD
+# strap over the buffers, with bumps of its own, and M7 at twice the density
+# over the western 22 um bring both rails over the buffers.
+add_pdn_stripe -grid core -layer M9 -width 4.0 -offset 7.2 -pitch 50.0 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.2 -number_of_straps 2
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -71,8 +71,14 @@ reason = "FIFO words, loaded into the read register only once the synchronized w
 # Supply bumps
 # The chip's bumps stand 50 um apart along each M9 strap, VSS from y 25 um and
 # VDD from y 50 um, and each 16 um pad meets its strap every 2 um along it.
+# The west column has a VDD strap at x 8.28 um besides the VSS strap at 3.08 um.
 [power]
 sources.VDD = [
+  ["M9", 8.28, 42.0], ["M9", 8.28, 44.0], ["M9", 8.28, 46.0], ["M9", 8.28, 48.0], ["M9", 8.28, 50.0], ["M9", 8.28, 52.0], ["M9", 8.28, 54.0], ["M9", 8.28, 56.0], ["M9", 8.28, 58.0],
+  ["M9", 8.28, 92.0], ["M9", 8.28, 94.0], ["M9", 8.28, 96.0], ["M9", 8.28, 98.0], ["M9", 8.28, 100.0], ["M9", 8.28, 102.0], ["M9", 8.28, 104.0], ["M9", 8.28, 106.0], ["M9", 8.28, 108.0],
+  ["M9", 8.28, 142.0], ["M9", 8.28, 144.0], ["M9", 8.28, 146.0], ["M9", 8.28, 148.0], ["M9", 8.28, 150.0], ["M9", 8.28, 152.0], ["M9", 8.28, 154.0], ["M9", 8.28, 156.0], ["M9", 8.28, 158.0],
+  ["M9", 8.28, 192.0], ["M9", 8.28, 194.0], ["M9", 8.28, 196.0], ["M9", 8.28, 198.0], ["M9", 8.28, 200.0], ["M9", 8.28, 202.0], ["M9", 8.28, 204.0], ["M9", 8.28, 206.0], ["M9", 8.28, 208.0],
+  ["M9", 8.28, 242.0], ["M9", 8.28, 244.0], ["M9", 8.28, 246.0], ["M9", 8.28, 248.0], ["M9", 8.28, 250.0], ["M9", 8.28, 252.0], ["M9", 8.28, 254.0], ["M9", 8.28, 256.0], ["M9", 8.28, 258.0],
   ["M9", 28.08, 42.0], ["M9", 28.08, 44.0], ["M9", 28.08, 46.0], ["M9", 28.08, 48.0], ["M9", 28.08, 50.0], ["M9", 28.08, 52.0], ["M9", 28.08, 54.0], ["M9", 28.08, 56.0], ["M9", 28.08, 58.0],
   ["M9", 28.08, 92.0], ["M9", 28.08, 94.0], ["M9", 28.08, 96.0], ["M9", 28.08, 98.0], ["M9", 28.08, 100.0], ["M9", 28.08, 102.0], ["M9", 28.08, 104.0], ["M9", 28.08, 106.0], ["M9", 28.08, 108.0],
   ["M9", 28.08, 142.0], ["M9", 28.08, 144.0], ["M9", 28.08, 146.0], ["M9", 28.08, 148.0], ["M9", 28.08, 150.0], ["M9", 28.08, 152.0], ["M9", 28.08, 154.0], ["M9", 28.08, 156.0], ["M9", 28.08, 158.0],
