@@ -161,8 +161,9 @@ scan-shift: place $(SCAN_NETLIST)
 	  checks/scan_shift/scan_shift_tb.sv +chains=$(SCAN_REPORT)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^scan shift|FATAL' $(SCAN_DIR)/scan_shift.log; exit $$status
 
-# Continuous integration: the bench, coverage and mutants, then the flow through global placement and its checks
-ci: ci-bench ci-flow
+# Continuous integration: the bench, coverage and mutants, the scan-exit simulation, then the flow through
+# global placement and its checks
+ci: ci-bench check-scan-exit ci-flow
 
 ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
