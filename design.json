@@ -80,7 +80,8 @@
       "+test=unconfigured",
       "+test=config",
       "+test=ecc",
-      "+test=accept_rate"
+      "+test=accept_rate",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -860,6 +860,7 @@ module sunshine_dfa_tb;
       "config": test_config();
       "ecc": test_ecc();
       "accept_rate": test_accept_rate();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

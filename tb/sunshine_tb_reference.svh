@@ -150,8 +150,6 @@ class sunshine_tb_reference;
   bit [14:0] start_row[64];
   bit [14:0] state[64];
   bit [31:0] offset[64];
-  // A flow start that walked no byte leaves the restart open, so the next segment must start the flow again
-  bit restart_open[64];
 
   bit [6:0] segment_number;
   int errors;
@@ -212,7 +210,6 @@ class sunshine_tb_reference;
       start_row[context_id] = 15'd0;
       state[context_id] = 15'd0;
       offset[context_id] = 32'd0;
-      restart_open[context_id] = 1'b0;
     end
     segment_number = 7'd0;
   endfunction
@@ -248,7 +245,6 @@ class sunshine_tb_reference;
           start_row[context_id] = command[14:0];
           state[context_id] = command[14:0];
           offset[context_id] = 32'd0;
-          restart_open[context_id] = 1'b0;
         end
       end
       default: begin
@@ -305,7 +301,6 @@ class sunshine_tb_reference;
   bit [5:0] packet_flags;
   bit [6:0] packet_segment;
   bit packet_walks;
-  bit packet_walked;
   bit packet_stopped;
 
   function void begin_packet(bit [5:0] tid, bit [1:0] user);
@@ -313,7 +308,6 @@ class sunshine_tb_reference;
     packet_user = user;
     packet_flags = 6'd0;
     packet_walks = 1'b0;
-    packet_walked = 1'b0;
     packet_stopped = 1'b0;
     if (user[1]) begin
       return;
@@ -329,6 +323,12 @@ class sunshine_tb_reference;
       packet_flags[FLAG_UNCONFIGURED - 16] = 1'b1;
     end else begin
       packet_walks = 1'b1;
+    end
+
+    // A flow start restarts the flow whether or not the segment walks a byte
+    if (packet_walks && user[0]) begin
+      state[tid] = start_row[tid];
+      offset[tid] = 32'd0;
     end
   endfunction
 
@@ -353,16 +353,6 @@ class sunshine_tb_reference;
       if (!keep[lane]) begin
         break;
       end
-      if (!packet_walked) begin
-        if (packet_user[0]) begin
-          state[tid] = start_row[tid];
-          offset[tid] = 32'd0;
-          restart_open[tid] = 1'b0;
-        end else if (restart_open[tid]) begin
-          bench_error($sformatf("flow %0d continues after a flow start that walked no byte", tid));
-        end
-        packet_walked = 1'b1;
-      end
       if (walk_byte(tid, data[8*lane +: 8], packet_flags, record)) begin
         record[53:47] = packet_segment;
         expected.push_back(record);
@@ -373,9 +363,6 @@ class sunshine_tb_reference;
   function void end_packet(ref record_t expected[$]);
     if (packet_user[1]) begin
       return;
-    end
-    if (packet_walks && packet_user[0] && !packet_walked) begin
-      restart_open[packet_tid] = 1'b1;
     end
     for (int flag = 0; flag < 6; flag++) begin
       if (packet_flags[flag]) begin

@@ -459,9 +459,9 @@
       flow = $urandom_range(31);
       kind = n % 10;
       case (kind)
-        0: packet = data_segment(flow, 1'b0, 0);
+        0: packet = data_segment(flow, 1'($urandom()), 0);
         1: begin
-          packet = data_segment(flow, 1'b0, 0);
+          packet = data_segment(flow, 1'($urandom()), 0);
           repeat ($urandom_range(3, 1)) begin
             packet.add_beat({$urandom(), $urandom()}, 8'd0);
           end
@@ -486,7 +486,7 @@
         end
         5: begin
           packet = data_segment(flow, 1'b1, $urandom_range(40, 9));
-          beat = $urandom_range(packet.size() - 1, 1);
+          beat = $urandom_range(packet.size() - 1);
           packet.keep[beat] = bad_mask();
         end
         6: begin
@@ -729,4 +729,252 @@
     if (reference.corrected_reads == 0 || reference.uncorrectable_reads == 0) begin
       fail("the error traffic did not reach both corrected and uncorrectable words");
     end
+  endtask
+
+  // Hand-made tables for the directed hazards. Every group maps a byte to its value modulo 16, and each of
+  // five layers holds one row in every bank, all at the same offset, so that the same word read in another
+  // bank gives another walk.
+  localparam int LAYER_CLASSES = 16;
+  localparam int LAYER_START = 0;
+  localparam int LAYER_END = 1;
+  localparam int LAYER_BUSY = 2;
+  localparam int LAYER_ALL = 3;
+  localparam int LAYER_MIX = 4;
+
+  function automatic bit [14:0] layer_row(int layer, int bank);
+    return {3'(bank), 12'(256 * (layer + 1))};
+  endfunction
+
+  // Start rows accept every byte and enter an end row whose bank depends on the start row's bank
+  function automatic bit [15:0] layer_entry(int layer, int bank, int class_index);
+    case (layer)
+      LAYER_START: return {1'b1, layer_row(LAYER_END, (bank + class_index) % 8)};
+      LAYER_END: return {1'(class_index % 6 == 5), layer_row(LAYER_END, bank)};
+      LAYER_BUSY: return {1'(class_index == 3), layer_row(LAYER_BUSY, bank)};
+      LAYER_ALL: return {1'b1, layer_row(LAYER_ALL, bank)};
+      default: return {1'((bank + class_index) % 2 == 0), layer_row(LAYER_MIX, (3 * bank + class_index + 1) % 8)};
+    endcase
+  endfunction
+
+  function automatic void layer_commands(ref bit [63:0] commands[$]);
+    bit [7:0] class_index;
+    bit [14:0] row;
+    for (int value = 0; value < 256; value++) begin
+      class_index = 8'(value % LAYER_CLASSES);
+      commands.push_back(command_class_map(8'(value), {4{class_index}}));
+    end
+    for (int layer = LAYER_START; layer <= LAYER_MIX; layer++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        row = layer_row(layer, bank);
+        for (int word = 0; word < LAYER_CLASSES / 2; word++) begin
+          commands.push_back(command_bank_word(3'(bank), 11'(row[11:1] + 11'(word)),
+                                               {layer_entry(layer, bank, 2 * word + 1),
+                                                layer_entry(layer, bank, 2 * word)}));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit [63:0] layer_context(int context_id, int layer, int bank);
+    return command_context(6'(context_id), 1'b1, 2'(context_id % 4), layer_row(layer, bank));
+  endfunction
+
+  function automatic bit [7:0] class_byte(int class_index);
+    return 8'(LAYER_CLASSES * $urandom_range(255 / LAYER_CLASSES) + class_index);
+  endfunction
+
+  // Random bytes, the first one of a given class when asked
+  function automatic sunshine_tb_packet layer_segment(int flow, bit flow_start, int length, int first_class = -1);
+    sunshine_tb_packet packet = data_segment(flow, flow_start, length);
+    int class_index;
+    for (int n = 0; n < length; n++) begin
+      class_index = (n == 0 && first_class >= 0) ? first_class : $urandom_range(LAYER_CLASSES - 1);
+      packet.data[n / 8][8*(n % 8) +: 8] = class_byte(class_index);
+    end
+    return packet;
+  endfunction
+
+  function automatic void empty_beats_first(sunshine_tb_packet packet, int count);
+    repeat (count) begin
+      packet.data.push_front({$urandom(), $urandom()});
+      packet.keep.push_front(8'd0);
+      packet.delay.push_front(0);
+    end
+  endfunction
+
+  // A flow that ended in bank E restarts from its start row in bank S while twelve other flows keep bank S
+  // busy. The restart word comes either while the last word of the old flow is walked or once it is idle.
+  task automatic review_restart_bank();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int start_bank;
+    int end_bank;
+    bit idle;
+    for (int round = 0; round < 32; round++) begin
+      start_bank = (6 + 3 * (round / 4)) % 8;
+      idle = (round / 2) % 2;
+      commands.delete();
+      for (int flow = 0; flow < 4; flow++) begin
+        commands.push_back(layer_context(flow, LAYER_START, start_bank));
+      end
+      for (int flow = 8; flow < 20; flow++) begin
+        commands.push_back(layer_context(flow, LAYER_BUSY, start_bank));
+      end
+      send(config_packet(commands));
+      for (int flow = 8; flow < 20; flow++) begin
+        send(layer_segment(flow, 1'b0, 48));
+      end
+
+      // The first byte of the old flow leads from the start row into the end bank
+      for (int flow = 0; flow < 4; flow++) begin
+        end_bank = (start_bank + 1 + flow + 3 * (round % 2)) % 8;
+        send(layer_segment(flow, 1'b1, 8, (end_bank - start_bank + 8) % 8));
+        if (!idle) begin
+          send(layer_segment(flow, 1'b1, $urandom_range(12, 1)));
+        end
+      end
+      if (idle) begin
+        for (int flow = 0; flow < 4; flow++) begin
+          packet = layer_segment(flow, 1'b1, $urandom_range(12, 1));
+          packet.delay[0] = (flow == 0) ? 120 : 0;
+          send(packet);
+        end
+      end
+      wait_idle(20000, $sformatf("restarts from bank %0d", start_bank));
+    end
+  endtask
+
+  // Flow starts that walk no byte, each after a segment of the same flow that is still walked or long done,
+  // and followed by continuations that must walk from the start row at offset 0
+  task automatic review_empty_starts();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int flow;
+    commands.delete();
+    for (int c = 20; c < 28; c++) begin
+      commands.push_back(layer_context(c, LAYER_START, c % 8));
+    end
+    send(config_packet(commands));
+    for (int idle = 0; idle < 2; idle++) begin
+      for (int pattern = 0; pattern < 8; pattern++) begin
+        flow = 20 + pattern;
+        send(layer_segment(flow, 1'b0, 24));
+        if (idle) begin
+          wait_idle(20000, "segment before an empty flow start");
+        end
+        case (pattern)
+          0: begin
+            packet = layer_segment(flow, 1'(idle), 8);
+            packet.add_beat({$urandom(), $urandom()}, 8'd0);
+          end
+          1: begin
+            packet = layer_segment(flow, 1'b1, 12);
+            empty_beats_first(packet, 1);
+          end
+          2: packet = data_segment(flow, 1'b1, 0);
+          3: begin
+            packet = data_segment(flow, 1'b1, 0);
+            packet.add_beat({$urandom(), $urandom()}, 8'd0);
+            packet.add_beat({$urandom(), $urandom()}, 8'd0);
+          end
+          4: begin
+            packet = layer_segment(flow, 1'b1, 8);
+            packet.keep[0] = 8'b0000_0101;
+          end
+          5: begin
+            packet = layer_segment(flow, 1'b1, 20);
+            packet.keep[0] = bad_mask();
+          end
+          6: begin
+            send(data_segment(flow, 1'b1, 0));
+            packet = data_segment(flow, 1'b1, 0);
+          end
+          default: begin
+            packet = layer_segment(flow, 1'b1, 10);
+            empty_beats_first(packet, 2);
+            packet.add_beat({$urandom(), $urandom()}, 8'd0);
+          end
+        endcase
+        send(packet);
+        send(layer_segment(flow, 1'b0, $urandom_range(12, 1)));
+        send(layer_segment(flow, 1'b0, $urandom_range(12, 1)));
+      end
+      wait_idle(20000, "empty flow starts");
+    end
+  endtask
+
+  // Segments of four to eight flows, every byte accepting, held back by a configuration packet behind a long
+  // segment and then walked side by side in distinct banks, so that they end in the same cycle with the
+  // oldest among them. The flows are sent in reverse or shuffled order, so that the oldest segment's records
+  // can reach the record queue behind those of younger segments.
+  task automatic review_release_order();
+    bit [63:0] commands[$];
+    int order[$];
+    int flows;
+    int length;
+    for (int variant = 0; variant < 12; variant++) begin
+      flows = (variant % 3 == 0) ? 4 : ((variant % 3 == 1) ? 5 : 8);
+      length = (variant % 4 == 0) ? 8 : ((variant % 4 == 1) ? 16 : ((variant % 4 == 2) ? 3 : 64));
+      ready_percent = (variant < 6) ? 100 : 50;
+      commands.delete();
+      commands.push_back(layer_context(16, LAYER_BUSY, 7));
+      send(config_packet(commands));
+      send(layer_segment(16, 1'b0, 64));
+      commands.delete();
+      for (int flow = 0; flow < flows; flow++) begin
+        commands.push_back(layer_context(flow, LAYER_ALL, flow));
+      end
+      send(config_packet(commands));
+      order.delete();
+      for (int flow = flows - 1; flow >= 0; flow--) begin
+        order.push_back(flow);
+      end
+      if (variant % 2 == 1) begin
+        order.shuffle();
+      end
+      foreach (order[n]) begin
+        send(layer_segment(order[n], 1'b0, length));
+      end
+      wait_idle(20000, $sformatf("%0d flows ending together", flows));
+    end
+    ready_percent = 100;
+  endtask
+
+  // A 2 KB segment with a bad mask in beat 201, arriving with the byte buffer full or after the earlier
+  // beats have long been walked
+  task automatic review_late_mask();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    longint masks;
+    commands.push_back(layer_context(28, LAYER_MIX, 0));
+    send(config_packet(commands));
+    masks = reference.discarded[FLAG_MASK - 16];
+    for (int late = 0; late < 2; late++) begin
+      packet = layer_segment(28, 1'(late), 2048);
+      packet.keep[200] = 8'b0000_0101;
+      packet.delay[200] = late ? 10500 : 0;
+      send(packet);
+      send(layer_segment(28, 1'b0, 24));
+      wait_idle(40000, "2 KB segment with a late bad mask");
+    end
+    if (reference.discarded[FLAG_MASK - 16] != masks + 2) begin
+      fail("the 2 KB segments did not both end with the mask flag");
+    end
+  endtask
+
+  task automatic test_review();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+
+    step("Restart bank: flow starts whose start row lies in a busy bank other than the state's");
+    review_restart_bank();
+    step("Empty beats: flow starts without bytes and with a bad first beat, then continuations");
+    review_empty_starts();
+    step("Release order: segments of four or more all-accepting flows ending in one cycle");
+    review_release_order();
+    step("Late bad mask: beat 201 of a 2 KB segment, then a continuation");
+    review_late_mask();
+    $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
   endtask
