@@ -4,7 +4,9 @@ Sunshine-DFA design review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets, with only the requirements and the plan at
 hand. Every finding below comes with the case that fails, and the plan was
-changed as the fix says. No requirement was eased. The runs named in the last
+changed as the fix says. No requirement was eased. Findings R13 to R17 come
+from a second reading of the plan after the RTL existed. Each was run on the
+design as it stood, and the design was changed only where the run failed. The runs named in the last
 column are testbench runs (``+test=NAME``), our own checks, and layout runs
 whose records are kept in runs/.
 
@@ -183,6 +185,66 @@ whose records are kept in runs/.
      - record of the first floorplan run (runs/), sign-off's macros check
        with the copy named, own check of the routed bank outlines against the
        kit's abstract (not yet written)
+   * - R13
+     - Context 5 ended its last flow on a row in bank 2, and its start row is in
+       bank 6. A flow-start segment arrives. If the bank request still names
+       bank 2, the scheduler grants bank 2, and the lane reads bank 2 at the
+       start row's offset, which holds an unrelated row. The fault hides when
+       every bank holds the same row at that offset.
+     - serious
+     - Already so in the RTL: a context's bank request is formed every cycle
+       from the row that its next step reads, which is the start row while its
+       current word is marked first and its first byte is not yet walked.
+     - ``+test=review`` (32 pairs of start and end banks, with different rows
+       at the start row's offset in every bank)
+   * - R14
+     - A segment ends with a beat whose ``s_axis_tkeep`` is 0. If an empty word
+       marked last reached a context, nothing would walk it and the segment
+       would never be done. If empty words were dropped, an empty first beat
+       would take the flow start with it. A wholly empty flow-start segment
+       lost its restart, so the next segment walked on from the old flow's
+       state.
+     - serious
+     - Empty last beats close the segment through the previous descriptor or
+       set its done bit at once, and the first mark stays with the first beat
+       that has bytes. A flow start without bytes (empty, or with a bad mask on
+       its first beat) now takes a slot and is queued as an empty word, which
+       restarts the context in order without a lane. The interface states the
+       rule.
+     - ``+test=empty``, ``+test=review``
+   * - R15
+     - Three younger segments and the last byte of the oldest accept in one
+       cycle, and the oldest record enters the record queue last. Its done bit
+       is set at once. An end record sent on done alone would overtake the
+       match record, and a slot listed before its buffer write would release
+       stale data.
+     - serious
+     - Already so in the RTL: slots are listed for release only when written,
+       and the end record waits until no record of the segment is in the
+       landing registers or the queue.
+     - ``+test=review``, own check of the record path (check-release-order)
+   * - R16
+     - A 2 KB segment is oldest, and beat 201 has a bad mask. Its first 200
+       beats have already been walked and their records sent. The plan's rule
+       to discard the whole segment cannot hold.
+     - moderate
+     - Specified: the bad beat and the rest of the segment are dropped, the
+       earlier records stay valid and precede the end record with the mask
+       flag, and the flow continues from the state after the last good byte.
+     - ``+test=review`` (bad beat held back until the earlier records have
+       left), ``+test=empty``
+   * - R17
+     - The tables are loaded and a scan session runs. After the last shift the
+       configuration unit's write registers and both reset synchronizer stages
+       hold arbitrary values, so the first edge after ``scan_en`` falls, with
+       both resets held, can write an arbitrary word into a bank or a class
+       map. Capture cycles do the same. The plan said the tables survive scan.
+     - serious
+     - Specified instead: the tables must be loaded again after any scan
+       session, after both resets, and the integration notes give the
+       sequence. The claim was removed.
+     - own check check-scan-exit (five words overwritten, all restored by the
+       reload)
 
 ``+test=ecc`` covers the SEC-DED path and the restart after a double-bit
 error, which the review did not question.

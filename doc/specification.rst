@@ -245,8 +245,10 @@ The lanes report done and ECC events for up to four segments a cycle into the
 table. The reorder stage releases the records of the oldest unreleased segment
 through the release FIFO in walk order. A context walks its segments one after
 another, so the oldest segment's records are always at the front of its
-context's list of match-buffer slots. When that segment is done and none of its
-records is left in the queue or the buffer, the reorder stage sends its end
+context's list of match-buffer slots. A slot joins the list only when its
+record has been written. When that segment is done and none of its records is
+left in the landing registers, the record queue or the list, the reorder stage
+sends its end
 record, which it builds from the table, and retires the entry. End records
 take no match-buffer slot. The egress returns a Gray-coded count of the slots
 that it has read, and slots are freed in release order.
@@ -255,9 +257,11 @@ A configuration packet waits at the head of the descriptor FIFO until the
 walker is idle and all word queues are empty. Each segment therefore sees one
 version of the tables. The configuration unit then raises ``hold``, which keeps stage 1
 from picking while a class-map or bank write uses the memories. A segment that
-is discarded (context not configured, ``s_axis_tid`` at or above ``CONTEXTS``,
-or a bad mask) links no word, frees its slots at once, and is closed at its
-last descriptor. It still gets its end record.
+is discarded (context not configured, or ``s_axis_tid`` at or above
+``CONTEXTS``) links no word, frees its slots at once, and is closed at its last
+descriptor. A bad mask closes the segment at the bad beat: the words before it
+stay linked and are walked, and the ingress drops the rest of the packet. Every
+discarded segment still gets its end record.
 
 A double-bit error ends the transition with the uncorrectable flag, returns the
 context to its start row, and writes no record. The stored word is not
