@@ -43,7 +43,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	cat $(SYNTH_DIR)/cells.txt
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
-LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/views_%,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
@@ -173,14 +173,21 @@ ci-flow: check-placed check-floorplan check-scan early equiv-placed
 # Own checks on the final layout
 FINAL_NETLIST := $(NETLIST_DIR)/6_final.v
 
+# Chain report of the final layout, traced again because repair adds buffers and inverters to the chains
+FINAL_SCAN_REPORT := $(REPORTS)/scan_chains_final.txt
+
+$(FINAL_SCAN_REPORT): $(RESULTS)/6_final.odb flow/scan_report.tcl
+	ODB_FILE=$< SCAN_REPORT=$@ $(PNR_RUN) flow/scan_report.tcl
+
 check-clock-tree-final: gds
 	ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef $(PNR_RUN) checks/clock_tree.tcl
 
-check-scan-final: gds
-	ODB_FILE=$(RESULTS)/6_final.odb SCAN_REPORT=$(SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
+check-scan-final: gds $(FINAL_SCAN_REPORT)
+	ODB_FILE=$(RESULTS)/6_final.odb SCAN_REPORT=$(FINAL_SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
 
-scan-shift-final: gds $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final
+scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
+	  SCAN_REPORT=$(FINAL_SCAN_REPORT)
 
 # Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
