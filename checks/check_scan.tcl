@@ -56,9 +56,9 @@ proc scan_loads {net inverted} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list SI $inst $inverted]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inverted]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inverted + 1}]]
     }
   }
