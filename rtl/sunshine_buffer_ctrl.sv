@@ -7,6 +7,7 @@ module sunshine_buffer_ctrl #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // Descriptor FIFO read side
   input  logic desc_valid,
@@ -219,15 +220,24 @@ module sunshine_buffer_ctrl #(
     if (rst) begin
       pick_valid <= 1'b0;
       pick_select <= '0;
-      priority_mask <= '0;
     end else begin
       pick_valid <= plain_found;
       pick_select <= grant;
-      if (plain_found) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          priority_mask[c] <= PICK_W'(c) > grant_index;
-        end
-      end
+    end
+  end
+
+  logic priority_clk;
+
+  sunshine_clock_gate u_priority_gate (
+    .clk(clk),
+    .enable(rst || plain_found),
+    .scan_en(scan_en),
+    .gated_clk(priority_clk)
+  );
+
+  always_ff @(posedge priority_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      priority_mask[c] <= !rst && PICK_W'(c) > grant_index;
     end
   end
 

@@ -168,6 +168,7 @@ module sunshine_dfa #(
   ) u_buffer_ctrl (
     .clk(clk_core),
     .rst(core_rst),
+    .scan_en(scan_en),
     .desc_valid(~desc_empty),
     .desc(desc),
     .desc_pop(desc_pop),

@@ -8,6 +8,7 @@ module sunshine_scheduler #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic hold,
   input  logic [CONTEXTS-1:0] ready,
   input  logic [CONTEXTS-1:0][7:0] bank_request,
@@ -123,19 +124,31 @@ module sunshine_scheduler #(
   end
 
   // Arbiter state
+  // Each bank's mask has its own clock gate, so the grant drives the gate's enable and not a hold mux on D.
+  for (genvar b = 0; b < 8; b++) begin : g_mask
+    logic mask_clk;
+
+    sunshine_clock_gate u_mask_gate (
+      .clk(clk),
+      .enable(rst || bank_grant[b]),
+      .scan_en(scan_en),
+      .gated_clk(mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (rst) begin
+        mask[b] <= '0;
+      end else begin
+        mask[b] <= next_mask[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mask <= '0;
       pointer <= 3'd0;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        if (bank_grant[b]) begin
-          mask[b] <= next_mask[b];
-        end
-      end
-      if (overflow && !hold) begin
-        pointer <= after_fourth;
-      end
+    end else if (overflow && !hold) begin
+      pointer <= after_fourth;
     end
   end
 

@@ -92,6 +92,7 @@ module sunshine_walker #(
   ) u_scheduler (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .hold(hold),
     .ready(ready),
     .bank_request(bank_request),
