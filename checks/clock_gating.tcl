@@ -128,6 +128,395 @@ proc feeds_back {inst depth_limit} {
   return 0
 }
 
+# Logic functions by cell name
+# Each output becomes a sum of products (AO, AND, OR), a product of sums (OA), an XOR or a majority, and may
+# be inverted. Pins of AO and OA cells form one term per letter, so AO221 is A1.A2 + B1.B2 + C.
+proc pin_terms {inputs} {
+  set terms [dict create]
+  foreach pin $inputs {
+    dict lappend terms [string index $pin 0] $pin
+  }
+  return [dict values $terms]
+}
+
+proc cell_function {master output} {
+  set name [$master getName]
+  set inputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      lappend inputs [$mterm getName]
+    }
+  }
+  if {![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR|XNOR|XOR|INV|CKINVDC|BUF|HB|MAJI|MAJ|FA|HA|TIEHI|TIELO)} $name -> kind]} {
+    return ""
+  }
+  switch -- $kind {
+    BUF - HB { return [list sop 0 [list $inputs]] }
+    INV - CKINVDC { return [list sop 1 [list $inputs]] }
+    AND { return [list sop 0 [list $inputs]] }
+    NAND { return [list sop 1 [list $inputs]] }
+    OR { return [list pos 0 [list $inputs]] }
+    NOR { return [list pos 1 [list $inputs]] }
+    AO { return [list sop 0 [pin_terms $inputs]] }
+    AOI { return [list sop 1 [pin_terms $inputs]] }
+    OA { return [list pos 0 [pin_terms $inputs]] }
+    OAI { return [list pos 1 [pin_terms $inputs]] }
+    XOR { return [list xor 0 [list $inputs]] }
+    XNOR { return [list xor 1 [list $inputs]] }
+    MAJ { return [list maj 0 [list $inputs]] }
+    MAJI { return [list maj 1 [list $inputs]] }
+    TIEHI { return [list one 0 {}] }
+    TIELO { return [list one 1 {}] }
+    FA - HA {
+      set majority [expr {$kind eq "FA" ? "maj" : "sop"}]
+      return [list [expr {$output eq "CON" ? $majority : "xor"}] 1 [list $inputs]]
+    }
+  }
+  return ""
+}
+
+# Values of the three-valued evaluation: 0, 1, 2 unknown, 3 the flop's own state and 4 its inverse.
+# AND and OR know that s.!s is 0 and s+!s is 1, which is how a hold mux meets its own output.
+proc value_and {values} {
+  set unknown 0
+  set state 0
+  set inverse 0
+  foreach value $values {
+    switch -- $value {
+      0 { return 0 }
+      2 { set unknown 1 }
+      3 { set state 1 }
+      4 { set inverse 1 }
+    }
+  }
+  if {$state && $inverse} { return 0 }
+  if {$unknown} { return 2 }
+  if {$state} { return 3 }
+  if {$inverse} { return 4 }
+  return 1
+}
+
+proc value_or {values} {
+  set unknown 0
+  set state 0
+  set inverse 0
+  foreach value $values {
+    switch -- $value {
+      1 { return 1 }
+      2 { set unknown 1 }
+      3 { set state 1 }
+      4 { set inverse 1 }
+    }
+  }
+  if {$state && $inverse} { return 1 }
+  if {$unknown} { return 2 }
+  if {$state} { return 3 }
+  if {$inverse} { return 4 }
+  return 0
+}
+
+proc value_not {value} {
+  return [lindex {1 0 2 4 3} $value]
+}
+
+proc value_xor {values} {
+  set parity 0
+  set symbols 0
+  foreach value $values {
+    switch -- $value {
+      1 { set parity [expr {!$parity}] }
+      2 { return 2 }
+      3 { incr symbols }
+      4 { incr symbols; set parity [expr {!$parity}] }
+    }
+  }
+  if {$symbols % 2} {
+    return [expr {$parity ? 4 : 3}]
+  }
+  return $parity
+}
+
+# Cone of one flop: cells from D back to sequential cells, ports or the level limit, in topological order
+proc build_cone {inst depth_limit} {
+  global cone_seen cone_cells cone_leaves cone_known
+  array unset cone_seen
+  set cone_cells {}
+  set cone_leaves {}
+  set cone_known 1
+  visit_net [pin_net $inst D] 0 $depth_limit
+}
+
+proc visit_net {net level depth_limit} {
+  global cone_seen cone_cells cone_leaves cone_known
+  if {$net eq "NULL"} {
+    return
+  }
+  set name [$net getName]
+  if {[info exists cone_seen($name)]} {
+    return
+  }
+  set cone_seen($name) 1
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    lappend cone_leaves $name
+    return
+  }
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  set step [expr {[is_repeater $master] ? 0 : 1}]
+  if {[is_sequential $master] || $level + $step > $depth_limit} {
+    lappend cone_leaves $name
+    return
+  }
+  set function [cell_function $master [[$driver getMTerm] getName]]
+  if {$function eq ""} {
+    set cone_known 0
+    lappend cone_leaves $name
+    return
+  }
+  lassign $function operator invert terms
+  set net_terms {}
+  foreach term $terms {
+    set nets {}
+    foreach pin $term {
+      set input [pin_net $cell $pin]
+      visit_net $input [expr {$level + $step}] $depth_limit
+      lappend nets [expr {$input eq "NULL" ? "" : [$input getName]}]
+    }
+    lappend net_terms $nets
+  }
+  lappend cone_cells [list $name $operator $invert $net_terms]
+}
+
+# Evaluates the cone on the values already set in the array, leaving forced nets as they are
+proc evaluate {cells values_name} {
+  upvar $values_name value
+  foreach cell $cells {
+    lassign $cell out operator invert terms
+    if {[info exists value($out)]} continue
+    set term_values {}
+    foreach term $terms {
+      set inputs {}
+      foreach net $term {
+        lappend inputs [expr {[info exists value($net)] ? $value($net) : 2}]
+      }
+      lappend term_values $inputs
+    }
+    switch -- $operator {
+      sop {
+        set products {}
+        foreach inputs $term_values {
+          lappend products [value_and $inputs]
+        }
+        set result [value_or $products]
+      }
+      pos {
+        set sums {}
+        foreach inputs $term_values {
+          lappend sums [value_or $inputs]
+        }
+        set result [value_and $sums]
+      }
+      xor {
+        set result [value_xor [lindex $term_values 0]]
+      }
+      maj {
+        lassign [lindex $term_values 0] a b c
+        set result [value_or [list [value_and [list $a $b]] [value_and [list $b $c]] [value_and [list $a $c]]]]
+      }
+      one {
+        set result 1
+      }
+    }
+    set value($out) [expr {$invert ? [value_not $result] : $result}]
+  }
+}
+
+# The net behind a select pin, through buffers and inverters, and the value it has when the pin has the given one
+proc select_root {net_name value} {
+  global block
+  set net [$block findNet $net_name]
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![is_repeater [$cell getMaster]]} break
+    if {[regexp {^(INV|CKINV)} [[$cell getMaster] getName]]} {
+      set value [expr {!$value}]
+    }
+    set input [pin_net $cell A]
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  return "[$net getName]=$value"
+}
+
+# Synchronous resets come from the reset controller's registers and are taken as released.
+proc is_reset_register {name} {
+  return [regexp {^u_reset\.[a-z_]*rst\M} $name]
+}
+
+# Hold analysis of one flop with feedback
+# Returns {hold KEYS} with the select nets (as root=value) that alone make D equal to the flop's state,
+# {condition KEYS} where only several side inputs together do, {none} where the flop cannot keep one of
+# its values, or {unknown} where the cone leaves it open. An unknown result fails the check.
+proc hold_select {inst depth_limit} {
+  global cone_cells cone_leaves cone_known
+  build_cone $inst $depth_limit
+  set d_net [[pin_net $inst D] getName]
+
+  # Leaf values: own output symbolic, resets released, the rest unknown
+  array set base {}
+  set own {}
+  foreach name $cone_leaves {
+    set driver [driver_of [[ord::get_db_block] findNet $name]]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    if {$cell eq $inst} {
+      set base($name) [expr {$pin eq "QN" ? 4 : 3}]
+      lappend own $name
+    } elseif {[is_reset_register [$cell getName]]} {
+      set base($name) [expr {$pin eq "QN" ? 1 : 0}]
+    }
+  }
+  if {![llength $own]} {
+    return [expr {$cone_known ? "none" : "unknown"}]
+  }
+
+  # Nets that depend on the own output, and side inputs of the cells that carry it
+  array set depends {}
+  foreach name $own {
+    set depends($name) 1
+  }
+  set candidates {}
+  set sides {}
+  foreach cell $cone_cells {
+    lassign $cell out operator invert terms
+    set inputs [concat {*}$terms]
+    foreach net $inputs {
+      if {[info exists depends($net)]} {
+        set depends($out) 1
+        break
+      }
+    }
+    if {[info exists depends($out)]} {
+      foreach net $inputs {
+        if {$net ne "" && ![info exists depends($net)] && ![info exists base($net)] && $net ni $sides} {
+          lappend sides $net
+        }
+      }
+    }
+  }
+  foreach cell $cone_cells {
+    set out [lindex $cell 0]
+    if {![info exists depends($out)] && ![info exists base($out)]} {
+      lappend candidates $out
+    }
+  }
+  foreach name $cone_leaves {
+    if {![info exists base($name)] && ![info exists depends($name)]} {
+      lappend candidates $name
+    }
+  }
+
+  # Unforced, a D that is constant or the inverse of the state cannot hold
+  array set value [array get base]
+  evaluate $cone_cells value
+  if {$value($d_net) in {0 1 4}} {
+    return none
+  }
+  if {$value($d_net) == 3} {
+    return [list hold always]
+  }
+
+  # One select net
+  set keys {}
+  foreach net $candidates {
+    foreach forced {0 1} {
+      array unset value
+      array set value [array get base]
+      set value($net) $forced
+      evaluate $cone_cells value
+      if {$value($d_net) == 3} {
+        lappend keys [select_root $net $forced]
+      }
+    }
+  }
+  if {[llength $keys]} {
+    return [list hold [lsort -unique $keys]]
+  }
+
+  # Every side input at the value that passes the state on, at each cell that carries it
+  array set sensitize {}
+  foreach cell $cone_cells {
+    lassign $cell out operator invert terms
+    if {![info exists depends($out)]} continue
+    set sides_seen 0
+    foreach term $terms {
+      set carries 0
+      foreach net $term {
+        if {[info exists depends($net)]} {
+          set carries 1
+        }
+      }
+      foreach net $term {
+        if {$net eq "" || [info exists depends($net)] || [info exists base($net)]} continue
+        switch -- $operator {
+          sop { set wanted $carries }
+          pos { set wanted [expr {!$carries}] }
+          maj { set wanted [expr {$sides_seen % 2}] }
+          default { set wanted 0 }
+        }
+        incr sides_seen
+        if {[info exists sensitize($net)] && $sensitize($net) != $wanted} {
+          return unknown
+        }
+        set sensitize($net) $wanted
+      }
+    }
+  }
+  array unset value
+  array set value [array get base]
+  array set value [array get sensitize]
+  evaluate $cone_cells value
+  if {$value($d_net) == 3} {
+    set keys {}
+    foreach net [lsort [array names sensitize]] {
+      lappend keys [select_root $net $sensitize($net)]
+    }
+    return [list condition $keys]
+  }
+
+  # Two side inputs together
+  set count [llength $sides]
+  if {$count > 12} {
+    return unknown
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      foreach pair {{0 0} {0 1} {1 0} {1 1}} {
+        array unset value
+        array set value [array get base]
+        set value([lindex $sides $i]) [lindex $pair 0]
+        set value([lindex $sides $j]) [lindex $pair 1]
+        evaluate $cone_cells value
+        if {$value($d_net) == 3} {
+          return [list condition [list [select_root [lindex $sides $i] [lindex $pair 0]] \
+            [select_root [lindex $sides $j] [lindex $pair 1]]]]
+        }
+      }
+    }
+  }
+  return unknown
+}
+
+# Register name of a flop: bit indices and the synthesis suffix taken off
+proc register_of {name} {
+  regsub -all {\\?\[[0-9]+\\?\]} [lindex [split $name $] 0] {} register
+  return $register
+}
+
 # Tally
 set flops 0
 set gated 0
@@ -146,7 +535,7 @@ foreach inst [$block getInsts] {
     incr gated
     dict incr gates $gate
   } elseif {[feeds_back $inst $depth_limit]} {
-    lappend feedback [$inst getName]
+    lappend feedback $inst
   } else {
     incr plain
   }
@@ -162,20 +551,94 @@ puts [format "INFO %d flops: %d behind %d clock gates, %d ungated with a hold fe
 if {$idle_gates} {
   puts "INFO $idle_gates clock gates drive no flop"
 }
+
+# Hold conditions by register
+set registers [dict create]
+foreach inst $feedback {
+  foreach depth {4 6} {
+    set result [hold_select $inst $depth]
+    if {$result ne "unknown"} break
+  }
+  dict lappend registers [register_of [$inst getName]] [list [$inst getName] {*}$result]
+}
+
+# A register is a group when at least two of its bits hold on one select net. A register whose bits hold
+# on nets of their own, or a single bit, is per-bit state that no group gate serves.
+set missed {}
+set per_bit {}
+set no_hold {}
+set undecided {}
+foreach register [dict keys $registers] {
+  set bits [dict get $registers $register]
+  set shared [dict create]
+  set unknown 0
+  set holding 0
+  set free 0
+  foreach bit $bits {
+    lassign $bit name kind keys
+    switch -- $kind {
+      hold {
+        incr holding
+        foreach key $keys {
+          dict lappend shared $key $name
+        }
+      }
+      condition { incr holding }
+      none { incr free }
+      default { incr unknown }
+    }
+  }
+  set best ""
+  set members {}
+  dict for {key names} $shared {
+    if {[llength $names] > [llength $members]} {
+      set best $key
+      set members $names
+    }
+  }
+  if {[llength $members] >= 2} {
+    lappend missed [list $register [llength $members] [llength $bits] $best]
+  } elseif {$unknown} {
+    lappend undecided [list $register $unknown]
+  } elseif {$holding} {
+    lappend per_bit [list $register $holding]
+  }
+  if {$free} {
+    lappend no_hold [list $register $free]
+  }
+}
+
+proc flop_total {rows index} {
+  set total 0
+  foreach row $rows {
+    incr total [lindex $row $index]
+  }
+  return $total
+}
+
+foreach row [lsort -index 1 -integer -decreasing $per_bit] {
+  puts [format "INFO per-bit %5d  %s" [lindex $row 1] [lindex $row 0]]
+}
+foreach row [lsort -index 1 -integer -decreasing $no_hold] {
+  puts [format "INFO no hold %5d  %s" [lindex $row 1] [lindex $row 0]]
+}
+foreach row [lsort -index 1 -integer -decreasing $missed] {
+  lassign $row register count bits select
+  puts [format "MISS group   %5d  %s (%d of %d bits hold on %s)" $bits $register $count $bits $select]
+}
+foreach row [lsort -index 1 -integer -decreasing $undecided] {
+  puts [format "UNDECIDED    %5d  %s (no select net found)" [lindex $row 1] [lindex $row 0]]
+}
+set per_bit_flops [flop_total $per_bit 1]
+set missed_flops [flop_total $missed 2]
+puts [format "INFO %d per-bit flops in %d registers, %d flops in %d registers that cannot hold" \
+  $per_bit_flops [llength $per_bit] [flop_total $no_hold 1] [llength $no_hold]]
+
 set share [expr {100.0 * $gated / $flops}]
-if {[llength $feedback]} {
-  # Listed by register, with bit indices and the synthesis suffix taken off the flop names
-  set registers [dict create]
-  foreach name $feedback {
-    regsub -all {\\?\[[0-9]+\\?\]} [lindex [split $name $] 0] {} register
-    dict incr registers $register
-  }
-  foreach {register count} [lsort -stride 2 -index 1 -integer -decreasing $registers] {
-    puts [format "      %5d  %s" $count $register]
-  }
-  puts [format "FAIL clock gating: %d of %d flops gated (%.1f%%), %d flops hold their value through a D mux" \
-    $gated $flops $share [llength $feedback]]
+if {[llength $missed] || [llength $undecided]} {
+  puts [format "FAIL clock gating: %d of %d flops gated (%.1f%%), %d flops in %d register groups with a shared enable ungated, %d flops undecided" \
+    $gated $flops $share $missed_flops [llength $missed] [flop_total $undecided 1]]
   exit 1
 }
-puts [format "PASS clock gating: %d of %d flops gated (%.1f%%), no flop holds its value through a D mux" \
-  $gated $flops $share]
+puts [format "PASS clock gating: %d of %d flops gated (%.1f%%), every register group with a shared enable gated, %d per-bit flops" \
+  $gated $flops $share $per_bit_flops]
