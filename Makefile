@@ -198,9 +198,12 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
   check-scan-final check-clock-tree-final scan-shift-final
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	mkdir -p $(BUILD)
-	signoff run signoff/sunshine_dfa.toml -j 8; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/sunshine_dfa.toml -j 8 $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	sh checks/own_checks.sh $(OWN_CHECKS)
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
