@@ -5,7 +5,8 @@ Runs: ``make gds`` and ``signoff run signoff/sunshine_dfa.toml`` (every check,
 modes ``func`` and ``shift``, corners SS, TT and FF). The first whole run
 started at commit ``cc0b45c``; the second ran on the layout of commit
 ``0665734``, with the sign-off configuration of ``586e5a6`` and the bench of
-``a8dc8a7``.
+``a8dc8a7``. The third ran from a clean clone of ``f59a377`` (the new grid at
+the west edge and the R14 fix).
 
 Layouts on the way
 ------------------
@@ -87,3 +88,69 @@ power, about 4.7 mW at these clocks, while the requirements ask the analysis
 to use 1.0 mW for such a macro. The grid fix (VDD metal above M6 at the west
 edge) is the next work. Hold slack is only 6 ps, and about 9,000 hold buffers
 stand mostly on the direct scan connections.
+
+Drop at the west edge
+---------------------
+
+The stream buffers draw about 5.7 mW each (4.7 mW of Liberty power at these
+clocks plus the limits' 1.0 mW) from a column 8.4 um wide at the west edge. A
+VSS strap on M9 ran right over them, but the first VDD strap stood 23 um east,
+so VDD fed them sideways through M8 and M7. We rebuilt the grid on the routed
+layout of ``0665734`` with each candidate and solved VDD with the sign-off
+powers and bump points (a scratch analysis in ``build/``, not kept). Our
+rebuild loses a few vias under signal wires, so it reads about 20% above
+sign-off's figure for the same grid.
+
+===============================================  ===========  ==============
+Grid                                             Worst VDD    Where
+===============================================  ===========  ==============
+as routed (sign-off read 22.0 mV, 3.14%)         26.5 mV      match buffer
+VDD strap on M9 over the buffers, 1.6 um          17.4 mV      match buffer
+the same strap 4 um wide                          16.2 mV      match buffer
+the same strap 8 um wide                          15.8 mV      match buffer
+4 um strap, M7 at twice the density everywhere   12.2 mV      match buffer
+4 um strap, M7 at twice the density over the     14.3 mV      match buffer
+western 22 um
+===============================================  ===========  ==============
+
+The last row went into ``flow/pdn.tcl``, because doubling M7 over the whole
+block would take a tenth of the top signal layer for 2 mV more. The new strap
+at x 8.28 um takes VDD bumps at the same heights as the other VDD straps, and
+``signoff/sunshine_dfa.toml`` feeds it there.
+
+Third whole run
+---------------
+
+::
+
+    FAIL  ir           2 of 3 items passed
+            pending/drop/VDD: nothing fails under the pending row sunshine_dfa:ir:drop/VDD: remove the row
+    FAIL  record       7 of 9 items passed
+            setup_slack_ns: 0.16998, recorded as 0.11077 (within 0.0222)
+
+Both rails now pass: VDD 1.52% (10.6 mV, still at the match buffer) and VSS
+1.44% (10.1 mV, at a class map in the hub). The pending row was removed. The
+record failed because the figures moved, so the next whole run renews
+``runs/signoff.csv`` with ``--record``. Every other check passed, DRC with 0
+markers over 258 rules.
+
+=========================  ===============  ===============  ===============
+Figure                     First whole run  Second           Third
+=========================  ===============  ===============  ===============
+setup slack, worst         +70.2 ps         +110.8 ps        +170.0 ps
+hold slack, worst          +6.3 ps          +6.0 ps          +4.8 ps
+clock skew                 53 ps            62 ps            48 ps
+port skew                  26 ps            35 ps            24 ps
+VDD drop                   5.15%            3.14%            1.52%
+VSS drop                   -                1.49%            1.44%
+power                      78.9 mW          79.3 mW          78.8 mW
+DRC violations             not run          0                0
+router violations          0                0                0
+placed cells               74,943           77,610           77,106
+cell area                  12,392 um2       12,648 um2       12,575 um2
+=========================  ===============  ===============  ===============
+
+The worst setup path runs from a context's current word to the scheduler's
+pick. The worst hold is at the fast corner, from the port ``scan_in[11]`` to
+the first flop of its chain, whose input delay comes from the shift
+constraints in both modes.
