@@ -435,7 +435,11 @@ scan twins' area) gave 11,024 um2 of cells, nearly twice the plan's estimate,
 so the box is 8% larger each way than planned. The box height includes the
 core margin.
 
-The RTL is frozen at commit ``e2ac602``. At freeze the standard cells take
+The RTL was frozen at commit ``e2ac602``. Two changes followed, each for a
+failing test or check: flow starts without bytes (review finding R14,
+``8b97485``) and clock gates for the scheduler's and the buffer controller's
+masks (own clock-gating check, ``81d7f34``). The outline stays as fixed at
+freeze. At freeze the standard cells take
 11,464 um2 after global placement, and 53% utilization of the L gives a
 bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2 and the
 notch from (201.2, 153.6). The routed layout holds 12,648 um2 of cells. ``CONTEXTS`` moves the cell count by
