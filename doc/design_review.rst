@@ -153,7 +153,8 @@ whose records are kept in runs/.
      - minor
      - The grid is fed along the M9 straps under the bump pads, at the bump
        pitch.
-     - IR drop run (not yet run)
+     - sign-off's ``ir`` check with bump points as sources (runs/signoff.rst,
+       third whole run: VDD 1.52%, VSS 1.44%)
    * - L5
      - The cell area estimate of 6,000 um2 is likely low, near 6,900 um2
        before buffers, which would raise utilization above 53%.
