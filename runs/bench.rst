@@ -1,13 +1,16 @@
 Testbench, coverage and mutants
 ===============================
 
-Runs: ``signoff run signoff/sunshine_dfa.toml --only design,bench`` and
-``--only coverage,mutants`` on commit ``832e852``, in Verilator.
+Runs: the ``bench``, ``coverage`` and ``mutants`` checks of the fourth whole
+sign-off run (``make signoff`` on ``11c70d8``, runs/signoff.rst), in Verilator.
+The first figures of this record came from ``832e852`` with eleven runs.
 
-All eleven runs pass, in 19.6 s together on a quiet machine. Every record is
-compared with a reference inside the bench, which walks the tables that the
-bench wrote through configuration packets, and the workload run also compares
-with the reference model's expected records.
+All twelve runs pass, in 26.6 s together on a loaded machine. The twelfth,
+``+test=review``, holds the directed cases of review findings R13 to R16
+(runs/review_cases.rst). Every record is compared with a reference inside the
+bench, which walks the tables that the bench wrote through configuration
+packets, and the workload run also compares with the reference model's
+expected records.
 
 =====================================  ===========================================
 Figure                                 Value
@@ -17,13 +20,13 @@ Figure                                 Value
 ``accept_bytes_per_cycle``             3.921 at 2.51% of bytes accepting
 ``loop_cycles``                        7.00
 ``bank_max_percent``                   12.93 (even spread 12.5)
-line coverage                          818 of 818 (100%)
-branch coverage                        296 of 296 (100%)
-mutants, all modules                   28 of 30 caught
-mutants, control logic                 20 of 20 caught
+line coverage                          821 of 821 (100%)
+branch coverage                        294 of 294 (100%)
+mutants, all modules                   27 of 30 caught (one set aside)
+mutants, control logic                 19 of 20 caught
 =====================================  ===========================================
 
-Two mutants survive:
+Four mutants survive:
 
 - A first synchronizer stage of ``core_ready`` stuck at 0. That delay looks
   redundant: ``s_axis_tready`` also waits for free slots, which only the core
@@ -31,11 +34,21 @@ Two mutants survive:
   ``s_axis_tready`` first when a reset starts. No proof was run.
 - The reset of ``read_valid`` in the buffer controller removed. Its only
   effect falls in cycles that are inside the core reset themselves.
+- The buffer controller's round-robin pick made plain priority (the compare
+  that builds ``priority_mask`` stuck at 0). The read port of the byte buffer
+  then serves low-numbered contexts first. No run measures how evenly the
+  contexts are served, so no test sees it. This mutant is new since the mask
+  got its clock gate in ``81d7f34``, which changed the expression's text.
+- ``next_valid`` stuck at 1 in the term that moves a context's next word into
+  its current word when a word is done. With no next word this loads a stale
+  word into the current-word register while its valid bit is cleared, so we
+  expect no output to change, but the tool could not prove it. The term is
+  new with the R14 fix (``8b97485``).
 
-Both passed 200 us of the interface-reset test with the core clock slowed to
-3.7 ns, and 24 random core resets in heavy traffic. Two earlier survivors, a
-lost uncorrectable flag of lane 3 and a check-bit pair read as corrected, were
-answered with a longer ECC run. With ``--seed 2`` all 30 and 20 were caught.
+The first two passed 200 us of the interface-reset test with the core clock
+slowed to 3.7 ns, and 24 random core resets in heavy traffic. Two earlier
+survivors, a lost uncorrectable flag of lane 3 and a check-bit pair read as
+corrected, were answered with a longer ECC run.
 
 Weaknesses: the accept-rate figure depends on the seed. Over 12 seeds it lay
 between 3.47 and 3.92, and the two seeds below 3.5 reached accept rates of

@@ -28,30 +28,44 @@ Check                      Holds                               Result, commit ``
                            valid                                                                   ``m_axis_tdata[3]`` driver cut: FAIL
 ``make check-size``        cells without buffers and ties      PASS, 59,573 (1.24 x 48,000)        a limits copy with a 50,000 ceiling
                            against the plan and ceiling
-``make check-gating``      every enabled flop behind a clock   FAIL, 92.1% (open item)             fails on the design itself
-                           gate
+``make check-gating``      every register group whose bits     FAIL, 93.7% (open item)             the netlist before ``81d7f34``: the
+                           hold on one shared enable behind a                                      scheduler's masks listed as a gated-group
+                           clock gate; per-bit flags listed                                        miss (256 of 256 bits on one select)
+``make check-scan-exit``   the tables after a scan session:    PASS, 5 words overwritten and       the run with the reload left out
+                           overwritten as ``scan_en`` falls,   all restored                        (``+no_reload``): ``FAIL scan exit:
+                           whole again after the reload                                            step 4: 5 loaded words do not hold...``
+``check-release-order``    record path alone: each segment's   PASS, 6,185 segments, 8 seeds       end record without waiting for queued
+                           matches before its end record, no                                       records, and the queued-record test
+                           slot listed before its write                                            seeing only the read entry: FAIL
+``flow/scan_report.tcl``   routed chains traced from           16 chains written                   ``scan_out[7]`` disconnected: ``FAIL
+                           ``scan_in`` to ``scan_out``                                             scan_report: chain 7: ... reaches no
+                                                                                                   scan input``
 ``checks/clock_tree.tcl``  insertion and skew per clock and    PASS on a scratch tree, 38.6 ps     the placed database before the tree:
                            corner, within 10% of the period    skew on ``clk_core`` (slow)         13.4 ns of skew
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
 =========================  ==================================  ==================================  =========================================
 
-The clock-gating figure counts every flop that holds its value through a mux
-on D, one-bit flags included. The largest ungated groups are the scheduler's
-eight 32-bit round-robin masks (256 flops), which have an enable that synthesis
-did not turn into a clock gate, and per-bit set and clear flags (the free-slot
-maps and the segment table's done bits).
+The clock-gating check now judges register groups, as the specification
+asks: a register whose bits hold their value through a mux on one shared
+select must be clock gated, and a register whose bits hold under their own
+conditions (per-bit set and clear flags such as the segment table's done bits)
+is listed but not counted as a miss. A flop whose hold condition the check
+cannot decide fails it. After the scheduler's eight round-robin masks and the
+buffer controller's priority mask got clock gates (``81d7f34``), 16,610 of
+17,719 flops are gated (93.7%). The check still fails on 82 flops in 11 small
+groups (FIFO pointers, ``free_slot``, ``read_count``, ``staged_slot`` and 7 of
+the ``is_configured`` bits, which synthesis put on one select) and on 179
+flops it cannot decide, mostly the context file's valid and in-flight bits.
 
 The clock-tree figures come from a scratch tree built on a copy of the placed
 database with placement parasitics, not from the flow's own tree.
 
-On the routed layout (commit ``0665734``) the own checks of ``make signoff``
-gave: ``check-placed``, ``check-floorplan``, ``check-size``, ``check-xprop``,
-``check-clock-tree-final`` and ``scan-shift-final`` PASS, ``check-gating``
-open, and ``check-scan-final`` FAIL on one item. Every chain still runs
-unbroken with the right flops, but the chain report, written after global
-placement, lists fewer inversions than the routed chains hold: repair added
-inverter pairs, 2 to 14 a chain. The parity, and so the shifted data, is
-unchanged, as the shift simulation shows. The report is not yet written again
-after routing.
-
+On the routed layout of ``11c70d8`` (``make signoff``, fourth whole run) the
+own checks gave: ``check-placed``, ``check-floorplan``, ``check-size``,
+``check-xprop``, ``check-scan-exit``, ``check-release-order``,
+``check-scan-final``, ``check-clock-tree-final`` and ``scan-shift-final`` PASS,
+and ``check-gating`` open. ``check-scan-final`` reads the chain report that
+``flow/scan_report.tcl`` writes from the routed layout. Repair had added up to
+20 inversions a chain since global placement (parity unchanged) and put a
+clock inverter on chain 14, which the check now follows.

@@ -16,6 +16,9 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `own_checks`_               0e24ed7  placement          -       -        -      -            -      -
 `signoff`_ (first)          cc0b45c  GDS, sign-off      +70     0        +6.3   0            -      12,392 um2 cells
 `signoff`_ (second)         0665734  GDS, sign-off      +111    0        +6.0   0            0      12,648 um2 cells
+`review_cases`_             1a5ea11  bench, own checks  -       -        -      -            -      -
+`signoff`_ (third)          f59a377  GDS, sign-off      +170    0        +4.8   0            0      12,575 um2 cells
+`signoff`_ (fourth)         11c70d8  sign-off PASS      +163    0        +8.1   0            0      12,472 um2 cells
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -29,3 +32,4 @@ and detailed routing in a scratch run with the derived bank abstract.
 .. _bench: bench.rst
 .. _own_checks: own_checks.rst
 .. _signoff: signoff.rst
+.. _review_cases: review_cases.rst

@@ -6,7 +6,10 @@ modes ``func`` and ``shift``, corners SS, TT and FF). The first whole run
 started at commit ``cc0b45c``; the second ran on the layout of commit
 ``0665734``, with the sign-off configuration of ``586e5a6`` and the bench of
 ``a8dc8a7``. The third ran from a clean clone of ``f59a377`` (the new grid at
-the west edge and the R14 fix).
+the west edge and the R14 fix). The fourth is ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of ``11c70d8``, which also carries the
+clock gates of ``81d7f34``: synthesis, layout, hand-off views, the whole
+sign-off run and the own checks, end to end.
 
 Layouts on the way
 ------------------
@@ -130,27 +133,54 @@ Third whole run
 
 Both rails now pass: VDD 1.52% (10.6 mV, still at the match buffer) and VSS
 1.44% (10.1 mV, at a class map in the hub). The pending row was removed. The
-record failed because the figures moved, so the next whole run renews
+record failed because the figures moved, so the fourth run renewed
 ``runs/signoff.csv`` with ``--record``. Every other check passed, DRC with 0
 markers over 258 rules.
 
-=========================  ===============  ===============  ===============
-Figure                     First whole run  Second           Third
-=========================  ===============  ===============  ===============
-setup slack, worst         +70.2 ps         +110.8 ps        +170.0 ps
-hold slack, worst          +6.3 ps          +6.0 ps          +4.8 ps
-clock skew                 53 ps            62 ps            48 ps
-port skew                  26 ps            35 ps            24 ps
-VDD drop                   5.15%            3.14%            1.52%
-VSS drop                   -                1.49%            1.44%
-power                      78.9 mW          79.3 mW          78.8 mW
-DRC violations             not run          0                0
-router violations          0                0                0
-placed cells               74,943           77,610           77,106
-cell area                  12,392 um2       12,648 um2       12,575 um2
-=========================  ===============  ===============  ===============
+=========================  ===============  ===============  ===============  ===============
+Figure                     First whole run  Second           Third            Fourth
+=========================  ===============  ===============  ===============  ===============
+setup slack, worst         +70.2 ps         +110.8 ps        +170.0 ps        +163.0 ps
+hold slack, worst          +6.3 ps          +6.0 ps          +4.8 ps          +8.1 ps
+clock skew                 53 ps            62 ps            48 ps            50 ps
+port skew                  26 ps            35 ps            24 ps            25 ps
+VDD drop                   5.15%            3.14%            1.52%            1.52%
+VSS drop                   -                1.49%            1.44%            1.44%
+power                      78.9 mW          79.3 mW          78.8 mW          78.6 mW
+DRC violations             not run          0                0                0
+router violations          0                0                0                0
+placed cells               74,943           77,610           77,106           75,675
+cell area                  12,392 um2       12,648 um2       12,575 um2       12,472 um2
+=========================  ===============  ===============  ===============  ===============
 
 The worst setup path runs from a context's current word to the scheduler's
 pick. The worst hold is at the fast corner, from the port ``scan_in[11]`` to
 the first flop of its chain, whose input delay comes from the shift
 constraints in both modes.
+
+Fourth whole run: signed off
+----------------------------
+
+::
+
+    PASS  drc          3 of 3 items passed, 4828 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  check-gating (listed in signoff/pending; log build/own_check-gating.log)
+    own checks: 9 passed, 1 open, 0 failed
+
+Every check passed. ``record`` is not applicable in a run with ``--record``,
+which wrote the figures into ``runs/signoff.csv``. The worst setup path now
+runs from bank 1's read data to its uncorrectable flag (+163 ps, SS), and the
+worst hold is at the fast corner on a scan connection between two contexts'
+state registers (+8.1 ps). Gate-level simulation passed all twelve runs on the
+synthesized and final netlists (24 items), coverage is 821 of 821 lines and
+294 of 294 branches, and 27 of 30 and 19 of 20 mutants were caught. The whole
+run took 81 minutes, most of it in DRC and the mutants.
+
+Of the own checks only the clock-gating check is open (``signoff/pending``).
+The routed scan report now comes from the routed layout, so
+``check-scan-final`` passes.
+
+The slacks rest on the memories' typical-only timing views and are estimates,
+and the drop rests on Liberty power plus the limits' figure for each memory.
