@@ -11,65 +11,75 @@ at 800 MHz.
 
 The L-shaped outline leaves the northeast corner to the chip's rule-load DMA.
 Four banks stand north of the hub and four lie east of it, read-data ends
-towards the hub (picture: routed layout of commit `0665734`).
+towards the hub (picture: routed layout of commit `11c70d8`).
 
 ## Targets and results
 
-Figures come from the runs named. The whole sign-off run is the second one in
-[runs/signoff.rst](runs/signoff.rst), on the layout of commit `0665734`. Slacks
-rest on the memories' typical-only timing views and are estimates.
+The slice is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of commit `11c70d8` ended in SIGNOFF PASS (the fourth whole run in
+[runs/signoff.rst](runs/signoff.rst)). Figures come from that run unless a row
+names another. Slacks rest on the memories' typical-only timing views, and the
+drop on their Liberty power plus the limits' figure for each memory, so both
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | >= 0 | +110.8 ps (func, SS) | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | >= 0 | +6.0 ps (FF) | sign-off `slack` |
-| Clocks | built trees, port skew | skew 62 ps, port skew 35 ps | sign-off `clocks` |
+| Setup, both modes, SS/TT/FF | >= 0 | +163.0 ps (func, SS) | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | >= 0 | +8.1 ps (FF) | sign-off `slack` |
+| Clocks | built trees, port skew | skew 50 ps, port skew 25 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | bench `+test=workload` |
 | Throughput at 2.5% of bytes accepting | >= 3.5 bytes/cycle | 3.921 | bench `+test=accept_rate` |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | bench `+test=workload` |
-| Size | about 48,000 cells | 59,611 logic cells, `CONTEXTS` = 32 | sign-off `size`, `make check-size` |
-| SLVT share | <= 25% of cells | 2.6% | flow's final report |
-| Utilization of the L | 53% at start | 53.6% after global placement | `make check-floorplan` |
+| Size | about 48,000 cells | 59,543 logic cells, `CONTEXTS` = 32 | sign-off `size` |
+| SLVT share | <= 25% of cells | 5.5% after global placement | `make check-placed` |
+| Utilization of the L | 53% at start | 53.7% after global placement | `make check-floorplan` |
 | Outline | L, box 1.2:1, notch 40% x 45% | 335.34 x 279.45 um, notch from (201.2, 153.6) | `make check-floorplan` |
-| Scan | 16 chains, `clk_core` within 10% | 15 x 1,132-1,133 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | `make check-scan scan-shift` |
-| Static IR drop | <= 3% a rail | 3.14% VDD (open) | sign-off `ir` |
+| Scan | 16 chains, `clk_core` within 10% | 15 x 1,132-1,133 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | `make check-scan-final scan-shift-final` |
+| Static IR drop | <= 3% a rail (2.0% for the slice) | VDD 1.52%, VSS 1.44% | sign-off `ir` |
+| Power | (for the drop) | 78.6 mW, 70.0 mW of it in memories | sign-off `power` |
 | DRC, LVS | clean | 0 violations; LVS passes | sign-off `drc`, `lvs` |
-| Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% lines and branches; mutants 28/30 and 20/20 | sign-off |
+| Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% lines and branches; mutants 27/30 and 19/20 | sign-off |
+| Clock gating | throughout | 93.7% of flops; 11 small groups ungated (open) | `make check-gating` |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run reads SIGNOFF
-FAIL with two items: static IR drop on VDD (3.14% against 3%) and the
-missing record of figures, which a later `--record` run of the placement,
-slack, clocks, power and drop checks has written to `runs/signoff.csv`. Every
-other check passed or had nothing to judge.
-The open items, with their figures, stand in `signoff/pending`:
+The sign-off command passes every check. One own check is open, and it
+stands in `signoff/pending`:
 
-- IR drop at the two stream buffers on the west edge, 23 um from the nearest
-  VDD strap on M9. The grid fix there is the next work.
-- Clock gating covers 92.1% of the flops. The rest are per-bit flags and the
-  scheduler's round-robin masks.
-- The lying banks reach the router only through a run-time copy of the bank's
-  abstract whose pin edge is cleared (review finding R12,
-  [the floorplan record](runs/floorplan_polygon.rst)).
-- Match storms: when every byte accepts, the oldest segment advances one record
-  per round trip of its reserved buffer slot, about 0.08 records a cycle.
-- Hold slack at the fast corner is 6 ps, with about 9,000 hold buffers.
-- The scan chain report is written after global placement, so its inversion
-  counts are stale after repair (the shift simulation of the routed netlist
-  passes).
+- Clock gating covers 93.7% of the flops. The check, which judges register
+  groups, still finds 82 flops in 11 small groups with one shared enable
+  ungated and 179 flops whose hold condition it cannot decide.
 
-The slice is one flat level, so its sign-off timing is already flat timing.
+Weaknesses that we know of:
+
+- Four mutants survive sign-off's draw
+  ([runs/bench.rst](runs/bench.rst)), among them the buffer controller's
+  round-robin pick made plain priority, which no bench run measures.
+- The lying banks reach the router only through a run-time copy of the
+  bank's abstract whose pin edge is cleared (review finding R12,
+  [the floorplan record](runs/floorplan_polygon.rst)). The check of routed
+  metal against the kit's abstract in that strip is not written.
+- Match storms: when every byte accepts, the oldest segment advances one
+  record per round trip of its reserved buffer slot, about 0.08 records a
+  cycle.
+- Hold slack at the fast corner is 8.1 ps, with about 9,000 hold buffers.
+- The accept-rate throughput depends on the seed (3.47 to 3.92 over 12
+  seeds).
+
+The tables do not survive a scan session and must be loaded again after it
+(review finding R17, [doc/integration.rst](doc/integration.rst)). The slice is
+one flat level, so its sign-off timing is already flat timing.
 
 ### RTL freeze
 
-The RTL is frozen at commit `e2ac602`, the last change to `rtl/`. Later RTL
-changes need a reason from a report, a review or a failing test. At freeze the
-synthesized netlist has 59,611 logic cells and 11,464 um2 of standard cells
-after global placement (12,648 um2 in the routed layout), with 29,015 um2 of
-macros. 53% utilization of the L then gives a bounding box of 335.34 x
-279.45 um (93,711 um2) and an L of 75,511 um2.
+The RTL was frozen at commit `e2ac602`. Two changes followed, each for a
+failing test or check: flow starts without bytes (`8b97485`, review finding
+R14) and clock gates for the scheduler's and buffer controller's masks
+(`81d7f34`, the own clock-gating check). The outline stays as fixed at freeze:
+a bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2, and
+29,015 um2 of macros. The synthesized netlist of `11c70d8` has 59,543 logic
+cells, and the routed layout 12,472 um2 of standard cells.
 
 ## Build and test
 
@@ -78,14 +88,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command on the RTL and bench (`lock`, `design`,
-`bench`, `coverage`, `mutants`), then the flow through global placement with
-its checks: the
+`bench`, `coverage`, `mutants`), the RTL simulations of the scan exit and of
+the record path, then the flow through global placement with its checks: the
 placed-design check, the floorplan and scan checks, `signoff run --early` on
-the placed DEF and the equivalence proofs. `make signoff` builds the layout to GDS and the
-hand-off views, runs the whole sign-off and then the own checks. Other targets:
+the placed DEF and the equivalence proofs. `make signoff` builds the layout to
+GDS and the hand-off views, runs the whole sign-off and then the own checks
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Other targets:
 `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `route`, `gds`,
-`views`, `equiv`, `check-size`, `check-gating`, `check-xprop` and
-`scan-shift`. Build output goes to `build/`.
+`views`, `layout-image`, `equiv`, `check-size`, `check-gating`, `check-xprop`,
+`check-scan-exit`, `check-release-order` and `scan-shift`. Build output goes
+to `build/`.
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Verilator, Python 3, and the machine's `signoff`
