@@ -266,18 +266,22 @@ chip-level check that opens the slice must use that copy, and a real layout
 behind the bank's abstract must keep the 0.1 um strip along its pin edge free
 of metal other than the pins.
 
-Not yet signed off
-------------------
+Sign-off status
+---------------
 
-The slice is not signed off. The last whole sign-off run passed every check
-but two: static drop on VDD (3.14% against 3%, at the stream buffers on the
-west edge) and the record of its figures. Every slack rests on the memories'
-typical-only timing views and is an estimate. Open items that the chip should
-know of:
+The slice is signed off: the whole sign-off run on commit ``11c70d8`` passed
+every check (the fourth whole run in the run records). Every slack rests on the
+memories' typical-only timing views, and the drop on their Liberty power plus
+the limits' figure for each memory, so both are estimates. Items that the chip
+should know of:
 
-- The drop figure above is the slice's own, against the whole 3%. The share
-  of 2.0% that the specification gives the slice is not yet met.
-- Clock gating covers 92.1% of the flip-flops. The rest hold through a mux.
+- The slice's own static drop is 1.52% on VDD and 1.44% on VSS, within the
+  2.0% that the specification gives it, so 1.0% is left for the chip's grid
+  above the feed points.
+- The tables must be loaded again after any scan session (sequence in the
+  section Scan above).
+- Clock gating covers 93.7% of the flip-flops. The rest are per-bit flags and
+  a few small registers.
 - The lying banks are reached only through the derived bank abstract, which
   sign-off's macro check must be given.
-- Hold slack at the fast corner is 6 ps.
+- Hold slack at the fast corner is 8.1 ps.

@@ -499,12 +499,12 @@ slice, feed points to rails   2.0%                          14 mV
 chip, bumps to feed points    1.0%                          7 mV
 transition banks              8 x 3.0 mW = 24.0 mW
 other memories                6 x 1.0 mW = 6.0 mW
-whole slice, sign-off         78.8 mW, 70.0 mW of it in     VDD 10.6 mV (1.52%),
+whole slice, sign-off         78.6 mW, 70.0 mW of it in     VDD 10.6 mV (1.52%),
                               memories (Liberty power       VSS 10.1 mV (1.44%)
                               plus the figures above)
 ============================  ============================  ====================
 
-The sign-off figures come from its third whole run (runs/, "Routing and the
+The sign-off figures come from its fourth whole run (runs/, "Routing and the
 whole sign-off"). Sign-off adds each memory's figure above to its own Liberty
 power, so the memories count 70.0 mW instead of 30.0 mW, which makes the drop
 figure pessimistic. The worst VDD point is the match buffer on the west edge,
