@@ -186,7 +186,8 @@ Chains     Clock         Length today (flip-flops)
 
 ASAP7's scan flip-flop has only an inverted output, so every chain inverts at
 each stage. The order of each chain, and so the polarity that a bit has at
-``scan_out``, is in the layout's scan report. Shift runs at 100 MHz on both
+``scan_out``, is in the hand-off view ``sunshine_dfa_scan_chains.txt``, traced
+from the routed layout. Shift runs at 100 MHz on both
 clocks with ``scan_en`` high. The chip must hold ``scan_en`` low in functional
 mode, since it opens every clock gate and holds every memory's enables low.
 

@@ -7,7 +7,7 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEW_NAME := $(VIEWS_DIR)/sunshine_dfa
 
-VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v \
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_scan_chains.txt \
   $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.lib) $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef) $(VIEWS_MODES:%=$(VIEW_NAME)_%.sdc)
 
 # The kit's extraction rules hold a single model, which serves every corner.
@@ -27,6 +27,11 @@ views: gds
 	$(MAKE) --no-print-directory $(VIEW_FILES)
 
 $(VIEW_NAME).gds: $(VIEWS_FROM)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Chain order and polarity for the chip's test program, traced from the routed layout
+$(VIEW_NAME)_scan_chains.txt: $(FINAL_SCAN_REPORT)
 	mkdir -p $(@D)
 	cp $< $@
 
