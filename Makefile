@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
 
 all: place-detail equiv
 
@@ -154,6 +154,10 @@ check-scan-exit:
 check-release-order:
 	python3 checks/release_order/run.py --out $(BUILD)/release_order/rtl --simulator '$(SIM_NETLIST) sunshine_release_order_tb'
 
+# Own check: the buffer controller alone, every word loaded in queue order and the read port's pick round robin
+check-pick-order:
+	python3 checks/pick_order/run.py --out $(BUILD)/pick_order/rtl --simulator '$(SIM_NETLIST) sunshine_pick_order_tb'
+
 # Own check: scan shift through every chain of the stitched netlist
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST := $(NETLIST_DIR)/$(PLACED).v
@@ -165,9 +169,9 @@ scan-shift: place $(SCAN_NETLIST)
 	  checks/scan_shift/scan_shift_tb.sv +chains=$(SCAN_REPORT)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^scan shift|FATAL' $(SCAN_DIR)/scan_shift.log; exit $$status
 
-# Continuous integration: the bench, coverage and mutants, the scan-exit and record-path simulations, then the
+# Continuous integration: the bench, coverage and mutants, the scan-exit, record-path and pick simulations, then the
 # flow through global placement and its checks
-ci: ci-bench check-scan-exit check-release-order ci-flow
+ci: ci-bench check-scan-exit check-release-order check-pick-order ci-flow
 
 ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
@@ -196,7 +200,7 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 # Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-scan-final check-clock-tree-final scan-shift-final
+  check-pick-order check-scan-final check-clock-tree-final scan-shift-final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
