@@ -36,9 +36,14 @@ Four mutants survive:
   effect falls in cycles that are inside the core reset themselves.
 - The buffer controller's round-robin pick made plain priority (the compare
   that builds ``priority_mask`` stuck at 0). The read port of the byte buffer
-  then serves low-numbered contexts first. No run measures how evenly the
-  contexts are served, so no test sees it. This mutant is new since the mask
-  got its clock gate in ``81d7f34``, which changed the expression's text.
+  then serves low-numbered contexts first. No bench run measures how evenly
+  the contexts are served. This mutant is new since the mask got its clock
+  gate in ``81d7f34``, which changed the expression's text. The own check
+  ``check-pick-order`` answers it: it drives the buffer controller alone and
+  checks every pick against the round-robin rule, and it fails on this
+  mutant (``FAIL pick order: context 0 picked a second time while context 4
+  waits``). Sign-off's draw still counts it as a survivor, because own checks
+  are not among its benches.
 - ``next_valid`` stuck at 1 in the term that moves a context's next word into
   its current word when a word is done. With no next word this loads a stale
   word into the current-word register while its valid bit is cleared, so we

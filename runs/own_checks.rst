@@ -37,6 +37,11 @@ Check                      Holds                               Result, commit ``
 ``check-release-order``    record path alone: each segment's   PASS, 6,185 segments, 8 seeds       end record without waiting for queued
                            matches before its end record, no                                       records, and the queued-record test
                            slot listed before its write                                            seeing only the read entry: FAIL
+``check-pick-order``       buffer controller alone: words to   PASS, 9,453 words, 25 seeds         the pick made plain priority (a surviving
+                           their contexts in queue order, no                                       mutant of sign-off): ``FAIL pick order:
+                           slot lost, round-robin picks (a                                         context 0 picked a second time while
+                           requester waits at most 31 picks)                                       context 4 waits``; a queue head not
+                                                                                                   advanced: FAIL
 ``flow/scan_report.tcl``   routed chains traced from           16 chains written                   ``scan_out[7]`` disconnected: ``FAIL
                            ``scan_in`` to ``scan_out``                                             scan_report: chain 7: ... reaches no
                                                                                                    scan input``

@@ -53,9 +53,10 @@ stands in `signoff/pending`:
 
 Weaknesses that we know of:
 
-- Four mutants survive sign-off's draw
-  ([runs/bench.rst](runs/bench.rst)), among them the buffer controller's
-  round-robin pick made plain priority, which no bench run measures.
+- Four mutants survive sign-off's draw ([runs/bench.rst](runs/bench.rst)).
+  One of them, the buffer controller's round-robin pick made plain priority,
+  is caught by the own check `check-pick-order`, which sign-off does not run.
+  One more is thought equivalent but not proved.
 - The lying banks reach the router only through a run-time copy of the
   bank's abstract whose pin edge is cleared (review finding R12,
   [the floorplan record](runs/floorplan_polygon.rst)). The check of routed
@@ -88,15 +89,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command on the RTL and bench (`lock`, `design`,
-`bench`, `coverage`, `mutants`), the RTL simulations of the scan exit and of
-the record path, then the flow through global placement with its checks: the
+`bench`, `coverage`, `mutants`), the RTL simulations of the scan exit, the
+record path and the buffer controller's pick, then the flow through global placement with its checks: the
 placed-design check, the floorplan and scan checks, `signoff run --early` on
 the placed DEF and the equivalence proofs. `make signoff` builds the layout to
 GDS and the hand-off views, runs the whole sign-off and then the own checks
 (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Other targets:
 `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `route`, `gds`,
 `views`, `layout-image`, `equiv`, `check-size`, `check-gating`, `check-xprop`,
-`check-scan-exit`, `check-release-order` and `scan-shift`. Build output goes
+`check-scan-exit`, `check-release-order`, `check-pick-order` and
+`scan-shift`. Build output goes
 to `build/`.
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform
