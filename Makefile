@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final signoff clean-flow
 
 all: place-detail equiv
 
@@ -190,6 +190,11 @@ $(FINAL_SCAN_REPORT): $(RESULTS)/6_final.odb flow/scan_report.tcl
 check-clock-tree-final: gds
 	ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef $(PNR_RUN) checks/clock_tree.tcl
 
+# Routed shapes over the banks against the kit's abstract, not the run-time copy
+check-bank-strip: gds
+	ODB_FILE=$(RESULTS)/6_final.odb KIT_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(PNR_RUN) \
+	  checks/check_bank_strip.tcl
+
 check-scan-final: gds $(FINAL_SCAN_REPORT)
 	ODB_FILE=$(RESULTS)/6_final.odb SCAN_REPORT=$(FINAL_SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
 
@@ -200,7 +205,7 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 # Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-scan-final check-clock-tree-final scan-shift-final
+  check-pick-order check-scan-final check-clock-tree-final check-bank-strip scan-shift-final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
