@@ -184,8 +184,9 @@ whose records are kept in runs/.
        chip that a real layout behind this abstract must keep the strip free
        of metal.
      - record of the first floorplan run (runs/), sign-off's macros check
-       with the copy named, own check of the routed bank outlines against the
-       kit's abstract (not yet written)
+       with the copy named, own check ``check-bank-strip`` of the routed metal
+       against the kit's abstract, which fails: 772 shapes in the strip on
+       the layout of ``11c70d8`` (open)
    * - R13
      - Context 5 ended its last flow on a row in bank 2, and its start row is in
        bank 6. A flow-start segment arrives. If the bank request still names

@@ -41,15 +41,24 @@ are estimates.
 | DRC, LVS | clean | 0 violations; LVS passes | sign-off `drc`, `lvs` |
 | Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% lines and branches; mutants 27/30 and 19/20 | sign-off |
 | Clock gating | throughout | 93.7% of flops; 11 small groups ungated (open) | `make check-gating` |
+| Routed metal in the banks' pin-edge strip (R12) | as the kit's abstract allows | 772 shapes in the strip (open) | `make check-bank-strip` |
 
 ## Status
 
-The sign-off command passes every check. One own check is open, and it
-stands in `signoff/pending`:
+The sign-off command passes every check. Two own checks are open, and they
+stand in `signoff/pending`: clock gating, and the banks' pin-edge strip
+below.
 
 - Clock gating covers 93.7% of the flops. The check, which judges register
   groups, still finds 82 flops in 11 small groups with one shared enable
   ungated and 179 flops whose hold condition it cannot decide.
+- The banks reach the router only through a run-time copy of the bank's
+  abstract whose pin edge is cleared by 0.1 um (review finding R12,
+  [the floorplan record](runs/floorplan_polygon.rst)). The own check
+  `check-bank-strip` compares the routed metal with the kit's abstract and
+  fails: 772 shapes lie in that strip, all within 59 nm of the pin edge.
+  Against a real bank layout they could short or break spacing. Routing
+  obstructions over the strip are not yet tried.
 
 Weaknesses that we know of:
 
@@ -57,10 +66,6 @@ Weaknesses that we know of:
   One of them, the buffer controller's round-robin pick made plain priority,
   is caught by the own check `check-pick-order`, which sign-off does not run.
   One more is thought equivalent but not proved.
-- The lying banks reach the router only through a run-time copy of the
-  bank's abstract whose pin edge is cleared (review finding R12,
-  [the floorplan record](runs/floorplan_polygon.rst)). The check of routed
-  metal against the kit's abstract in that strip is not written.
 - Match storms: when every byte accepts, the oldest segment advances one
   record per round trip of its reserved buffer slot, about 0.08 records a
   cycle.
