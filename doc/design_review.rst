@@ -185,8 +185,9 @@ whose records are kept in runs/.
        of metal.
      - record of the first floorplan run (runs/), sign-off's macros check
        with the copy named, own check ``check-bank-strip`` of the routed metal
-       against the kit's abstract, which fails: 772 shapes in the strip on
-       the layout of ``11c70d8`` (open)
+       against the kit's abstract, which fails: 547 M4 shapes in the strip
+       on the layout of ``a8a03f4``, after routing obstructions took M1 to
+       M3 out of it (open)
    * - R13
      - Context 5 ended its last flow on a row in bank 2, and its start row is in
        bank 6. A flow-start segment arrives. If the bank request still names

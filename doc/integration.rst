@@ -270,8 +270,8 @@ of metal other than the pins.
 Sign-off status
 ---------------
 
-The slice is signed off: the whole sign-off run on commit ``11c70d8`` passed
-every check (the fourth whole run in the run records). Every slack rests on the
+The slice is signed off: the whole sign-off run on commit ``a8a03f4`` passed
+every check (the fifth whole run in the run records). Every slack rests on the
 memories' typical-only timing views, and the drop on their Liberty power plus
 the limits' figure for each memory, so both are estimates. Items that the chip
 should know of:
@@ -283,6 +283,9 @@ should know of:
   section Scan above).
 - Clock gating covers 93.7% of the flip-flops. The rest are per-bit flags and
   a few small registers.
-- The lying banks are reached only through the derived bank abstract, which
-  sign-off's macro check must be given.
-- Hold slack at the fast corner is 8.1 ps.
+- The banks are reached only through the derived bank abstract, which
+  sign-off's macro check must be given. Inside the 0.1 um strip along each
+  bank's pin edge the layout has M4 shapes beyond the pins (547, within 59 nm
+  of the edge, found by our own check), and no M1 to M3. A real bank layout
+  must keep that strip free of metal other than its pins.
+- Hold slack at the fast corner is 8.0 ps.

@@ -504,7 +504,7 @@ whole slice, sign-off         78.6 mW, 70.0 mW of it in     VDD 10.6 mV (1.52%),
                               plus the figures above)
 ============================  ============================  ====================
 
-The sign-off figures come from its fourth whole run (runs/, "Routing and the
+The sign-off figures come from its fifth whole run (runs/, "Routing and the
 whole sign-off"). Sign-off adds each memory's figure above to its own Liberty
 power, so the memories count 70.0 mW instead of 30.0 mW, which makes the drop
 figure pessimistic. The worst VDD point is the match buffer on the west edge,

@@ -1,8 +1,9 @@
 Testbench, coverage and mutants
 ===============================
 
-Runs: the ``bench``, ``coverage`` and ``mutants`` checks of the fourth whole
-sign-off run (``make signoff`` on ``11c70d8``, runs/signoff.rst), in Verilator.
+Runs: the ``bench``, ``coverage`` and ``mutants`` checks of the fourth and
+fifth whole sign-off runs (``make signoff`` on ``11c70d8`` and ``a8a03f4``,
+runs/signoff.rst), in Verilator, with the same results in both.
 The first figures of this record came from ``832e852`` with eleven runs.
 
 All twelve runs pass, in 26.6 s together on a loaded machine. The twelfth,

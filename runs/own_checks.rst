@@ -42,7 +42,7 @@ Check                      Holds                               Result, commit ``
                            slot lost, round-robin picks (a                                         context 0 picked a second time while
                            requester waits at most 31 picks)                                       context 4 waits``; a queue head not
                                                                                                    advanced: FAIL
-``check-bank-strip``       routed metal inside the banks       FAIL, 772 shapes in the strip       an M3 wire added inside bank 2 in a
+``check-bank-strip``       routed metal inside the banks       FAIL, 547 M4 shapes in the strip    an M3 wire added inside bank 2 in a
                            matches the kit's abstract except   (open item)                         scratch copy: named as a finding,
                            M4 pins and via pads within 48 nm                                       10,423 nm from the pin edge
                            of the pin edge (R12)
@@ -79,10 +79,15 @@ and ``check-gating`` open. ``check-scan-final`` reads the chain report that
 20 inversions a chain since global placement (parity unchanged) and put a
 clock inverter on chain 14, which the check now follows.
 
-``check-bank-strip`` was written after that run and fails on the same layout.
-All 772 findings lie in the 0.1 um strip along the pin edge that the derived
-abstract clears, 3 to 59 nm deep, and none lies over another net's pin. 381
-are M4 shapes of a pin's own net running along the edge of the four turned
-banks, and 391 are M2 to M4 wires and vias, 134 of them on nets that do not
-connect to that bank. Against the abstract copy that the router used, all
-eight banks pass, and the unrouted placement passes too.
+``check-bank-strip`` was written after that run. On the fourth layout it found
+772 shapes in the 0.1 um strip along the pin edge that the derived abstract
+clears, 3 to 59 nm deep, none of them over another net's pin. 381 were M4
+shapes of a pin's own net running along the edge of the four turned banks, and
+391 were M2 to M4 wires and vias, 134 of them on nets that do not connect to
+that bank. Against the abstract copy that the router used, all eight banks
+pass, and the unrouted placement passes too.
+
+The fifth layout (``a8a03f4``, runs/signoff.rst) keeps M1 to M3 out of the
+strip, and the check finds 547 shapes, all on M4. The fifth run's own checks
+gave the same results as the fourth's, with ``check-pick-order`` PASS and
+``check-bank-strip`` open.

@@ -19,6 +19,7 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `review_cases`_             1a5ea11  bench, own checks  -       -        -      -            -      -
 `signoff`_ (third)          f59a377  GDS, sign-off      +170    0        +4.8   0            0      12,575 um2 cells
 `signoff`_ (fourth)         11c70d8  sign-off PASS      +163    0        +8.1   0            0      12,472 um2 cells
+`signoff`_ (fifth)          a8a03f4  sign-off PASS      +157    0        +8.0   0            0      12,474 um2 cells
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of

@@ -9,7 +9,8 @@ started at commit ``cc0b45c``; the second ran on the layout of commit
 the west edge and the R14 fix). The fourth is ``make signoff
 SIGNOFF_ARGS=--record`` from a clean clone of ``11c70d8``, which also carries the
 clock gates of ``81d7f34``: synthesis, layout, hand-off views, the whole
-sign-off run and the own checks, end to end.
+sign-off run and the own checks, end to end. The fifth is the same command on
+``a8a03f4``, whose layout keeps M1 to M3 out of the banks' pin-edge strip.
 
 Layouts on the way
 ------------------
@@ -137,21 +138,21 @@ record failed because the figures moved, so the fourth run renewed
 ``runs/signoff.csv`` with ``--record``. Every other check passed, DRC with 0
 markers over 258 rules.
 
-=========================  ===============  ===============  ===============  ===============
-Figure                     First whole run  Second           Third            Fourth
-=========================  ===============  ===============  ===============  ===============
-setup slack, worst         +70.2 ps         +110.8 ps        +170.0 ps        +163.0 ps
-hold slack, worst          +6.3 ps          +6.0 ps          +4.8 ps          +8.1 ps
-clock skew                 53 ps            62 ps            48 ps            50 ps
-port skew                  26 ps            35 ps            24 ps            25 ps
-VDD drop                   5.15%            3.14%            1.52%            1.52%
-VSS drop                   -                1.49%            1.44%            1.44%
-power                      78.9 mW          79.3 mW          78.8 mW          78.6 mW
-DRC violations             not run          0                0                0
-router violations          0                0                0                0
-placed cells               74,943           77,610           77,106           75,675
-cell area                  12,392 um2       12,648 um2       12,575 um2       12,472 um2
-=========================  ===============  ===============  ===============  ===============
+=========================  ===============  ===============  ===============  ===============  ===============
+Figure                     First whole run  Second           Third            Fourth           Fifth
+=========================  ===============  ===============  ===============  ===============  ===============
+setup slack, worst         +70.2 ps         +110.8 ps        +170.0 ps        +163.0 ps        +157.0 ps
+hold slack, worst          +6.3 ps          +6.0 ps          +4.8 ps          +8.1 ps          +8.0 ps
+clock skew                 53 ps            62 ps            48 ps            50 ps            50 ps
+port skew                  26 ps            35 ps            24 ps            25 ps            25 ps
+VDD drop                   5.15%            3.14%            1.52%            1.52%            1.52%
+VSS drop                   -                1.49%            1.44%            1.44%            1.44%
+power                      78.9 mW          79.3 mW          78.8 mW          78.6 mW          78.6 mW
+DRC violations             not run          0                0                0                0
+router violations          0                0                0                0                0
+placed cells               74,943           77,610           77,106           75,675           75,701
+cell area                  12,392 um2       12,648 um2       12,575 um2       12,472 um2       12,474 um2
+=========================  ===============  ===============  ===============  ===============  ===============
 
 The worst setup path runs from a context's current word to the scheduler's
 pick. The worst hold is at the fast corner, from the port ``scan_in[11]`` to
@@ -184,3 +185,36 @@ The routed scan report now comes from the routed layout, so
 
 The slacks rest on the memories' typical-only timing views and are estimates,
 and the drop rests on Liberty power plus the limits' figure for each memory.
+
+Fifth whole run: the banks' pin-edge strip
+------------------------------------------
+
+The own check ``check-bank-strip``, written after the fourth run, compares the
+routed metal inside the eight banks with the kit's abstract. On the fourth
+layout it found 772 shapes in the 0.1 um strip that the derived abstract
+clears, among them M2 and M3 wires and vias of nets that do not connect to the
+bank. ``flow/bank_access.tcl`` now puts routing obstructions on M1 to M3 over
+the strip of every bank before global routing, so that only M4, the pins'
+layer, enters it. A scratch flow routed with 0 violations first, then the
+fifth run (``make signoff SIGNOFF_ARGS=--record`` on ``a8a03f4``) ended::
+
+    SIGNOFF PASS sunshine_dfa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  check-gating (listed in signoff/pending; log build/own_check-gating.log)
+    OPEN  check-bank-strip (listed in signoff/pending; log build/own_check-bank-strip.log)
+    own checks: 10 passed, 2 open, 0 failed
+
+=====================================  =============  =============
+``check-bank-strip`` findings          Fourth layout  Fifth layout
+=====================================  =============  =============
+M2 and M3 wires, V2 and V3 cuts        197            0
+M4 shapes                              575            547
+of these, M4 along the edge past a     371            368
+pin of the same net
+all findings                           772            547
+=====================================  =============  =============
+
+On the fifth layout the other M4 findings are 136 M4 pads of VIA45 and 43
+wires. What is left is all on M4 within 59 nm of the edge, and
+stays open (review finding R12). The worst setup path moved to a context's
+offset counter (+157 ps), and the worst hold to a scan connection between two
+word registers of one context (+8.0 ps).

@@ -11,21 +11,22 @@ at 800 MHz.
 
 The L-shaped outline leaves the northeast corner to the chip's rule-load DMA.
 Four banks stand north of the hub and four lie east of it, read-data ends
-towards the hub (picture: routed layout of commit `11c70d8`).
+towards the hub (picture: routed layout of commit `a8a03f4`).
 
 ## Targets and results
 
 The slice is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of commit `11c70d8` ended in SIGNOFF PASS (the fourth whole run in
-[runs/signoff.rst](runs/signoff.rst)). Figures come from that run unless a row
+clone of commit `a8a03f4` ended in SIGNOFF PASS (the fifth whole run in
+[runs/signoff.rst](runs/signoff.rst)). The fourth run, on `11c70d8`, passed
+as well, before the banks' pin-edge strip was closed to M1 to M3. Figures come from that run unless a row
 names another. Slacks rest on the memories' typical-only timing views, and the
 drop on their Liberty power plus the limits' figure for each memory, so both
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | >= 0 | +163.0 ps (func, SS) | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | >= 0 | +8.1 ps (FF) | sign-off `slack` |
+| Setup, both modes, SS/TT/FF | >= 0 | +157.0 ps (func, SS) | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | >= 0 | +8.0 ps (FF) | sign-off `slack` |
 | Clocks | built trees, port skew | skew 50 ps, port skew 25 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | bench `+test=workload` |
@@ -41,7 +42,7 @@ are estimates.
 | DRC, LVS | clean | 0 violations; LVS passes | sign-off `drc`, `lvs` |
 | Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% lines and branches; mutants 27/30 and 19/20 | sign-off |
 | Clock gating | throughout | 93.7% of flops; 11 small groups ungated (open) | `make check-gating` |
-| Routed metal in the banks' pin-edge strip (R12) | as the kit's abstract allows | 772 shapes in the strip (open) | `make check-bank-strip` |
+| Routed metal in the banks' pin-edge strip (R12) | as the kit's abstract allows | 547 M4 shapes in the strip (open) | `make check-bank-strip` |
 
 ## Status
 
@@ -56,9 +57,10 @@ below.
   abstract whose pin edge is cleared by 0.1 um (review finding R12,
   [the floorplan record](runs/floorplan_polygon.rst)). The own check
   `check-bank-strip` compares the routed metal with the kit's abstract and
-  fails: 772 shapes lie in that strip, all within 59 nm of the pin edge.
-  Against a real bank layout they could short or break spacing. Routing
-  obstructions over the strip are not yet tried.
+  fails: 547 M4 shapes lie in that strip, all within 59 nm of the pin edge,
+  most of them the pins' own nets running along the edge. Against a real
+  bank layout they could short or break spacing. Routing obstructions keep
+  M1 to M3 out of the strip since `a8a03f4` (772 findings before).
 
 Weaknesses that we know of:
 
@@ -69,7 +71,7 @@ Weaknesses that we know of:
 - Match storms: when every byte accepts, the oldest segment advances one
   record per round trip of its reserved buffer slot, about 0.08 records a
   cycle.
-- Hold slack at the fast corner is 8.1 ps, with about 9,000 hold buffers.
+- Hold slack at the fast corner is 8.0 ps, with about 9,000 hold buffers.
 - The accept-rate throughput depends on the seed (3.47 to 3.92 over 12
   seeds).
 
@@ -84,8 +86,8 @@ failing test or check: flow starts without bytes (`8b97485`, review finding
 R14) and clock gates for the scheduler's and buffer controller's masks
 (`81d7f34`, the own clock-gating check). The outline stays as fixed at freeze:
 a bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2, and
-29,015 um2 of macros. The synthesized netlist of `11c70d8` has 59,543 logic
-cells, and the routed layout 12,472 um2 of standard cells.
+29,015 um2 of macros. The synthesized netlist of `a8a03f4` has 59,543 logic
+cells, and the routed layout 12,474 um2 of standard cells.
 
 ## Build and test
 
