@@ -81,3 +81,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 3.5
+
+# Outline fixed at RTL freeze: an L whose bounding box is 335.34 x 279.45 um
+# (1.2:1), giving 53% starting utilization of the L
+[[goal]]
+figure = "die_area_um2"
+max = 93711
