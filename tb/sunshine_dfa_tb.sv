@@ -104,6 +104,10 @@ module sunshine_dfa_tb;
   realtime last_end_time = 0.0;
   realtime end_times[$];
   bit model_compare = 1'b0;
+  int watch_flow = -1;
+  realtime watch_last = 0.0;
+  realtime watch_gap = 0.0;
+  longint watch_records = 0;
   record_t model_expected[$];
   longint aborted_seen = 0;
   bit core_abort_window = 1'b0;
@@ -263,6 +267,13 @@ module sunshine_dfa_tb;
     end
     last_taken = record;
     last_taken_valid = 1'b1;
+    if (!record[64] && watch_flow >= 0 && record[61:56] == 6'(watch_flow)) begin
+      if (watch_records > 0 && $realtime - watch_last > watch_gap) begin
+        watch_gap = $realtime - watch_last;
+      end
+      watch_last = $realtime;
+      watch_records++;
+    end
     records_taken++;
     stall_cycles = 0;
     if (record[64]) begin
@@ -861,6 +872,7 @@ module sunshine_dfa_tb;
       "ecc": test_ecc();
       "accept_rate": test_accept_rate();
       "review": test_review();
+      "fair_share": test_fair_share();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -976,5 +976,82 @@
     review_release_order();
     step("Late bad mask: beat 201 of a 2 KB segment, then a continuation");
     review_late_mask();
+    step("Fair share: the oldest flow walks in turn while 30 flows ask for one-byte words");
+    fair_share_case();
     $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
+  endtask
+
+  // Segment of one-byte beats after some full beats, none of its bytes of the given class
+  function automatic sunshine_tb_packet byte_beats(int flow, int full_beats, int single_beats, int avoid_class);
+    sunshine_tb_packet packet = new();
+    bit [63:0] word;
+    int class_index;
+    packet.tid = 6'(flow);
+    packet.user = 2'b00;
+    packet.label = "one-byte beats";
+    for (int beat = 0; beat < full_beats + single_beats; beat++) begin
+      word = {$urandom(), $urandom()};
+      for (int lane = 0; lane < 8; lane++) begin
+        do begin
+          class_index = $urandom_range(LAYER_CLASSES - 1);
+        end while (class_index == avoid_class);
+        word[8*lane +: 8] = class_byte(class_index);
+      end
+      packet.add_beat(word, (beat < full_beats) ? 8'hFF : 8'h01);
+    end
+    return packet;
+  endfunction
+
+  // Flow 31 accepts every byte and sends the oldest segment, so its match records leave as it walks. Flows
+  // 0 to 29 follow, each with full beats and then one-byte beats. Their numbers of full beats fall with their
+  // arrival, so that all of them reach their one-byte beats together and ask for more words than the read
+  // port can give. Flow 31 reaches its own one-byte beats at that time and must still get its turn.
+  localparam int FAIR_FLOWS = 30;
+  localparam int FAIR_FULL = 8;
+  localparam int FAIR_SINGLE = 40;
+  localparam int FAIR_LOW_SINGLE = 12;
+  localparam real FAIR_GAP_LIMIT = 48.0;
+
+  task automatic fair_share_case();
+    bit [63:0] commands[$];
+    real gap_cycles;
+    int beats_before;
+    int full_beats;
+    commands.push_back(layer_context(31, LAYER_ALL, 7));
+    for (int flow = 0; flow < FAIR_FLOWS; flow++) begin
+      commands.push_back(layer_context(flow, LAYER_BUSY, flow % 7));
+    end
+    send(config_packet(commands));
+    wait_idle(20000, "contexts for the fair share");
+
+    watch_flow = 31;
+    watch_records = 0;
+    watch_gap = 0.0;
+    send(byte_beats(31, FAIR_FULL, FAIR_SINGLE, -1));
+    beats_before = FAIR_FULL + FAIR_SINGLE;
+    // A full word takes 56 core cycles to walk, and a beat arrives every 9/8 core cycles
+    for (int flow = 0; flow < FAIR_FLOWS; flow++) begin
+      full_beats = (56 * FAIR_FULL - beats_before * 9 / 8) / 56;
+      full_beats = (full_beats < 1) ? 1 : full_beats;
+      send(byte_beats(flow, full_beats, FAIR_LOW_SINGLE, 3));
+      beats_before += full_beats + FAIR_LOW_SINGLE;
+    end
+    wait_idle(40000, "fair share");
+    watch_flow = -1;
+    gap_cycles = core_cycles(0.0, watch_gap);
+    $display("fair share: %0d records of flow 31, longest gap %0.1f core cycles", watch_records, gap_cycles);
+    if (watch_records != 8 * FAIR_FULL + FAIR_SINGLE) begin
+      fail($sformatf("flow 31 gave %0d match records, not %0d", watch_records, 8 * FAIR_FULL + FAIR_SINGLE));
+    end
+    if (gap_cycles > FAIR_GAP_LIMIT) begin
+      fail($sformatf("flow 31 waited %0.1f core cycles between two bytes while other flows walked", gap_cycles));
+    end
+  endtask
+
+  task automatic test_fair_share();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+    fair_share_case();
   endtask
