@@ -134,6 +134,8 @@ module sunshine_dfa_tb;
   int core_reset_age = 0;
   int pkt_reset_age = 0;
   int ready_wait = -1;
+  int ready_delay_low = 1000000;
+  int ready_delay_high = -1;
   bit check_reset_outputs = 1'b0;
   bit poison_on_release = 1'b0;
   longint resets_done = 0;
@@ -592,6 +594,8 @@ module sunshine_dfa_tb;
     end
     if (ready_wait >= 0) begin
       if (s_axis_tready) begin
+        ready_delay_low = (ready_wait < ready_delay_low) ? ready_wait : ready_delay_low;
+        ready_delay_high = (ready_wait > ready_delay_high) ? ready_wait : ready_delay_high;
         ready_wait = -1;
       end else begin
         ready_wait++;
@@ -873,6 +877,7 @@ module sunshine_dfa_tb;
       "accept_rate": test_accept_rate();
       "review": test_review();
       "fair_share": test_fair_share();
+      "reset_edges": test_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

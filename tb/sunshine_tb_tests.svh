@@ -346,6 +346,66 @@
     ready_percent = 100;
     reconfigure_and_check(64);
     wait_idle(60000, "traffic after the reset storm");
+
+    step("Minimum core resets at every offset into a segment, each followed at once by a context command or a segment");
+    reset_edges_case();
+  endtask
+
+  // Core resets alone of the minimum length, asserted 0 to 15 clk_pkt cycles after the first beat of a
+  // segment is taken, while m_axis stalls at random. The packet waiting at the input is offered in the first
+  // cycle after the release: a configuration packet with the context commands, a data segment to a context
+  // that the reset left unconfigured, or a flow start.
+  task automatic reset_edges_case();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int flow;
+    ready_delay_low = 1000000;
+    ready_delay_high = -1;
+    ready_percent = 70;
+    for (int trial = 0; trial < 48; trial++) begin
+      flow = trial % 32;
+      reconfigure_and_check(8);
+      send(data_segment(flow, 1'b0, 64));
+      wait_idle(20000, "traffic before a minimum core reset");
+
+      packet = data_segment(flow, 1'b0, 120);
+      packet.delay[1] = 2;
+      send(packet);
+      while (!(have_packet && active_packet == packet && beat_index > 0)) begin
+        @(negedge clk_pkt);
+      end
+      wait_cycles(trial % 16);
+      input_hold = 1'b1;
+      case (trial % 3)
+        0: begin
+          commands.delete();
+          context_commands(commands, 0, 31);
+          send(config_packet(commands));
+        end
+        1: send(data_segment((flow + 1) % 32, 1'($urandom()), $urandom_range(24, 1)));
+        default: send(data_segment(flow, 1'b1, $urandom_range(24, 1)));
+      endcase
+      reset_core(4);
+      wait_idle(20000, "first access after a minimum core reset");
+    end
+    ready_percent = 100;
+    $display("reset edges: s_axis_tready rose %0d to %0d clk_pkt cycles after the releases", ready_delay_low,
+             ready_delay_high);
+    reconfigure_and_check(32);
+    wait_idle(20000, "traffic after the minimum core resets");
+  endtask
+
+  task automatic test_reset_edges();
+    bit [63:0] commands[$];
+    start_bench();
+    build_random_tables(30);
+    tables.random_group(3, 8, 8, 100, 1'b1);
+    tables.load_commands(commands);
+    context_commands(commands, 0, 31);
+    send(config_packet(commands));
+    traffic(64, 1, 40, 20);
+    wait_idle(60000, "first traffic");
+    reset_edges_case();
   endtask
 
   task automatic test_reset_pkt();
