@@ -269,6 +269,19 @@ round-robin order, segments of 8 to 64 bytes, random payload and the rule
 compiler's bank spread, the sustained rate is at least 3.5 bytes a cycle while
 the accept rate stays within the figure that the specification gives.
 
+Fair share
+~~~~~~~~~~
+
+The walker takes the flows in turn. The byte buffer hands out one word a core
+cycle, and a flow that has a word waiting gets it before any other flow gets a
+second one, so traffic on other flows never holds a flow back for long. A flow
+whose state lies in a bank that no other flow uses, and whose match records
+find room, walks a byte at least every 48 core cycles while it has bytes in the
+block. The bound covers 31 words for other flows, the word load and the
+seven-cycle loop. For example, when the oldest segment accepts on every byte
+and 30 other flows send one-byte beats, its match records leave at most 48 core
+cycles apart.
+
 Scan
 ----
 
