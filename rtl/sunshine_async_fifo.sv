@@ -6,6 +6,8 @@ module sunshine_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 4
 ) (
+  input  logic scan_en,
+
   input  logic wr_clk,
   input  logic wr_rst,
   input  logic wr_en,
@@ -56,13 +58,28 @@ module sunshine_async_fifo #(
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
   assign full_pattern = {~read_gray_synced[POINTER_W-1:POINTER_W-2], read_gray_synced[POINTER_W-3:0]};
 
-  always_ff @(posedge wr_clk) begin
+  logic write_pointer_clk;
+
+  sunshine_clock_gate u_write_pointer_gate (
+    .clk(wr_clk),
+    .enable(wr_rst || write),
+    .scan_en(scan_en),
+    .gated_clk(write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk) begin
     if (wr_rst) begin
       write_binary <= '0;
+    end else begin
+      write_binary <= write_binary_next;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
       write_gray <= '0;
       wr_full <= 1'b0;
     end else begin
-      write_binary <= write_binary_next;
       write_gray <= write_gray_next;
       wr_full <= write_gray_next == full_pattern;
     end
@@ -90,13 +107,28 @@ module sunshine_async_fifo #(
   assign load = stored & (~output_valid | rd_en);
   assign read_binary_next = read_binary + POINTER_W'(load);
 
-  always_ff @(posedge rd_clk) begin
+  logic read_pointer_clk;
+
+  sunshine_clock_gate u_read_pointer_gate (
+    .clk(rd_clk),
+    .enable(rd_rst || load),
+    .scan_en(scan_en),
+    .gated_clk(read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk) begin
     if (rd_rst) begin
       read_binary <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
       read_gray <= '0;
       output_valid <= 1'b0;
     end else begin
-      read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
       output_valid <= load | (output_valid & ~rd_en);
     end

@@ -409,14 +409,27 @@ module sunshine_buffer_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
+    end else begin
+      free_map <= (free_map & ~(refill ? search_grant : '0)) | returned;
+    end
+  end
+
+  logic staged_clk;
+
+  sunshine_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(rst || refill),
+    .scan_en(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    if (rst) begin
       staged_valid <= 1'b0;
       free_slot <= '0;
     end else begin
-      free_map <= (free_map & ~(refill ? search_grant : '0)) | returned;
-      if (refill) begin
-        staged_valid <= search_found;
-        free_slot <= search_index;
-      end
+      staged_valid <= search_found;
+      free_slot <= search_index;
     end
   end
 

@@ -108,6 +108,7 @@ module sunshine_dfa #(
     .WIDTH($bits(descriptor_t)),
     .DEPTH_LOG2(4)
   ) u_desc_fifo (
+    .scan_en(scan_en),
     .wr_clk(clk_pkt),
     .wr_rst(pkt_link_rst),
     .wr_en(in_desc_push),
@@ -129,6 +130,7 @@ module sunshine_dfa #(
     .WIDTH(7),
     .DEPTH_LOG2(4)
   ) u_free_fifo (
+    .scan_en(scan_en),
     .wr_clk(clk_core),
     .wr_rst(core_rst),
     .wr_en(free_push),
@@ -332,6 +334,7 @@ module sunshine_dfa #(
   logic [5:0] slot_free;
 
   sunshine_record_queue u_record_queue (
+    .scan_en(scan_en),
     .clk(clk_core),
     .rst(core_rst),
     .record_request(record_request),
@@ -415,6 +418,7 @@ module sunshine_dfa #(
     .WIDTH($bits(release_t)),
     .DEPTH_LOG2(3)
   ) u_release_fifo (
+    .scan_en(scan_en),
     .wr_clk(clk_core),
     .wr_rst(core_rst),
     .wr_en(release_push),
@@ -429,6 +433,7 @@ module sunshine_dfa #(
 
   // Egress
   sunshine_egress u_egress (
+    .scan_en(scan_en),
     .clk(clk_pkt),
     .rst(pkt_rst),
     .link_rst(pkt_link_rst),

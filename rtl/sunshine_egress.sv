@@ -6,6 +6,7 @@
 module sunshine_egress (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic link_rst,
 
   output logic [63:0] m_axis_tdata,
@@ -103,12 +104,27 @@ module sunshine_egress (
   assign slot_done = advance & ~read_is_end;
   assign read_count_next = read_count + 7'(slot_done);
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  sunshine_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(rst || link_rst || slot_done),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst || link_rst) begin
       read_count <= '0;
-      read_count_gray <= '0;
     end else begin
       read_count <= read_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || link_rst) begin
+      read_count_gray <= '0;
+    end else begin
       read_count_gray <= read_count_next ^ (read_count_next >> 1);
     end
   end

@@ -6,6 +6,7 @@
 module sunshine_record_queue (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // Stage 7 of the walker
   input  logic [3:0] record_request,
@@ -214,14 +215,27 @@ module sunshine_record_queue (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_map <= '1;
+    end else begin
+      slot_map <= (slot_map & ~(refill ? search_grant : '0)) | (free_valid ? RECORD_SLOTS'(1) << free_slot : '0);
+    end
+  end
+
+  logic staged_clk;
+
+  sunshine_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(rst || refill),
+    .scan_en(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    if (rst) begin
       staged_valid <= 1'b0;
       staged_slot <= '0;
     end else begin
-      slot_map <= (slot_map & ~(refill ? search_grant : '0)) | (free_valid ? RECORD_SLOTS'(1) << free_slot : '0);
-      if (refill) begin
-        staged_valid <= search_found;
-        staged_slot <= search_index;
-      end
+      staged_valid <= search_found;
+      staged_slot <= search_index;
     end
   end
 

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-RECORD_PATH = ["sunshine_pkg.sv", "sunshine_find_first.sv", "sunshine_segment_table.sv",
+RECORD_PATH = ["sunshine_pkg.sv", "sunshine_find_first.sv", "sunshine_clock_gate.sv", "sunshine_segment_table.sv",
                "sunshine_record_queue.sv", "sunshine_reorder.sv"]
 
 
@@ -32,7 +32,7 @@ out.mkdir(parents=True, exist_ok=True)
 # File list
 rtl = pathlib.Path(args.rtl).resolve()
 sources = [rtl / name for name in RECORD_PATH]
-sources += [ROOT / "checks/release_order/sunshine_release_order_tb.sv"]
+sources += [ROOT / "tb/cells/ICGx2_ASAP7_75t_L.sv", ROOT / "checks/release_order/sunshine_release_order_tb.sv"]
 missing = [str(path) for path in sources if not path.is_file()]
 if missing:
     fail(f"missing sources: {' '.join(missing)}")

@@ -134,6 +134,7 @@ module sunshine_release_order_tb;
   sunshine_record_queue u_record_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .record_request(record_request),
     .record_segment(record_segment),
     .record_data(record_data),
