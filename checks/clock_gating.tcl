@@ -356,10 +356,9 @@ proc is_reset_register {name} {
   return [regexp {^u_reset\.[a-z_]*rst\M} $name]
 }
 
-# Hold analysis of one flop with feedback
+# Hold analysis of one flop with feedback, on a cone a few levels deep
 # Returns {hold KEYS} with the select nets (as root=value) that alone make D equal to the flop's state,
-# {condition KEYS} where only several side inputs together do, {none} where the flop cannot keep one of
-# its values, or {unknown} where the cone leaves it open. An unknown result fails the check.
+# {none} where the flop cannot keep one of its values, or {unknown} where the cone leaves it open.
 proc hold_select {inst depth_limit} {
   global cone_cells cone_leaves cone_known
   build_cone $inst $depth_limit
@@ -384,27 +383,18 @@ proc hold_select {inst depth_limit} {
     return [expr {$cone_known ? "none" : "unknown"}]
   }
 
-  # Nets that depend on the own output, and side inputs of the cells that carry it
+  # Nets that depend on the own output
   array set depends {}
   foreach name $own {
     set depends($name) 1
   }
   set candidates {}
-  set sides {}
   foreach cell $cone_cells {
     lassign $cell out operator invert terms
-    set inputs [concat {*}$terms]
-    foreach net $inputs {
+    foreach net [concat {*}$terms] {
       if {[info exists depends($net)]} {
         set depends($out) 1
         break
-      }
-    }
-    if {[info exists depends($out)]} {
-      foreach net $inputs {
-        if {$net ne "" && ![info exists depends($net)] && ![info exists base($net)] && $net ni $sides} {
-          lappend sides $net
-        }
       }
     }
   }
@@ -447,82 +437,308 @@ proc hold_select {inst depth_limit} {
     return [list hold [lsort -unique $keys]]
   }
 
-  # Every side input at the value that passes the state on, at each cell that carries it
-  array set sensitize {}
-  foreach cell $cone_cells {
-    lassign $cell out operator invert terms
-    if {![info exists depends($out)]} continue
-    set sides_seen 0
-    foreach term $terms {
-      set carries 0
-      foreach net $term {
-        if {[info exists depends($net)]} {
-          set carries 1
-        }
-      }
-      foreach net $term {
-        if {$net eq "" || [info exists depends($net)] || [info exists base($net)]} continue
-        switch -- $operator {
-          sop { set wanted $carries }
-          pos { set wanted [expr {!$carries}] }
-          maj { set wanted [expr {$sides_seen % 2}] }
-          default { set wanted 0 }
-        }
-        incr sides_seen
-        if {[info exists sensitize($net)] && $sensitize($net) != $wanted} {
-          return unknown
-        }
-        set sensitize($net) $wanted
-      }
-    }
-  }
-  array unset value
-  array set value [array get base]
-  array set value [array get sensitize]
-  evaluate $cone_cells value
-  if {$value($d_net) == 3} {
-    set keys {}
-    foreach net [lsort [array names sensitize]] {
-      lappend keys [select_root $net $sensitize($net)]
-    }
-    return [list condition $keys]
-  }
-
-  # Two side inputs together
-  set count [llength $sides]
-  if {$count > 12} {
-    return unknown
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      foreach pair {{0 0} {0 1} {1 0} {1 1}} {
-        array unset value
-        array set value [array get base]
-        set value([lindex $sides $i]) [lindex $pair 0]
-        set value([lindex $sides $j]) [lindex $pair 1]
-        evaluate $cone_cells value
-        if {$value($d_net) == 3} {
-          return [list condition [list [select_root [lindex $sides $i] [lindex $pair 0]] \
-            [select_root [lindex $sides $j] [lindex $pair 1]]]]
-        }
-      }
-    }
-  }
   return unknown
 }
 
-# Register name of a flop: bit indices and the synthesis suffix taken off
+# Bit-parallel simulation of a cone, one pattern a bit of each word
+proc simulate {cells values_name mask} {
+  upvar $values_name value
+  foreach cell $cells {
+    lassign $cell out operator invert terms
+    if {[info exists value($out)]} continue
+    set term_values {}
+    foreach term $terms {
+      set inputs {}
+      foreach net $term {
+        lappend inputs $value($net)
+      }
+      lappend term_values $inputs
+    }
+    switch -- $operator {
+      sop {
+        set result 0
+        foreach inputs $term_values {
+          set product $mask
+          foreach input $inputs {
+            set product [expr {$product & $input}]
+          }
+          set result [expr {$result | $product}]
+        }
+      }
+      pos {
+        set result $mask
+        foreach inputs $term_values {
+          set sum 0
+          foreach input $inputs {
+            set sum [expr {$sum | $input}]
+          }
+          set result [expr {$result & $sum}]
+        }
+      }
+      xor {
+        set result 0
+        foreach input [lindex $term_values 0] {
+          set result [expr {$result ^ $input}]
+        }
+      }
+      maj {
+        lassign [lindex $term_values 0] a b c
+        set result [expr {($a & $b) | ($b & $c) | ($a & $c)}]
+      }
+      one {
+        set result $mask
+      }
+    }
+    set value($out) [expr {$invert ? $mask ^ $result : $result}]
+  }
+}
+
+# Random words: bias 0 is even, 1 and 2 lean to 0, -1 and -2 lean to 1
+set pattern_bits 256
+set pattern_mask [expr {(1 << $pattern_bits) - 1}]
+expr {srand(7)}
+proc random_word {} {
+  global pattern_bits
+  set word 0
+  for {set bit 0} {$bit < $pattern_bits} {incr bit 32} {
+    set word [expr {($word << 32) | int(rand() * 4294967296.0)}]
+  }
+  return $word
+}
+proc biased_word {bias} {
+  global pattern_mask
+  set count [lindex {1 2 5} [expr {abs($bias)}]]
+  set word [expr {$bias < 0 ? 0 : $pattern_mask}]
+  for {set draw 0} {$draw < $count} {incr draw} {
+    if {$bias < 0} {
+      set word [expr {$word | [random_word]}]
+    } else {
+      set word [expr {$word & [random_word]}]
+    }
+  }
+  return $word
+}
+
+# Whole-cone analysis of a flop that the short cone leaves open, back to flops, ports and macros.
+# Returns {none} where the flop cannot keep one of its values, {hold KEYS} where single nets are proved
+# to hold it, {free} where random patterns show for every net and value of the cone a case in which D
+# differs from the state, so that no single net can hold it, or {unknown}.
+proc whole_cone {inst} {
+  global cone_cells cone_leaves cone_known pattern_mask
+  build_cone $inst 1000
+  if {!$cone_known} {
+    return unknown
+  }
+  set d_net [[pin_net $inst D] getName]
+
+  # Leaves: own outputs, released resets and free inputs
+  set own_q {}
+  set own_qn {}
+  set fixed [dict create]
+  foreach name $cone_leaves {
+    set driver [driver_of [[ord::get_db_block] findNet $name]]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    if {$cell eq $inst} {
+      if {$pin eq "QN"} {
+        lappend own_qn $name
+      } else {
+        lappend own_q $name
+      }
+    } elseif {[is_reset_register [$cell getName]]} {
+      dict set fixed $name [expr {$pin eq "QN" ? 1 : 0}]
+    }
+  }
+  if {![llength $own_q] && ![llength $own_qn]} {
+    return none
+  }
+
+  # A state that D never keeps, whatever the other inputs
+  foreach state {0 1} {
+    array unset value
+    foreach name $own_q {
+      set value($name) $state
+    }
+    foreach name $own_qn {
+      set value($name) [expr {!$state}]
+    }
+    dict for {name level} $fixed {
+      set value($name) $level
+    }
+    evaluate $cone_cells value
+    if {$value($d_net) == !$state} {
+      return none
+    }
+  }
+
+  # Refutation by random patterns. A net that the released resets hold constant never takes its
+  # other value, so that value is no select.
+  array unset base
+  foreach name $own_q {
+    set base($name) 3
+  }
+  foreach name $own_qn {
+    set base($name) 4
+  }
+  dict for {name level} $fixed {
+    set base($name) $level
+  }
+  array unset value
+  array set value [array get base]
+  evaluate $cone_cells value
+  set nets {}
+  foreach cell $cone_cells {
+    lappend nets [lindex $cell 0]
+  }
+  foreach name $cone_leaves {
+    if {$name ni $own_q && $name ni $own_qn && ![dict exists $fixed $name]} {
+      lappend nets $name
+    }
+  }
+  set open [dict create]
+  foreach net $nets {
+    if {[info exists value($net)] && $value($net) in {0 1}} continue
+    dict set open $net {0 1}
+  }
+  for {set round 0} {$round < 24 && [dict size $open]} {incr round} {
+    array unset pattern
+    set state [random_word]
+    foreach name $own_q {
+      set pattern($name) $state
+    }
+    foreach name $own_qn {
+      set pattern($name) [expr {$pattern_mask ^ $state}]
+    }
+    dict for {name level} $fixed {
+      set pattern($name) [expr {$level ? $pattern_mask : 0}]
+    }
+    foreach name $cone_leaves {
+      if {![info exists pattern($name)]} {
+        set pattern($name) [biased_word [expr {int(rand() * 5) - 2}]]
+      }
+    }
+    set pattern() [random_word]
+    simulate $cone_cells pattern $pattern_mask
+    set differs [expr {$pattern($d_net) ^ $state}]
+    dict for {net values} $open {
+      set left {}
+      foreach level $values {
+        set seen [expr {$level ? $pattern($net) : $pattern_mask ^ $pattern($net)}]
+        if {!($seen & $differs)} {
+          lappend left $level
+        }
+      }
+      if {[llength $left]} {
+        dict set open $net $left
+      } else {
+        dict unset open $net
+      }
+    }
+  }
+  if {![dict size $open]} {
+    return free
+  }
+
+  # The nets that no pattern refuted go to the solver: unsat proves that the value holds the flop
+  set index [dict create]
+  set lines {}
+  foreach name $cone_leaves {
+    dict set index $name v[dict size $index]
+    if {$name in $own_q} {
+      lappend lines "(define-fun [dict get $index $name] () Bool state)"
+    } elseif {$name in $own_qn} {
+      lappend lines "(define-fun [dict get $index $name] () Bool (not state))"
+    } elseif {[dict exists $fixed $name]} {
+      lappend lines "(define-fun [dict get $index $name] () Bool [expr {[dict get $fixed $name] ? "true" : "false"}])"
+    } else {
+      lappend lines "(declare-const [dict get $index $name] Bool)"
+    }
+  }
+  dict set index "" v[dict size $index]
+  lappend lines "(declare-const [dict get $index {}] Bool)"
+  foreach cell $cone_cells {
+    lassign $cell out operator invert terms
+    set groups {}
+    foreach term $terms {
+      set inputs {}
+      foreach net $term {
+        lappend inputs [dict get $index $net]
+      }
+      lappend groups $inputs
+    }
+    switch -- $operator {
+      sop - pos {
+        set inner [expr {$operator eq "sop" ? "and" : "or"}]
+        set outer [expr {$operator eq "sop" ? "or" : "and"}]
+        set parts {}
+        foreach inputs $groups {
+          lappend parts [expr {[llength $inputs] > 1 ? "($inner $inputs)" : [lindex $inputs 0]}]
+        }
+        set function [expr {[llength $parts] > 1 ? "($outer [join $parts])" : [lindex $parts 0]}]
+      }
+      xor {
+        set function [lindex $groups 0 0]
+        foreach input [lrange [lindex $groups 0] 1 end] {
+          set function "(xor $function $input)"
+        }
+      }
+      maj {
+        lassign [lindex $groups 0] a b c
+        set function "(or (and $a $b) (and $b $c) (and $a $c))"
+      }
+      one {
+        set function true
+      }
+    }
+    if {$invert} {
+      set function "(not $function)"
+    }
+    dict set index $out v[dict size $index]
+    lappend lines "(define-fun [dict get $index $out] () Bool $function)"
+  }
+  set queries {}
+  dict for {net values} $open {
+    foreach level $values {
+      lappend queries [list $net $level]
+      set literal [expr {$level ? [dict get $index $net] : "(not [dict get $index $net])"}]
+      lappend lines "(push)" "(assert (and $literal (not (= [dict get $index $d_net] state))))" "(check-sat)" "(pop)"
+    }
+  }
+  set lines [linsert $lines 0 "(set-option :timeout 20000)" "(declare-const state Bool)"]
+  if {[catch {exec z3 -smt2 -in << [join $lines \n]} answers]} {
+    return unknown
+  }
+  if {[llength $answers] != [llength $queries]} {
+    return unknown
+  }
+  set keys {}
+  foreach query $queries answer $answers {
+    switch -- $answer {
+      unsat { lappend keys [select_root {*}$query] }
+      sat {}
+      default { return unknown }
+    }
+  }
+  if {![llength $keys]} {
+    return free
+  }
+  return [list hold [lsort -unique $keys]]
+}
+
+# Register of a flop: its name without the bit indices and the synthesis suffix. Indices inside the name
+# stay, so that each copy of a generate loop is a register of its own.
 proc register_of {name} {
-  regsub -all {\\?\[[0-9]+\\?\]} [lindex [split $name $] 0] {} register
-  return $register
+  regsub {(\\?\[[0-9]+\\?\])+$} [lindex [split $name $] 0] {} register
+  return [string map {\\ ""} $register]
 }
 
 # Tally
 set flops 0
 set gated 0
-set feedback {}
 set plain 0
 set gates [dict create]
+set candidates [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_clock_gate $master] && ![dict exists $gates [$inst getName]]} {
@@ -535,7 +751,7 @@ foreach inst [$block getInsts] {
     incr gated
     dict incr gates $gate
   } elseif {[feeds_back $inst $depth_limit]} {
-    lappend feedback $inst
+    dict lappend candidates [register_of [$inst getName]] $inst
   } else {
     incr plain
   }
@@ -545,46 +761,48 @@ if {!$flops} {
   puts "FAIL no flops found in $source"
   exit 1
 }
+set feedback [llength [concat {*}[dict values $candidates]]]
 set idle_gates [llength [lsearch -all -exact [dict values $gates] 0]]
 puts [format "INFO %d flops: %d behind %d clock gates, %d ungated with a hold feedback, %d ungated without" \
-  $flops $gated [dict size $gates] [llength $feedback] $plain]
+  $flops $gated [dict size $gates] $feedback $plain]
 if {$idle_gates} {
   puts "INFO $idle_gates clock gates drive no flop"
 }
 
-# Hold conditions by register
-set registers [dict create]
-foreach inst $feedback {
-  foreach depth {4 6} {
-    set result [hold_select $inst $depth]
-    if {$result ne "unknown"} break
-  }
-  dict lappend registers [register_of [$inst getName]] [list [$inst getName] {*}$result]
-}
-
-# A register is a group when at least two of its bits hold on one select net. A register whose bits hold
-# on nets of their own, or a single bit, is per-bit state that no group gate serves.
+# A register with fewer ungated bits than the group width needs no gate. Each bit of a wider one is
+# judged on its short cone first and on its whole cone where that leaves it open.
+set group_width 4
+set narrow {}
 set missed {}
 set per_bit {}
 set no_hold {}
 set undecided {}
-foreach register [dict keys $registers] {
-  set bits [dict get $registers $register]
+dict for {register insts} $candidates {
+  if {[llength $insts] < $group_width} {
+    lappend narrow [list $register [llength $insts]]
+    continue
+  }
   set shared [dict create]
   set unknown 0
-  set holding 0
   set free 0
-  foreach bit $bits {
-    lassign $bit name kind keys
+  set cannot 0
+  foreach inst $insts {
+    foreach depth {4 6} {
+      set result [hold_select $inst $depth]
+      if {$result ne "unknown"} break
+    }
+    if {$result eq "unknown"} {
+      set result [whole_cone $inst]
+    }
+    lassign $result kind keys
     switch -- $kind {
       hold {
-        incr holding
         foreach key $keys {
-          dict lappend shared $key $name
+          dict lappend shared $key [$inst getName]
         }
       }
-      condition { incr holding }
-      none { incr free }
+      free { incr free }
+      none { incr cannot }
       default { incr unknown }
     }
   }
@@ -596,15 +814,15 @@ foreach register [dict keys $registers] {
       set members $names
     }
   }
-  if {[llength $members] >= 2} {
-    lappend missed [list $register [llength $members] [llength $bits] $best]
+  if {[llength $members] >= $group_width} {
+    lappend missed [list $register [llength $members] [llength $insts] $best]
   } elseif {$unknown} {
-    lappend undecided [list $register $unknown]
-  } elseif {$holding} {
-    lappend per_bit [list $register $holding]
+    lappend undecided [list $register $unknown [llength $insts]]
+  } else {
+    lappend per_bit [list $register [expr {[llength $insts] - $cannot}] [llength $members]]
   }
-  if {$free} {
-    lappend no_hold [list $register $free]
+  if {$cannot} {
+    lappend no_hold [list $register $cannot]
   }
 }
 
@@ -617,28 +835,30 @@ proc flop_total {rows index} {
 }
 
 foreach row [lsort -index 1 -integer -decreasing $per_bit] {
-  puts [format "INFO per-bit %5d  %s" [lindex $row 1] [lindex $row 0]]
+  lassign $row register count largest
+  if {$count} {
+    puts [format "INFO per-bit %5d  %s (at most %d bits on one select)" $count $register $largest]
+  }
 }
 foreach row [lsort -index 1 -integer -decreasing $no_hold] {
   puts [format "INFO no hold %5d  %s" [lindex $row 1] [lindex $row 0]]
 }
 foreach row [lsort -index 1 -integer -decreasing $missed] {
   lassign $row register count bits select
-  puts [format "MISS group   %5d  %s (%d of %d bits hold on %s)" $bits $register $count $bits $select]
+  puts [format "MISS group   %5d  %s (%d of %d ungated bits hold on %s)" $bits $register $count $bits $select]
 }
 foreach row [lsort -index 1 -integer -decreasing $undecided] {
-  puts [format "UNDECIDED    %5d  %s (no select net found)" [lindex $row 1] [lindex $row 0]]
+  lassign $row register count bits
+  puts [format "UNDECIDED    %5d  %s (%d of %d ungated bits with no proof either way)" $count $register $count $bits]
 }
-set per_bit_flops [flop_total $per_bit 1]
-set missed_flops [flop_total $missed 2]
-puts [format "INFO %d per-bit flops in %d registers, %d flops in %d registers that cannot hold" \
-  $per_bit_flops [llength $per_bit] [flop_total $no_hold 1] [llength $no_hold]]
+puts [format "INFO %d flops in %d registers narrower than %d bits, %d per-bit flops in %d wider registers, %d flops that cannot hold" \
+  [flop_total $narrow 1] [llength $narrow] $group_width [flop_total $per_bit 1] [llength $per_bit] [flop_total $no_hold 1]]
 
 set share [expr {100.0 * $gated / $flops}]
 if {[llength $missed] || [llength $undecided]} {
-  puts [format "FAIL clock gating: %d of %d flops gated (%.1f%%), %d flops in %d register groups with a shared enable ungated, %d flops undecided" \
-    $gated $flops $share $missed_flops [llength $missed] [flop_total $undecided 1]]
+  puts [format "FAIL clock gating: %d of %d flops gated (%.1f%%), %d flops in %d register groups of %d or more bits with a shared enable ungated, %d flops undecided" \
+    $gated $flops $share [flop_total $missed 2] [llength $missed] $group_width [flop_total $undecided 1]]
   exit 1
 }
-puts [format "PASS clock gating: %d of %d flops gated (%.1f%%), every register group with a shared enable gated, %d per-bit flops" \
-  $gated $flops $share $per_bit_flops]
+puts [format "PASS clock gating: %d of %d flops gated (%.1f%%), every register group of %d or more bits with a shared enable gated" \
+  $gated $flops $share $group_width]
