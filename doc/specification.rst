@@ -435,10 +435,12 @@ scan twins' area) gave 11,024 um2 of cells, nearly twice the plan's estimate,
 so the box is 8% larger each way than planned. The box height includes the
 core margin.
 
-The RTL was frozen at commit ``e2ac602``. Two changes followed, each for a
+The RTL was frozen at commit ``e2ac602``. Three changes followed, each for a
 failing test or check: flow starts without bytes (review finding R14,
-``8b97485``) and clock gates for the scheduler's and the buffer controller's
-masks (own clock-gating check, ``81d7f34``). The outline stays as fixed at
+``8b97485``), clock gates for the scheduler's and the buffer controller's
+masks (own clock-gating check, ``81d7f34``), and clock gates for the FIFO
+pointers, the staged slots and the egress read count (own clock-gating check,
+``ff6f734``). The outline stays as fixed at
 freeze. At freeze the standard cells take
 11,464 um2 after global placement, and 53% utilization of the L gives a
 bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2 and the
@@ -529,13 +531,64 @@ low, and the layout swaps each flip-flop for its scan twin after the
 floorplan and stitches the chains by location after a first global placement.
 The chain order is in the layout's scan report.
 
-Clock gating covers all register groups with a load enable. The per-context
-current and next word registers, about 78 bits each and most of the context
-file, use explicit ``sunshine_clock_gate`` instances, one for each context and
-word. Synthesis infers the other gates for groups of eight bits or more. No
-clock is gated by plain logic, and ``scan_en`` opens all gates through their SE
-pins. A gate's enable comes from stage 7 or from the word load, and its 50 ps
-setup is in the stage-7 budget above.
+Clock gating covers every register group of four bits or more that loads
+under one enable. The per-context current and next word registers, about 78
+bits each and most of the context file, use explicit ``sunshine_clock_gate``
+instances, one for each context and word. Synthesis infers most other gates,
+and it leaves small groups on a hold mux where its own cost model says so. The
+small groups that the rule below still covers get explicit instances too: the
+binary pointers of the three clock-crossing FIFOs, the two staged free slots
+and the egress read count. No clock is gated by plain logic, and ``scan_en``
+opens all gates through their SE pins. A gate's enable comes from stage 7 or
+from the word load, and its 50 ps setup is in the stage-7 budget above.
+
+The rule is judged per register, that is one RTL variable in one instance, so
+each copy of a generate loop is a register of its own (every context's
+``current_valid`` is a 1-bit register). A group is the set of bits of one
+register that all keep their value while one net of the netlist has one value,
+so that the net can drive a gate's enable pin as it is. Every group of four
+bits or more must be behind a clock gate. A register with fewer ungated bits
+may keep its hold mux. Bits that need two or more conditions at once to hold
+form no group and keep their logic, because a gate for them would need an
+enable built for it and would remove none of their per-bit logic. Examples are
+masks that are set and cleared bit by bit (``free_map``, ``queue_valid``,
+``entry_done``) and up/down counters (``live_count``, ``free_count``). A bit
+that cannot keep one of its values loads every cycle and needs no gate
+(``pick_select``).
+
+The width of four comes from the kit's slow Liberty at 0.63 V and a 40 ps clock
+slew. An ``ICGx1`` takes 0.262 um2, and the hold mux it replaces is about one
+``AO22x1`` of 0.131 um2 a bit, so the gate pays for its area from two bits on.
+Each clock cycle a held flip-flop draws 0.69 fJ at its clock pin (0.51 fJ
+internal and 0.46 fF of pin). The gate draws 1.06 fJ while its enable is low and
+1.89 fJ while it is high (2.14 fF of clock pin in both). A gate on N bits with
+an enable that is high in a share d of the cycles therefore saves power while
+0.69 N (1 - d) exceeds 1.06 (1 - d) + 1.89 d. Wire on the clock tree is left
+out, and it would only favour the gate.
+
+=======  ==================  ==============================================
+Bits     Hold muxes (um2)    Gate saves power while the enable is high in
+=======  ==================  ==============================================
+1        0.131               never
+2        0.262               under 15% of cycles
+3        0.394               under 35% of cycles
+4        0.525               under 47% of cycles
+8        1.050               under 70% of cycles
+=======  ==================  ==============================================
+
+Four bits is the smallest group that is smaller with the gate and still saves
+power with its enable high in almost half of the cycles.
+
+Our clock-gating check applies the rule to the synthesized netlist. It takes a
+flop as gated when its clock pin reaches a gate's output through buffers and
+inverters. For each ungated flop whose D cone reaches its own output, and whose
+register has four ungated bits or more, it looks for the nets that hold it. A
+three-valued evaluation of the cone within six logic levels proves a hold where
+it can. Where it cannot, the whole cone back to flip-flops, ports and macros is
+simulated with random patterns, every net and value that a pattern shows to
+allow a change is set aside, and a SAT solver decides the rest. The resets are
+taken as released. A register that has four or more bits on one proved net is
+a miss, and a flop that neither way decides fails the check.
 
 Throughput
 ----------
