@@ -1,7 +1,7 @@
 # Parasitics of the final layout at one corner, extracted as in the final report
 
 read_db $::env(VIEWS_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 
 define_process_corner -ext_model_index $::env(VIEWS_RC_MODEL) $::env(VIEWS_CORNER)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
