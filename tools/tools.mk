@@ -3,6 +3,7 @@
 # Synthesis
 SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 
 # Place and route, which also runs the flow's steps
 PNR := /usr/local/bin/laypnr
