@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final signoff clean-flow
 
 all: place-detail equiv
 
@@ -41,6 +41,16 @@ $(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt
+
+# Cells by unit, from the same synthesis with the modules kept
+UNITS_DIR := $(SYNTH_DIR)/units
+
+synth-units: $(UNITS_DIR)/unit_usage.txt
+
+$(UNITS_DIR)/unit_usage.txt: $(RTL) $(FUNC_SDC) tools/synth_units.tcl design.json
+	mkdir -p $(UNITS_DIR)
+	$(SYNTH_UNITS_RUN) $(UNITS_DIR) $(FUNC_SDC) $(RTL) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	grep -E '^=== |cells$$' $@
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
 LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
