@@ -270,8 +270,10 @@ of metal other than the pins.
 Sign-off status
 ---------------
 
-The slice is signed off: the whole sign-off run on commit ``a8a03f4`` passed
-every check (the fifth whole run in the run records). Every slack rests on the
+The slice has SIGNOFF PASS but is not signed off. The whole sign-off run on
+commit ``a8a03f4`` passed every check of the sign-off command (the fifth whole
+run in the run records), but two of our own checks fail, clock gating and the
+banks' pin-edge strip, and the block is signed off only when they pass too. Every slack rests on the
 memories' typical-only timing views, and the drop on their Liberty power plus
 the limits' figure for each memory, so both are estimates. Items that the chip
 should know of:

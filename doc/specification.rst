@@ -5,7 +5,7 @@ Sunshine-DFA is one walker slice of our deep-packet-inspection coprocessor,
 which carries 16 identical slices for 400G inspection. A slice takes
 flow-tagged segments from the packet pipeline, walks each flow's DFA one byte
 per transition, and returns match records in the order in which the segments
-arrived. It is one flat block in ASAP7 with about 48,000 cells and 14 SRAM
+arrived. It is one flat block in ASAP7 with about 60,000 cells and 14 SRAM
 macros. The walk runs on ``clk_core`` at 900 MHz, and both streams run on
 ``clk_pkt`` at 800 MHz. What is seen at the ports is specified in
 "Sunshine-DFA interface", and this document does not repeat it.
@@ -83,6 +83,35 @@ rule groups              4            one 8-bit class field each in the class ma
 
 The depths of the buffers, tables and FIFOs are given with their reasons in
 the section on depths below.
+
+The plan first estimated about 48,000 cells. The first synthesis gave about
+60,000 at ``CONTEXTS`` = 32, the smallest value allowed, and that is now the
+planned size. Most of the difference is state held in flip-flops: 17,719
+registers, of which the context file holds 7,200 (two 78-bit words and the
+walk state of each context), and the slot lists of the buffer controller, the
+segment table and the reorder stage another 6,900. Neither padding nor a
+cut in function closes the gap, since every one of these registers is named
+in the state table below. Each further context adds about 800 cells. The
+cells by unit come from ``make synth-units`` (synthesis with the modules
+kept, logic optimized across their borders) on commit ``8fd6d65``:
+
+==========================  ======  =====  =================================================
+Unit                        Cells   Share  Main content
+==========================  ======  =====  =================================================
+context file                15,661  26%    two words and the walk state of 32 contexts
+walker (own logic)          8,249   14%    address and return crossbars, SEC-DED decoders
+buffer controller           8,239   14%    slot lists and read port of the byte buffer
+4 lanes                     6,574   11%    stage 2 to 7 registers and entry decode
+reorder stage               5,471   9%     per-context record lists
+segment table               5,341   9%     128 segment entries
+record queue                2,010   3%
+8 bank ports                1,968   3%
+3 clock-crossing FIFOs      1,596   3%
+scheduler                   1,520   3%     round-robin pick across 32 contexts
+top level and the rest      3,011   5%     egress, ingress, configuration, class maps,
+                                           synchronizers, memory wrappers, clock gates
+total                       59,640         59,557 without buffers and ties
+==========================  ======  =====  =================================================
 
 Units
 -----
@@ -442,9 +471,8 @@ masks (own clock-gating check, ``81d7f34``). The outline stays as fixed at
 freeze. At freeze the standard cells take
 11,464 um2 after global placement, and 53% utilization of the L gives a
 bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2 and the
-notch from (201.2, 153.6). The routed layout holds 12,648 um2 of cells. ``CONTEXTS`` moves the cell count by
-about 800 cells a context. It is 32, the smallest value allowed and the one
-nearest the planned 48,000 cells.
+notch from (201.2, 153.6). The routed layout holds 12,648 um2 of cells. ``CONTEXTS`` stays at 32, the
+smallest value allowed (see Sizes).
 
 The notch is a polygonal die if the whole flow and sign-off take one, which
 the first floorplan run settles. Otherwise the die is a rectangle whose notch

@@ -15,10 +15,11 @@ towards the hub (picture: routed layout of commit `a8a03f4`).
 
 ## Targets and results
 
-The slice is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of commit `a8a03f4` ended in SIGNOFF PASS (the fifth whole run in
-[runs/signoff.rst](runs/signoff.rst)). The fourth run, on `11c70d8`, passed
-as well, before the banks' pin-edge strip was closed to M1 to M3. Figures come from that run unless a row
+The slice has **SIGNOFF PASS, not signed off**: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `a8a03f4` ended in SIGNOFF
+PASS (the fifth whole run in [runs/signoff.rst](runs/signoff.rst)), but two own
+checks fail (clock gating and the banks' pin-edge strip, below), and the block
+is signed off only when every own check passes as well. Figures come from that run unless a row
 names another. Slacks rest on the memories' typical-only timing views, and the
 drop on their Liberty power plus the limits' figure for each memory, so both
 are estimates.
@@ -32,7 +33,7 @@ are estimates.
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | bench `+test=workload` |
 | Throughput at 2.5% of bytes accepting | >= 3.5 bytes/cycle | 3.921 | bench `+test=accept_rate` |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | bench `+test=workload` |
-| Size | about 48,000 cells | 59,543 logic cells, `CONTEXTS` = 32 | sign-off `size` |
+| Size | about 60,000 cells (planned after the first synthesis, see the specification's Sizes) | 59,543 logic cells, `CONTEXTS` = 32 | sign-off `size` |
 | SLVT share | <= 25% of cells | 5.5% after global placement | `make check-placed` |
 | Utilization of the L | 53% at start | 53.7% after global placement | `make check-floorplan` |
 | Outline | L, box 1.2:1, notch 40% x 45% | 335.34 x 279.45 um, notch from (201.2, 153.6) | `make check-floorplan` |
@@ -46,9 +47,9 @@ are estimates.
 
 ## Status
 
-The sign-off command passes every check. Two own checks are open, and they
-stand in `signoff/pending`: clock gating, and the banks' pin-edge strip
-below.
+The sign-off command passes every check. Two own checks fail, so the slice is
+not signed off. They stand in `signoff/pending`: clock gating, and the banks'
+pin-edge strip below.
 
 - Clock gating covers 93.7% of the flops. The check, which judges register
   groups, still finds 82 flops in 11 small groups with one shared enable
