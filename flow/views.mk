@@ -9,8 +9,8 @@ VIEWS_ECO_KIT ?= $(if $(filter $(RESULTS),$(VIEWS_ECO_FROM)),,$(BUILD)/kit)
 
 VIEWS_SET ?= frozen
 VIEWS_DIR := $(BUILD)/views/$(VIEWS_SET)
-VIEWS_FROM := $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_FROM),$(VIEWS_FROZEN_FROM))
-VIEWS_KIT := $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_KIT))
+VIEWS_FROM = $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_FROM),$(VIEWS_FROZEN_FROM))
+VIEWS_KIT = $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_KIT))
 VIEWS_ODB = $(VIEWS_FROM)/6_final.odb
 
 VIEWS_CORNERS := slow typical fast
@@ -25,9 +25,9 @@ VIEWS_RC_MODEL := 0
 
 # The ECO's views take the updated kit's platform copy, whose layer RC and
 # extraction rules carry the added capacitance, and its list of banned cells,
-# which the netlist must not use.
-VIEWS_KIT_RC := $(if $(VIEWS_KIT),$(VIEWS_KIT)/asap7/setRC.tcl $(VIEWS_KIT)/asap7/rcx_patterns.rules)
-VIEWS_KIT_ARGS := $(if $(VIEWS_KIT),PLATFORM_DIR=$(VIEWS_KIT)/asap7 VIEWS_BANNED=$(VIEWS_KIT)/banned_cells.txt)
+# which the netlist must not use. The list is written with the copy.
+VIEWS_KIT_LIST = $(if $(VIEWS_KIT),$(VIEWS_KIT)/banned_cells.txt)
+VIEWS_KIT_ARGS = $(if $(VIEWS_KIT),PLATFORM_DIR=$(abspath $(VIEWS_KIT))/asap7 VIEWS_BANNED=$(VIEWS_KIT_LIST))
 
 # Each view is written in a session of its own, with the flow's platform settings.
 VIEWS_LOGS := $(VIEWS_DIR)/logs
@@ -61,7 +61,7 @@ $(VIEW_NAME).lef: $(VIEWS_ODB) flow/views_lef.tcl
 $(VIEW_NAME).v: $(VIEWS_ODB) flow/views_netlist.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_netlist.tcl RUN_LOG_NAME_STEM=netlist VIEWS_NETLIST=$@ $(call VIEWS_QUIET,netlist)
 
-$(VIEW_NAME)_%.spef: $(VIEWS_ODB) $(VIEWS_KIT_RC) flow/views_spef.tcl
+$(VIEW_NAME)_%.spef: $(VIEWS_ODB) $(VIEWS_KIT_LIST) flow/views_spef.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_spef.tcl RUN_LOG_NAME_STEM=spef_$* VIEWS_CORNER=$* \
 	  VIEWS_RC_MODEL=$(VIEWS_RC_MODEL) VIEWS_SPEF=$@ $(call VIEWS_QUIET,spef_$*)
 
@@ -86,7 +86,7 @@ views-check:
 	$(MAKE) --no-print-directory views-check-set VIEWS_SET=frozen
 	$(MAKE) --no-print-directory views-check-set VIEWS_SET=eco
 
-views-check-set: $(VIEW_FILES)
+views-check-set: $(VIEW_FILES) $(VIEWS_KIT_LIST)
 	mkdir -p $(VIEWS_CHECKS)
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract VIEWS_LEF=$(VIEW_NAME).lef \
 	  $(call VIEWS_QUIET,check_abstract)
@@ -104,4 +104,5 @@ views-check-set: $(VIEW_FILES)
 	  'VIEWS_SPEFS=$(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef)' 'VIEWS_LIBS=$(VIEWS_CORNERS:%=$(VIEW_NAME)_%.lib)' \
 	  $(call VIEWS_QUIET,check_netlist)
 	grep -h -E '^(abstract|layout|model|netlist):' $(VIEWS_LOGS)/check_abstract.log \
-	  $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/check_model_%.log) $(VIEWS_LOGS)/check_netlist.log
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/port_slack_$(corner).log $(VIEWS_LOGS)/check_model_$(corner).log) \
+	  $(VIEWS_LOGS)/check_netlist.log

@@ -14,12 +14,21 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set table [open $::env(VIEWS_SLACKS) w]
+set written 0
 foreach port [get_ports *] {
   if {[get_property $port direction] ni {input output}} continue
+  incr written
   puts $table [list [get_full_name $port] [get_property $port direction] \
     [get_property $port slack_max] [get_property $port slack_min]]
 }
 close $table
+
+# Mean clock arrival at the registers, from which the port budgets count
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+  puts [format "layout: %s, %s reaches its registers %.1f ps after its pin on average" $corner [get_name $clock] \
+    [mean_clock_arrival [get_name $clock]]]
+}
 
 # Chip-level wrapper that holds the model, port for port
 set buses {}
@@ -41,4 +50,4 @@ dict for {name bits} $buses {
 puts $wrapper "  sunshine_dfa u_slice ([join [lmap name [dict keys $buses] { string cat . $name ( $name ) }] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
-puts "layout: $corner, [dict size $buses] ports written with their slacks"
+puts "layout: $corner, slacks of $written ports, wrapper with [dict size $buses] ports and buses"
