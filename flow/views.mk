@@ -87,6 +87,7 @@ views-check:
 	$(MAKE) --no-print-directory views-check-set VIEWS_SET=eco
 
 views-check-set: $(VIEW_FILES) $(VIEWS_KIT_LIST)
+	@echo "views: $(VIEWS_SET) views of $(VIEWS_ODB)$(if $(VIEWS_KIT), with the kit copy $(VIEWS_KIT))"
 	mkdir -p $(VIEWS_CHECKS)
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract VIEWS_LEF=$(VIEW_NAME).lef \
 	  $(call VIEWS_QUIET,check_abstract)
@@ -103,6 +104,6 @@ views-check-set: $(VIEW_FILES) $(VIEWS_KIT_LIST)
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_check_netlist.tcl RUN_LOG_NAME_STEM=check_netlist VIEWS_NETLIST=$(VIEW_NAME).v \
 	  'VIEWS_SPEFS=$(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef)' 'VIEWS_LIBS=$(VIEWS_CORNERS:%=$(VIEW_NAME)_%.lib)' \
 	  $(call VIEWS_QUIET,check_netlist)
-	grep -h -E '^(abstract|layout|model|netlist):' $(VIEWS_LOGS)/check_abstract.log \
+	grep -h -E '^(views|abstract|layout|model|netlist):' $(VIEWS_LOGS)/check_abstract.log \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/port_slack_$(corner).log $(VIEWS_LOGS)/check_model_$(corner).log) \
 	  $(VIEWS_LOGS)/check_netlist.log
