@@ -10,6 +10,34 @@ The walk runs on ``clk_core`` at 900 MHz and both streams on ``clk_pkt`` at
 connect it. The ports and their behaviour are specified in "Sunshine-DFA
 interface", and the internals in "Sunshine-DFA specification".
 
+Databases
+---------
+
+The slice comes as two routed databases of one design. The frozen database was
+signed off against the kit as installed. The ECO database is made from it for
+the kit update, which bans the smallest drive of every inverter, buffer and
+clock-buffer family and every four-input AOI and OAI gate, and adds 12% to the
+wire capacitance of M2 to M7. A chip built with the updated kit must take the
+ECO database. The frozen one serves only a chip that keeps the old kit.
+
+The ECO keeps the macros, pins, outline and power grid, so both databases have
+the same abstract, supply straps and pin places. It swaps and resizes cells and
+reroutes the nets it touches, so the netlist, the parasitics, the timing models,
+the GDS and the traced scan chain report differ. Each set of views is written
+from its own database into a folder of its own (section Views below).
+
+==============================  ==========================  ==============================
+Item                            Frozen database             ECO database
+==============================  ==========================  ==============================
+kit                             as installed                updated (banned cells, +12% on
+                                                            M2 to M7)
+views                           ``build/views/frozen``      ``build/views/eco``
+outline, pins, power straps     same                        same
+netlist, SPEF, Liberty, GDS     own                         own, extracted with the
+                                                            updated rules
+scan chain report               own                         own
+==============================  ==========================  ==============================
+
 Outline
 -------
 
@@ -134,7 +162,18 @@ Port timing
 The stream ports are timed on ``clk_pkt``. A budget counts from the mean
 arrival of the clock at the slice's registers, not from the clock pin, so the
 chip must balance its own stream registers with the slice's insertion delay.
-That delay is not known until the slice's clock trees are built.
+On the frozen database the mean arrival, counted from an ideal edge at the
+clock pin, is as follows (``make views-check``, run record "Hand-off views of
+both databases"). Extracted with the updated kit's rules, the same layout
+arrives about 9 ps later on ``clk_core`` and 4 ps later on ``clk_pkt`` at SS.
+The ECO database's own figures come from its views.
+
+==============  ========  ========  ========
+Clock           SS        TT        FF
+==============  ========  ========  ========
+``clk_core``    294.1 ps  221.1 ps  179.7 ps
+``clk_pkt``     145.9 ps  109.7 ps  88.8 ps
+==============  ========  ========  ========
 
 =============================================  ============  =======  =======
 Ports                                          Budget        Max      Min
@@ -147,6 +186,17 @@ Ports                                          Budget        Max      Min
 The slice is timed with each input driven by a BUFx4 (LVT) and each output
 loaded with 10 fF. The scan ports are timed against ``clk_core`` for chains 0
 to 14 and ``clk_pkt`` for chain 15.
+
+The timing models give every port's setup and hold slack within 2 ps of the
+slice's own timing at each corner, provided the chip times them as we do. The
+models' setup and hold arcs already hold the slice's derates (5% on cells and
+wires, 10% on the memories), but their clock-to-output arcs do not, so the chip
+must derate the slice's cell delays by 5% early and late like any other cell.
+The resets are the exception. Inside the slice they are bounded from the pin to
+each first synchronizer stage by 1000 ps, without clock latency, with 941 ps
+of slack at SS. The models can only show them as setup and hold arcs against
+the clock tree, which read about 130 ps too much slack, so the chip should
+time its reset wiring by its own bound and not by those arcs.
 
 Resets
 ------
@@ -238,8 +288,10 @@ in few, large packets.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-final database, each in a session of its own.
+``make views`` writes the hand-off views of each database into its own
+folder, ``build/views/frozen`` and ``build/views/eco``, each view in a session
+of its own. The ECO's parasitics, and so its timing models and SDC, are
+extracted with the updated kit's layer RC and extraction rules.
 
 =================================  ==================================================
 View                               What
@@ -254,7 +306,23 @@ View                               What
                                    the three files are equal)
 ``sunshine_dfa_{func,shift}.sdc``  both modes' constraints as the timer read them,
                                    in plain numbers
+``sunshine_dfa_scan_chains.txt``   order and polarity of each chain, traced from
+                                   the routed layout
 =================================  ==================================================
+
+``make views-check`` reads every set back against its database. It fails on
+any of these:
+
+- an abstract pin whose name, direction, use or shapes differ from the
+  layout's port, a size other than the die's, or a routing layer that the
+  layout uses and the abstract does not block over exactly the L
+- a port whose setup or hold slack from a corner's timing model, in a
+  wrapper that holds the model alone, differs by more than 2 ps from the
+  layout timed with that corner's SPEF (the clock pins and the resets are
+  left out, as above)
+- a driver with a load that has no parasitics in a SPEF, or model pins that
+  differ from the netlist's ports
+- in the ECO set, any instance of a banned cell
 
 A LEF macro is a rectangle, so a chip placer treats the whole bounding box as
 taken unless the chip adds its own rule for the notch. The written SDC names one
@@ -291,3 +359,7 @@ should know of:
   of the edge, found by our own check), and no M1 to M3. A real bank layout
   must keep that strip free of metal other than its pins.
 - Hold slack at the fast corner is 8.0 ps.
+- These figures are the frozen database's. The ECO database has a sign-off
+  configuration of its own with the same limits, and its results are not yet
+  recorded here. Until the ECO's database is built, ``build/views/eco`` holds
+  the frozen database's views with the installed kit.

@@ -1,0 +1,106 @@
+Hand-off views of both databases
+================================
+
+Runs: ``make -o gds views views-check`` on commit ``c88579b``, with
+``VIEWS_FROZEN_FROM`` and ``VIEWS_ECO_FROM`` pointed read-only at the main
+build's routed database (layout inputs of ``a8a03f4``) and ``VIEWS_ECO_KIT``
+empty. Then ``make views-set views-check-set VIEWS_SET=eco`` on the same
+database with ``VIEWS_ECO_KIT`` at a scratch copy of the updated kit (banned
+cells, 12% more capacitance on M2 to M7), made by the ECO's kit-update script.
+Both sets took 3 minutes 52 seconds at 4 threads on a loaded machine, and the
+ECO set with the kit copy 2 minutes.
+
+The ECO's own database had not been built when these ran, so the frozen
+database stood in for it. Its views therefore test the plumbing and the
+updated rules, not the ECO.
+
+Frozen views
+------------
+
+The views in ``build/views/frozen`` are byte for byte those that the previous
+``flow/views.mk`` wrote into ``build/views`` from the same database (all 12
+files compared with ``cmp``).
+
+The new read-back judges each view against the database::
+
+    abstract: 189 pins with 202 shapes, pins on layers: M5 37 M4 150 M9 2
+    abstract: 40 obstructions on 20 layers, the layout uses routing layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+    abstract: pins, size and obstructions agree with the layout
+    model: slow, output setup, largest difference -0.44 ps at scan_out[5] (layout slack 105.97 ps)
+    model: slow, 364 port checks within 2.0 ps of the layout
+    netlist: sunshine_dfa_slow.spef, 0 loaded drivers unannotated, 266 unused outputs
+
+The model check times each corner's Liberty model inside a chip-level wrapper,
+with the functional SDC as the model was written (no driving cells, port
+delays from the clock pins), and compares the setup and hold slack of every
+port with the layout's own, timed from its SPEF. The 266 drivers without
+parasitics have no load: 234 unused carry outputs of full adders and 32 spare
+bits of the class maps' read data.
+
+==========================================  ===========  ===========  ===========
+Figure                                      SS           TT           FF
+==========================================  ===========  ===========  ===========
+largest model difference, 364 port checks   0.44 ps      0.60 ps      0.24 ps
+``clk_core`` mean arrival at registers      294.1 ps     221.1 ps     179.7 ps
+``clk_pkt`` mean arrival at registers       145.9 ps     109.7 ps     88.8 ps
+``rst_core_n`` bound (1000 ps), slack       940.9 ps     959.4 ps     968.0 ps
+==========================================  ===========  ===========  ===========
+
+The arrivals count from an ideal edge at the clock pin. The sign-off SDC drives
+the pin with a BUFx4, which put the mean 8 ps later on ``clk_core`` and 23 ps
+later on ``clk_pkt`` at SS in a scratch session.
+
+Updated kit on the stand-in
+---------------------------
+
+With the kit copy, the extraction takes the scaled rules, and every view that
+rests on parasitics moves as expected, while the abstract is unchanged.
+
+===========================================  ===========  ===========
+Figure (SS)                                  Frozen kit   Updated kit
+===========================================  ===========  ===========
+total net capacitance in the SPEF            112.93 pF    126.49 pF
+``clk_core`` mean arrival at registers       294.1 ps     303.4 ps
+``clk_pkt`` mean arrival at registers        145.9 ps     149.5 ps
+largest model difference                     0.44 ps      0.46 ps
+banned cells in the netlist                  (no list)    8,713
+===========================================  ===========  ===========
+
+The netlist check then fails, as it must on the frozen database::
+
+    netlist: 8713 instances of 51 banned cells: AOI211x1_ASAP7_75t_L 101 OAI22x1_ASAP7_75t_L 128
+      AOI22x1_ASAP7_75t_L 5 OAI22x1_ASAP7_75t_SL 20 BUFx2_ASAP7_75t_L 8452 CKINVDCx5p33_ASAP7_75t_L 6 BUFx2_ASAP7_75t_SL 1
+    netlist: FAIL banned cells in use: ...
+
+Checks on bad inputs
+--------------------
+
+Each new check was run once on a bad input in a scratch folder, and failed.
+
+=============================================  ===================================================
+Bad input                                      What the check printed
+=============================================  ===================================================
+abstract with ``clk_core`` moved one track     ``FAIL clk_core has 1 shapes in the abstract that
+                                               differ from its 1 in the layout``
+abstract without its M6 obstruction            ``FAIL M6 is used in the layout but not blocked in
+                                               the abstract``
+fast model read back against the slow layout   344 port checks beyond 2.0 ps, the first
+                                               ``FAIL slow m_axis_tlast setup: 545.85 ps at the
+                                               model, 411.65 ps in the layout``
+frozen netlist with the updated kit's list     ``FAIL banned cells in use`` (above)
+=============================================  ===================================================
+
+Not checked
+-----------
+
+- The clock pins' own arcs in the models (insertion delay, pulse width and
+  period) are not compared with the layout.
+- The resets are left out of the model comparison. Their bound is a
+  ``set_max_delay -ignore_clock_latency``, which a check arc of the model
+  cannot hold. In a scratch run with them included, the model read 130 ps
+  more slack on them at SS than the layout, about the clock's insertion delay.
+  The layout's own figure is in the table above.
+- The GDS view is a copy of the flow's merged GDS, which sign-off checks. The
+  SDC views are not read back, and the scan chain file is traced by the same
+  script that ``check-scan-final`` judges.
+- The ECO's real database, its views and its sign-off wait for the ECO.
