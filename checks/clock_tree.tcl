@@ -1,6 +1,7 @@
-# Clock tree: insertion delay and skew at the registers and the macros' clock pins, slow and fast corners
+# Clock tree: insertion delay and skew at the registers and the macros' clock pins, one corner a session
 # Environment: ODB_FILE (a database after clock tree synthesis), SDC_FILE (the functional SDC),
-# SPEF_FILE (optional, parasitics of a routed database; otherwise they are estimated from placement)
+# CORNER (slow or fast), SPEF_FILE (optional, parasitics of a routed database; otherwise they are estimated
+# from placement)
 
 # Our own bar: registers within 10% of the period, and every macro clock pin in that same window
 set skew_share 0.10
@@ -12,20 +13,26 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
-# Libraries by corner
+# Libraries of one corner
+# A corner gets a session of its own, because with two corners loaded the
+# arrivals that the timer reports mix slow and fast delays.
+set codes {slow SS fast FF}
+if {![info exists ::env(CORNER)] || ![dict exists $codes $::env(CORNER)]} {
+  puts "FAIL CORNER must be slow or fast"
+  exit 1
+}
+set corner $::env(CORNER)
+set code [dict get $codes $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
-  foreach flavor {LVT SLVT} {
-    foreach library [list AO_${flavor}_${code}_nldm_211120.lib.gz INVBUF_${flavor}_${code}_nldm_220122.lib.gz \
-                       OA_${flavor}_${code}_nldm_211120.lib.gz SIMPLE_${flavor}_${code}_nldm_211120.lib.gz \
-                       SEQ_${flavor}_${code}_nldm_220123.lib] {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$library
-    }
+foreach flavor {LVT SLVT} {
+  foreach library [list AO_${flavor}_${code}_nldm_211120.lib.gz INVBUF_${flavor}_${code}_nldm_220122.lib.gz \
+                     OA_${flavor}_${code}_nldm_211120.lib.gz SIMPLE_${flavor}_${code}_nldm_211120.lib.gz \
+                     SEQ_${flavor}_${code}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$library
   }
-  foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
+}
+foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
 }
 
 if {[catch {read_db $::env(ODB_FILE)} message]} {
@@ -43,7 +50,10 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
-  read_spef $::env(SPEF_FILE)
+  if {[catch {read_spef $::env(SPEF_FILE)} message]} {
+    puts "FAIL cannot read the parasitics: $message"
+    exit 1
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -84,16 +94,22 @@ foreach inst [$block getInsts] {
 }
 
 # Arrivals at the rising edge
-# Over the two corners, the latest arrival is the slow corner's and the earliest the fast corner's.
-proc spread {pins property} {
-  set values [lmap pin $pins {get_property $pin $property}]
+# The earliest sink is taken from the early arrivals and the latest from the
+# late ones, as report_clock_latency does. Even without derates the timer's
+# early and late arrivals differ by 5% or so, from the loads and slews that
+# each side takes, so the late arrivals' own spread is given as well.
+proc spread {pins} {
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
   set total 0.0
-  foreach value $values {
+  foreach value $late {
     set total [expr {$total + $value}]
   }
-  return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  return [list [tcl::mathfunc::min {*}$early] [expr {$total / [llength $late]}] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$late]]
 }
 
+set rows {}
 foreach clock {clk_core clk_pkt} {
   set clock_object [get_clocks -quiet $clock]
   if {$clock_object eq ""} {
@@ -114,31 +130,50 @@ foreach clock {clk_core clk_pkt} {
     fail "$clock: no register clock pin found"
     continue
   }
-  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    lassign [spread $registers $property] low mean high
-    set skew [expr {$high - $low}]
-    set text [format "%s %s registers (%d): insertion delay %.1f / %.1f / %.1f ps, skew %.1f ps, limit %.1f ps" \
-      $clock $corner [llength $registers] $low $mean $high $skew $window]
-    if {$skew > $window} {
-      fail $text
-    } else {
-      puts "PASS $text"
-    }
-    if {![llength $macros]} {
-      puts "PASS $clock $corner macros: no macro clock pin on this clock"
-      continue
-    }
-    lassign [spread $macros $property] macro_low macro_mean macro_high
-    set combined [expr {max($high, $macro_high) - min($low, $macro_low)}]
-    set text [format "%s %s macros (%d pins): insertion delay %.1f / %.1f / %.1f ps, skew with the registers %.1f ps, limit %.1f ps" \
-      $clock $corner [llength $macros] $macro_low $macro_mean $macro_high $combined $window]
-    if {$combined > $window} {
-      fail $text
-    } else {
-      puts "PASS $text"
-    }
+
+  lassign [spread $registers] low mean high late_low
+  set skew [expr {$high - $low}]
+  set text [format "%s %s registers (%d): insertion delay %.1f / %.1f / %.1f ps, skew %.1f ps, limit %.1f ps" \
+    $clock $corner [llength $registers] $low $mean $high $skew $window]
+  if {$skew > $window} {
+    fail $text
+  } else {
+    puts "PASS $text"
   }
+  lappend rows [list $clock $corner registers [llength $registers] $low $high $skew [expr {$high - $late_low}] $window]
+
+  if {![llength $macros]} {
+    puts "PASS $clock $corner macros: no macro clock pin on this clock"
+    continue
+  }
+  lassign [spread $macros] macro_low macro_mean macro_high macro_late_low
+  set combined [expr {max($high, $macro_high) - min($low, $macro_low)}]
+  set text [format "%s %s macros (%d pins): insertion delay %.1f / %.1f / %.1f ps, skew with the registers %.1f ps, limit %.1f ps" \
+    $clock $corner [llength $macros] $macro_low $macro_mean $macro_high $combined $window]
+  if {$combined > $window} {
+    fail $text
+  } else {
+    puts "PASS $text"
+  }
+  lappend rows [list $clock $corner macros [llength $macros] $macro_low $macro_high [expr {$macro_high - $macro_low}] \
+    [expr {$macro_high - $macro_late_low}] ""]
+  lappend rows [list $clock $corner "all sinks" [expr {[llength $registers] + [llength $macros]}] \
+    [expr {min($low, $macro_low)}] [expr {max($high, $macro_high)}] $combined \
+    [expr {max($high, $macro_high) - min($late_low, $macro_late_low)}] $window]
 }
+
+# Table, in ps
+set rule [string repeat - 98]
+puts $rule
+puts [format "%-9s %-6s %-10s %6s %15s %15s %9s %11s %9s" clock corner sinks count "insertion min" "insertion max" \
+  skew "late spread" limit]
+puts $rule
+foreach row $rows {
+  lassign $row clock corner kind count low high skew late_spread limit
+  puts [format "%-9s %-6s %-10s %6d %15.1f %15.1f %9.1f %11.1f %9s" $clock $corner $kind $count $low $high $skew \
+    $late_spread [expr {$limit eq "" ? "" : [format %.1f $limit]}]]
+}
+puts $rule
 
 if {$failures} {
   exit 1
