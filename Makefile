@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -115,8 +115,11 @@ $(NETLIST_DIR)/%.v: $(RESULTS)/%.odb
 check-placed: place
 	ODB_FILE=$(RESULTS)/$(PLACED).odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/check_placed.tcl
 
+# Each corner is timed in a session of its own, so that their delays do not mix.
 check-clock-tree: cts
-	ODB_FILE=$(RESULTS)/4_1_cts.odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/clock_tree.tcl
+	status=0; for corner in slow fast; do \
+	  ODB_FILE=$(RESULTS)/4_1_cts.odb SDC_FILE=$(FUNC_SDC) CORNER=$$corner $(PNR_RUN) checks/clock_tree.tcl || status=1; \
+	done; exit $$status
 
 early: place
 	signoff run signoff/sunshine_dfa.toml --early $(DEF_DIR)/$(PLACED).def
@@ -198,7 +201,14 @@ $(FINAL_SCAN_REPORT): $(RESULTS)/6_final.odb flow/scan_report.tcl
 	ODB_FILE=$< SCAN_REPORT=$@ $(PNR_RUN) flow/scan_report.tcl
 
 check-clock-tree-final: gds
-	ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef $(PNR_RUN) checks/clock_tree.tcl
+	status=0; for corner in slow fast; do \
+	  ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$$corner \
+	    $(PNR_RUN) checks/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# SLVT share and utilization of the L on the routed layout
+check-vt-utilization: gds
+	ODB_FILE=$(RESULTS)/6_final.odb $(PNR_RUN) checks/vt_utilization.tcl
 
 # Routed shapes over the banks against the kit's abstract, not the run-time copy
 check-bank-strip: gds
@@ -211,6 +221,12 @@ check-scan-final: gds $(FINAL_SCAN_REPORT)
 scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
 	  SCAN_REPORT=$(FINAL_SCAN_REPORT)
+
+# Accept-rate run of the testbench over seeds, with a probe of the walk rate
+SEEDS ?= 1-12
+
+accept-rate-seeds:
+	python3 runs/accept_rate/seeds.py --out $(BUILD)/accept_rate --simulator '$(SIM_BENCH)' --seeds $(SEEDS)
 
 # Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
