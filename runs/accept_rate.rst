@@ -1,0 +1,160 @@
+Spread of the accept-rate run over seeds
+========================================
+
+The testbench's ``+test=accept_rate`` run sends 20 rounds of one segment for
+each of the 32 flows, in round-robin order, 8 to 64 bytes long, on rule group
+2 with accepting bytes mixed in, and measures the walk rate over segments 64 to
+575 at the input port. Over 12 seeds in sign-off's simulator it lay between
+3.47 and 3.92 bytes a core cycle. We ran it again with a probe to find what
+sets the rate in the slow seeds. No RTL was changed.
+
+Runs
+----
+
+- ``make accept-rate-seeds SEEDS=1-12`` and ``SEEDS=1-200`` on ``4e2b197``,
+  in the simulator of the tools' make include (``SIM_BENCH``), seeds 1 to 200.
+  ``runs/accept_rate/probe.sv`` wraps the unchanged testbench and counts, in
+  the testbench's own rate window, the lane slots lost each cycle to too few
+  ready contexts, to bank conflicts and to replays, the levels of the match
+  buffer and the segment table, and every segment that holds the head of the
+  segment table for 200 cycles or more.
+- The same testbench and probe built with Verilator
+  (``verilator --binary --timing --timescale 1ns/1ps``, as sign-off builds
+  it) and run with ``+test=accept_rate +period_ns=1.111 +verilator+seed+N``
+  for N = 1 to 12. These reproduce the figures of the bench record (3.47 to
+  3.92, the two runs below 3.5 at 2.56% and 2.82% accepting), so the earlier
+  spread came from these seeds.
+- The queueing model (``model/queueing.py``) at 2.5% of bytes accepting,
+  ``simulate(replace(Scenario(...), accept_rate=0.025), 4000, 40000, seed)``
+  for seeds 1 to 12, its ``accept_limit`` search for the same seeds, and 40
+  seeds over 5,000 cycles after 1,000 of warm-up, about the length of the
+  testbench's window.
+
+Figures
+-------
+
+Verilator, seeds 1 to 12 (lane slots lost a cycle, from the probe):
+
+====  ========  ===========  ==========  ========  =======  ===========  ======
+Seed  Accept    Bytes/cycle  Few ready   Conflict  Replay   Match buf.   Long
+                                                            < 4 free     heads
+====  ========  ===========  ==========  ========  =======  ===========  ======
+1     2.51%     3.921        0.013       0.025     0.002    1.3%         2
+2     2.56%     3.649        0.045       0.062     0.207    26.7%        5
+3     2.72%     3.828        0.060       0.042     0.030    9.9%         0
+4     2.82%     3.498        0.052       0.081     0.324    34.4%        5
+5     2.51%     3.698        0.057       0.054     0.150    17.4%        4
+6     2.36%     3.887        0.044       0.036     0.000    0.0%         2
+7     2.56%     3.473        0.055       0.093     0.345    35.5%        8
+8     2.61%     3.883        0.048       0.033     0.000    0.0%         2
+9     2.54%     3.804        0.041       0.048     0.069    16.2%        3
+10    2.61%     3.759        0.033       0.051     0.118    18.4%        5
+11    2.52%     3.866        0.058       0.032     0.002    2.2%         1
+12    2.53%     3.839        0.041       0.039     0.037    9.1%         2
+====  ========  ===========  ==========  ========  =======  ===========  ======
+
+``make accept-rate-seeds SEEDS=1-12`` gives 3.517 to 3.903 with the same
+pattern (seeds 9 and 10 slowest, with 0.289 and 0.275 lane slots a cycle lost
+to replays). Over 200 seeds:
+
+=====================  =====  ===========  ===========  =========
+Accept share           Seeds  Lowest rate  Mean rate    Below 3.5
+=====================  =====  ===========  ===========  =========
+2.35 to 2.40%          9      3.672        3.833        0
+2.41 to 2.50%          46     3.514        3.793        0
+2.51 to 2.60%          89     3.440        3.778        3
+2.61 to 2.70%          49     3.376        3.739        4
+2.71 to 2.77%          7      3.529        3.667        0
+all                    200    3.376        3.770        7
+=====================  =====  ===========  ===========  =========
+
+=============  =====  =======  ==========  ========  =======  ==============
+Rate           Seeds  Accept   Few ready   Conflict  Replay   Long heads,
+                                                              % of window
+=============  =====  =======  ==========  ========  =======  ==============
+below 3.5      7      2.62%    0.083       0.094     0.347    32.3
+3.5 to 3.8     88     2.56%    0.060       0.059     0.144    21.9
+3.8 and above  105    2.54%    0.044       0.038     0.024    14.6
+=============  =====  =======  ==========  ========  =======  ==============
+
+The rate follows the replays (correlation -0.97 over the 200 seeds), and
+hardly the accept share (-0.22). Record-queue replays, with match-buffer
+slots free, were at most 0.004 a cycle in every seed. The segment table held
+70 to 91 entries on average, and was full in 7 of the 200 runs, for 10 to 190
+cycles of about 5,000, each time in a run with many replays.
+
+Cause
+-----
+
+In every seed the byte buffer is full. The input is held back in 39 to 48% of
+the ``clk_pkt`` cycles, almost always for want of a free slot, and 2.0 to 4.3
+contexts a cycle hold no word. That sets the ceiling of about 3.9 bytes a
+cycle, and costs 0.01 to 0.12 lane slots a cycle for want of ready contexts,
+little more in slow seeds than in fast ones.
+
+The slow seeds lose their rate to replays while the match buffer is full. The
+probe shows one flow holding the head of the segment table round after round.
+Verilator's seed 7, the slowest of the twelve:
+
+::
+
+    PROBE head cycle 3311: table entry 45 of flow 13 held the head 342 cycles and walked 48 bytes (flow ready 56 cycles, without a word 0), match buffer down to 0 free
+    PROBE span 3000-3500 walked 3.130 lost_few_ready 0.034 lost_conflict 0.156 replays 0.682 starved 4.2 starved_empty 4.1 table 93.8 match_free 3.8
+    PROBE head cycle 3689: table entry 77 of flow 13 held the head 262 cycles and walked 37 bytes (flow ready 43 cycles, without a word 0), match buffer down to 0 free
+    PROBE span 3500-4000 walked 2.654 lost_few_ready 0.164 lost_conflict 0.188 replays 0.994 starved 5.7 starved_empty 5.6 table 91.8 match_free 1.9
+    PROBE head cycle 4161: table entry 109 of flow 13 held the head 344 cycles and walked 47 bytes (flow ready 60 cycles, without a word 0), match buffer down to 1 free
+
+Flow 13 held the head six times between cycles 2,570 and 4,993, in entries
+13, 45, 77, 109, 13 and 45, one a round. In seed 4 flow 4 did so four times,
+and in the slowest seeds of the 200 it was flow 25 (seed 51, six times), flow
+17 (seed 168, six) and flow 13 (seed 128, five). While it holds the head, the
+flow walks one byte in about 7 cycles, its loop bound, and always has a word.
+
+A round of 32 segments averages 1,150 bytes, about 300 cycles at 3.8 bytes a
+cycle, and in that time one flow walks at most about 43 bytes. A flow that
+draws segments above that for a few rounds falls behind. Its oldest segment
+then becomes the head, and the records of every younger segment wait in the
+match buffer for it. With about three rounds open in the segment table (92 to
+104 entries in these spans), the two rounds behind the head carry about
+2 x 1,150 x 2.55% = 59 records, close to the 64 slots. Once the buffer is full,
+only the head's records are accepted, and the other lanes' steps that would
+write a record are replayed. Replays then take 0.6 to 1.3 lane slots a cycle
+and the rate falls to 2.5 to 3.1 bytes a cycle until the flow catches up.
+This is the behaviour that the specification describes for accept rates
+above its figure, reached here by a run of long segments on one flow at about
+2.5%.
+
+The queueing model shows the same mechanism, and a wider spread than the RTL:
+
+===============================  ======  ======  =======  =========
+Model, 2.5% of bytes accepting   Lowest  Mean    Highest  Below 3.5
+===============================  ======  ======  =======  =========
+12 seeds, 40,000 cycles          3.424   3.567   3.675    2
+40 seeds, 5,000 cycles           3.151   3.662   3.852    4
+===============================  ======  ======  =======  =========
+
+The model's limit of 2.66%, given in the specification, is that of its seed 1.
+Over seeds 1 to 12 its search gives 2.38 to 2.84%.
+
+Findings
+--------
+
+- No fault of the RTL was found. The stalls are those that the specification
+  names, the head flow walks at its loop bound, and the RTL's rates lie above
+  the model's at the same accept share.
+- The specification's rate holds for this traffic as a mean: 3.77 bytes a
+  cycle over 200 windows at 2.55% accepting. In single windows of about 5,000
+  cycles it holds at or below 2.5% (55 of 55 windows, lowest 3.514), and fails
+  in 7 of the 145 windows above 2.5%, all between 2.51% and 2.70% (lowest
+  3.376). The margin at
+  2.5% is therefore small, and the model at exactly 2.5% falls below 3.5 in 2
+  of 12 seeds over 40,000 cycles.
+- The testbench aims at 2.5% but mixes in accepting bytes at 10 per mille,
+  rounded from 9.5, on top of 4 accepting values of 256. That gives
+  0.01 + 0.99 x 4/256 = 2.55%, and the 200 runs averaged 2.553%. Most runs are
+  therefore outside the specification's 2.5%.
+- The measured figure of 3.921 that the specification and the README give is
+  Verilator's seed 1, the highest of its 12 seeds.
+
+Not checked: rates over windows longer than the testbench's, since the
+testbench was not changed, and rule groups other than group 2.
