@@ -46,7 +46,6 @@ module accept_rate_probe;
   longint flow_starved_empty [CONTEXTS];
 
   // The same counters over spans of the window
-  longint span_granted = 0;
   longint span_walked = 0;
   longint span_few_ready = 0;
   longint span_conflict = 0;
@@ -185,7 +184,6 @@ module accept_rate_probe;
       head_min_free = (bench.dut.u_record_queue.free_count < head_min_free) ? bench.dut.u_record_queue.free_count
                                                                            : head_min_free;
 
-      span_granted += grants;
       span_few_ready += 4 - ((ready_count < 4) ? ready_count : 4);
       span_conflict += ((ready_count < 4) ? ready_count : 4) - grants;
       span_replay += replays;
@@ -204,7 +202,6 @@ module accept_rate_probe;
                  real'(span_conflict) / SPAN, real'(span_replay) / SPAN, real'(span_starved) / SPAN,
                  real'(span_starved_empty) / SPAN, real'(span_table) / SPAN, real'(span_match_free) / SPAN, fewest,
                  flow_list(span_flow_walked, fewest + 2));
-        span_granted = 0;
         span_walked = 0;
         span_few_ready = 0;
         span_conflict = 0;
