@@ -156,5 +156,10 @@ Findings
 - The measured figure of 3.921 that the specification and the README give is
   Verilator's seed 1, the highest of its 12 seeds.
 
+``seeds.py`` fails when a run ends without ``BENCH PASS`` or leaves out a
+figure. Given the simulator without ``--timescale 1ns/1ps`` it failed on
+seed 1, whose clocks then ran at whole nanoseconds (2.165 bytes a cycle and
+``BENCH FAIL``).
+
 Not checked: rates over windows longer than the testbench's, since the
 testbench was not changed, and rule groups other than group 2.

@@ -14,7 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
-parser.add_argument("--simulator", required=True, help="command that takes '-f FILE' and a seed after --seed")
+parser.add_argument("--simulator", required=True, help="simulator command ending in --top, as SIM_BENCH gives it")
 parser.add_argument("--seeds", default="1-12", help="first-last")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--details", type=int, default=3, help="how many of the slowest seeds get their long heads listed")
