@@ -50,7 +50,12 @@ Check                      Holds                               Result, commit ``
                            ``scan_in`` to ``scan_out``                                             scan_report: chain 7: ... reaches no
                                                                                                    scan input``
 ``checks/clock_tree.tcl``  insertion and skew per clock and    PASS on a scratch tree, 38.6 ps     the placed database before the tree:
-                           corner, within 10% of the period    skew on ``clk_core`` (slow)         13.4 ns of skew
+                           corner, within 10% of the period,   skew on ``clk_core`` (slow); on     13.4 ns of skew
+                           one corner a session                the routed layout of ``179af30``,
+                                                               68.3 ps (slow)
+``check-vt-utilization``   SLVT share of the routed layout's   PASS, 2.0% SLVT, 54.9% of the L     every third LVT cell swapped for SLVT:
+                           cells, utilization of the L with    (``179af30``)                       ``FAIL slvt_share`` at 34.5%; the die
+                           and without taps and fill                                               set to its bounding box: ``FAIL outline``
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
 =========================  ==================================  ==================================  =========================================
