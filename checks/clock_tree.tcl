@@ -15,7 +15,7 @@ proc fail {text} {
 
 # Libraries of one corner
 # A corner gets a session of its own, because with two corners loaded the
-# arrivals that the timer reports mix slow and fast delays.
+# arrivals that the timer reports can mix slow and fast delays.
 set codes {slow SS fast FF}
 if {![info exists ::env(CORNER)] || ![dict exists $codes $::env(CORNER)]} {
   puts "FAIL CORNER must be slow or fast"
