@@ -10,9 +10,9 @@ cells, 12% more capacitance on M2 to M7), made by the ECO's kit-update script.
 Both sets took 3 minutes 52 seconds at 4 threads on a loaded machine, and the
 ECO set with the kit copy 2 minutes.
 
-The ECO's own database had not been built when these ran, so the frozen
-database stood in for it. Its views therefore test the plumbing and the
-updated rules, not the ECO.
+The ECO's database was not yet part of the build when these ran, so the frozen
+database stood in for it. Those views test the plumbing and the updated rules,
+not the ECO. A trial ECO database was read back afterwards (below).
 
 Frozen views
 ------------
@@ -72,6 +72,24 @@ The netlist check then fails, as it must on the frozen database::
       AOI22x1_ASAP7_75t_L 5 OAI22x1_ASAP7_75t_SL 20 BUFx2_ASAP7_75t_L 8452 CKINVDCx5p33_ASAP7_75t_L 6 BUFx2_ASAP7_75t_SL 1
     netlist: FAIL banned cells in use: ...
 
+Trial ECO database
+------------------
+
+A trial ECO database, built from the ECO scripts before they were committed,
+was read back the same way (``make views-set views-check-set VIEWS_SET=eco``
+with ``VIEWS_ECO_FROM`` and ``VIEWS_ECO_KIT`` at its results and kit copy, and
+``BUILD`` at a scratch folder). Every check passed in 2 minutes::
+
+    abstract: pins, size and obstructions agree with the layout
+    model: slow, output setup, largest difference -0.45 ps at scan_out[5] (layout slack 93.04 ps)
+    netlist: 76298 instances, 77241 nets, 187 ports
+    netlist: 0 instances of 51 banned cells:
+
+Its abstract and scan chain report are byte for byte the frozen database's,
+its SPEF holds 126.73 pF at SS, and its clocks reach the registers 302.3 ps
+(``clk_core``) and 148.4 ps (``clk_pkt``) after their pins at SS. The largest
+model difference at any corner was 0.60 ps.
+
 Checks on bad inputs
 --------------------
 
@@ -103,4 +121,5 @@ Not checked
 - The GDS view is a copy of the flow's merged GDS, which sign-off checks. The
   SDC views are not read back, and the scan chain file is traced by the same
   script that ``check-scan-final`` judges.
-- The ECO's real database, its views and its sign-off wait for the ECO.
+- The committed ECO database, whose views ``make views`` will write once
+  ``VIEWS_ECO_FROM`` names it, and its sign-off.
