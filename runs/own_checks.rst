@@ -28,9 +28,10 @@ Check                      Holds                               Result, commit ``
                            valid                                                                   ``m_axis_tdata[3]`` driver cut: FAIL
 ``make check-size``        cells without buffers and ties      PASS, 59,573 (1.24 x 48,000)        a limits copy with a 50,000 ceiling
                            against the plan and ceiling
-``make check-gating``      every register group whose bits     FAIL, 93.7% (open item)             the netlist before ``81d7f34``: the
-                           hold on one shared enable behind a                                      scheduler's masks listed as a gated-group
-                           clock gate; per-bit flags listed                                        miss (256 of 256 bits on one select)
+``make check-gating``      every register group of four bits   PASS, 94.0% (``ff6f734``), none     the netlist of ``179af30``: six groups
+                           or more that holds on one net       undecided                           missed, exit 1 (runs/clock_gating.rst);
+                           behind a clock gate (the                                                before ``81d7f34``: the scheduler's masks
+                           specification's rule)                                                   as a gated-group miss
 ``make check-scan-exit``   the tables after a scan session:    PASS, 5 words overwritten and       the run with the reload left out
                            overwritten as ``scan_en`` falls,   all restored                        (``+no_reload``): ``FAIL scan exit:
                            whole again after the reload                                            step 4: 5 loaded words do not hold...``
