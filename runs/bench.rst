@@ -61,3 +61,102 @@ between 3.47 and 3.92, and the two seeds below 3.5 reached accept rates of
 2.56% and 2.82%, at or above the 2.5% that the specification allows. The bench
 prints the throughput figures and does not fail on them. Contexts 32 to 47 and
 offset wrap at 2^32 are not exercised.
+
+New cases for the four survivors
+--------------------------------
+
+Runs: the mutants draw (``signoff run signoff/sunshine_dfa.toml --only
+design,bench,mutants -j 6``) on ``179af30`` and again with the new cases, and
+each new case on the RTL and on a copy of the RTL under ``build/`` with one
+survivor applied by hand. The second draw ran on ``a80acc9``, before main was
+merged, and its bench took 240 s on a machine loaded by other jobs.
+
+Two cases were added. Each is a run of its own (``+test=fair_share``,
+``+test=reset_edges``) and also the last step of an existing run, because the
+bench already has the twelve runs that sign-off allows. Together they add
+about 2 s of CPU time to the bench (20.5 s for all twelve runs).
+
+The fair-share case, at the end of ``+test=review``, checks the rule of
+"Sunshine-DFA interface", section Fair share. Flow 31 sends the oldest
+segment, 8 full beats and then 40 one-byte beats, on a row of bank 7 that
+accepts every byte, so its match records leave as it walks. Flows 0 to 29
+follow on rows of banks 0 to 6 that accept none of their bytes. Each sends
+full beats and then 12 one-byte beats, and the number of full beats falls
+with arrival, so that all of them reach their one-byte beats at about the
+time flow 31 does. They then ask for about four words a cycle from a read
+port that hands out one. Flow 31's match records may be at most 48 core
+cycles apart.
+
+The reset-edge case, at the end of ``+test=reset_core``, applies 48 core
+resets of the minimum length (four ``clk_pkt`` cycles), 0 to 15 cycles after
+the first beat of a 120-byte segment was taken, with ``m_axis_tready`` at 70%.
+In the first cycle after each release the input offers the context commands,
+a segment to a context that the reset left unconfigured, or a flow start.
+Every cycle is held to the reset rules that the bench already checks, and the
+bench prints how long ``s_axis_tready`` took to rise.
+
+====================================================  ==========================  ==========================
+Survivor (draw number)                                RTL                         Mutant
+====================================================  ==========================  ==========================
+every compare of ``priority_mask`` stuck at 0         longest gap 15.8 cycles,    longest gap 113.6 cycles,
+(plain priority)                                      passes                      fails: caught
+compare of ``priority_mask`` bit 1 stuck at 0 (27,    longest gap 15.8 cycles,    longest gap 16.9 cycles,
+as drawn)                                             passes                      passes
+first stage of ``u_core_rst_sync`` stuck at 0 (16)    ready after 9 to 10         ready after 9 to 10
+                                                      cycles, passes              cycles, passes
+no reset of ``read_valid`` (25)                       passes                      passes
+``next_valid`` stuck at 1 in ``move_on_end`` of       passes                      passes, and the proof is
+context 21 (100)                                                                  inconclusive
+====================================================  ==========================  ==========================
+
+The case catches the plain-priority pick. Over eight seeds of
+``+test=fair_share`` the longest gap of flow 31 was 15.8 to 16.9 core cycles
+on the RTL and 112.5 to 120.4 with every compare stuck at 0. The draw's
+mutant 27 is narrower than that, as its netlist shows: only the compare for
+context 1 is stuck (``1 > grant_index``), so context 1 is passed over only
+at a wrap of the pointer while context 0 also asks. It still survives the
+case. Watching flow 1 instead of flow 31 gave a longest gap of 36.0 cycles
+on that mutant against 15.8 on the RTL, and giving flow 0 as many one-byte
+beats as flow 1 brought it back to 15.8, so neither variant was kept.
+
+The reset-edge case gave the same figures on the RTL and on both reset
+mutants with the core clock at 0.4, 0.6, 2.5 and 3.7 ns as well (seed 3).
+
+Three further survivors remain, and we expect that no legal input shows
+them:
+
+- ``core_rst_in_pkt`` stuck at 0 changes ``core_ready`` only while the core
+  is in reset or in the three ``clk_pkt`` edges after it leaves. The core's
+  first free slot reaches the packet side two core cycles and three
+  ``clk_pkt`` edges after the core reset ends, so ``s_axis_tready`` waits for
+  it anyway. Only a core reset that the packet side never sees would tell
+  them apart, which takes a pulse shorter than a ``clk_pkt`` cycle on
+  ``rst_core_n``. The interface forbids such a pulse.
+- Without its reset, ``read_valid`` takes the last pick into the first
+  cycle of a core reset. That load only writes the next-word register of a
+  context whose valid bits the same reset clears, and the register is written
+  again before it is read. The core reset lasts at least four core cycles,
+  since the synchronized raw reset does, so the load never falls after it.
+- With ``next_valid`` stuck at 1, context 21 copies its next-word register
+  into its current word when a word ends without a successor. The two
+  registers then hold the same word, because the current word was last loaded
+  from the next one and the next one has not been written since. After a core
+  reset they can differ, but the current word is loaded again before it is
+  used, since the lanes are empty and the valid bit is clear.
+
+We tried to prove the last one. The mutated RTL was synthesized with the team
+script and proved against the original RTL with the equivalence job of
+``make equiv``. The proof ended without an answer after 19 minutes (exit 2),
+which counts as a failure, because it found no pairing of registers to work
+from. The relation it needs holds between the two word registers and the
+lanes' pipeline, not between pairs of registers. A second job that started
+both designs from the two resets also ended without an answer when its budget
+of 1,200 s ran out. No check was committed for it. All four survivors
+therefore stand as misses, and the two cases stay in the bench.
+
+===================================  ===========================  ===========================
+Mutants draw                         ``179af30``                  with the new cases
+===================================  ===========================  ===========================
+all modules (bar 85%)                27 of 30 caught (90%)        27 of 30 caught (90%)
+control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caught (95%)
+===================================  ===========================  ===========================
