@@ -522,9 +522,10 @@ proc biased_word {bias} {
 # Whole-cone analysis of a flop that the short cone leaves open, back to flops, ports and macros.
 # Returns {none} where the flop cannot keep one of its values, {hold KEYS} where single nets are proved
 # to hold it, {free} where random patterns show for every net and value of the cone a case in which D
-# differs from the state, so that no single net can hold it, or {unknown}.
-proc whole_cone {inst} {
-  global cone_cells cone_leaves cone_known pattern_mask
+# differs from the state, so that no single net can hold it, or {unknown}. Given keys (root=value), only
+# those are tried.
+proc whole_cone {inst {keys {}}} {
+  global cone_cells cone_leaves cone_known cone_seen pattern_mask
   build_cone $inst 1000
   if {!$cone_known} {
     return unknown
@@ -600,6 +601,15 @@ proc whole_cone {inst} {
   foreach net $nets {
     if {[info exists value($net)] && $value($net) in {0 1}} continue
     dict set open $net {0 1}
+  }
+  if {[llength $keys]} {
+    set open [dict create]
+    foreach key $keys {
+      regexp {^(.*)=([01])$} $key -> net level
+      if {[info exists cone_seen($net)]} {
+        dict lappend open $net $level
+      }
+    }
   }
   for {set round 0} {$round < 24 && [dict size $open]} {incr round} {
     array unset pattern
@@ -733,6 +743,40 @@ proc register_of {name} {
   return [string map {\\ ""} $register]
 }
 
+# Flops whose D pin a net reaches through logic, stopping at sequential cells
+proc fanout_flops {net_name} {
+  global block fanout_cache
+  if {[info exists fanout_cache($net_name)]} {
+    return $fanout_cache($net_name)
+  }
+  set reached {}
+  set seen [dict create]
+  set frontier [list [$block findNet $net_name]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[is_sequential $master]} {
+        if {[is_flop $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend reached [$cell getName]
+        }
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  set fanout_cache($net_name) $reached
+  return $reached
+}
+
 # Tally
 set flops 0
 set gated 0
@@ -772,6 +816,9 @@ if {$idle_gates} {
 # A register with fewer ungated bits than the group width needs no gate. Each bit of a wider one is
 # judged on its short cone first and on its whole cone where that leaves it open.
 set group_width 4
+set tried_keys 0
+set tried_bits 0
+set cross_holds 0
 set narrow {}
 set missed {}
 set per_bit {}
@@ -783,6 +830,7 @@ dict for {register insts} $candidates {
     continue
   }
   set shared [dict create]
+  set short {}
   set unknown 0
   set free 0
   set cannot 0
@@ -793,6 +841,8 @@ dict for {register insts} $candidates {
     }
     if {$result eq "unknown"} {
       set result [whole_cone $inst]
+    } elseif {[lindex $result 0] eq "hold"} {
+      lappend short $inst
     }
     lassign $result kind keys
     switch -- $kind {
@@ -803,6 +853,44 @@ dict for {register insts} $candidates {
       }
       free { incr free }
       none { incr cannot }
+      default { incr unknown }
+    }
+  }
+
+  # Keys of other bits
+  # A bit that its short cone holds (a counter bit on its carry) was never searched further back, so
+  # every key of the register is tried on the whole cone of each such bit that the key's net reaches.
+  # Bits decided on the whole cone were tried on every net already, and a key that reaches fewer bits
+  # than a group is skipped.
+  set trials [dict create]
+  dict for {key names} $shared {
+    if {$key eq "always" || [llength $names] >= $group_width} continue
+    regsub {=[01]$} $key {} root
+    set reach [fanout_flops $root]
+    set open {}
+    foreach inst $short {
+      set name [$inst getName]
+      if {$name in $reach && $name ni $names} {
+        lappend open $inst
+      }
+    }
+    if {[llength $names] + [llength $open] < $group_width} continue
+    foreach inst $open {
+      dict lappend trials $inst $key
+    }
+  }
+  dict for {inst keys} $trials {
+    incr tried_keys [llength $keys]
+    incr tried_bits
+    lassign [whole_cone $inst $keys] kind held
+    switch -- $kind {
+      hold {
+        incr cross_holds [llength $held]
+        foreach key $held {
+          dict lappend shared $key [$inst getName]
+        }
+      }
+      free - none {}
       default { incr unknown }
     }
   }
@@ -853,6 +941,8 @@ foreach row [lsort -index 1 -integer -decreasing $undecided] {
 }
 puts [format "INFO %d flops in %d registers narrower than %d bits, %d per-bit flops in %d wider registers, %d flops that cannot hold" \
   [flop_total $narrow 1] [llength $narrow] $group_width [flop_total $per_bit 1] [llength $per_bit] [flop_total $no_hold 1]]
+puts [format "INFO %d keys of other bits tried on %d bits held on their short cone, %d of them hold" \
+  $tried_keys $tried_bits $cross_holds]
 
 set share [expr {100.0 * $gated / $flops}]
 if {[llength $missed] || [llength $undecided]} {
