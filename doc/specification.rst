@@ -614,9 +614,13 @@ register has four ungated bits or more, it looks for the nets that hold it. A
 three-valued evaluation of the cone within six logic levels proves a hold where
 it can. Where it cannot, the whole cone back to flip-flops, ports and macros is
 simulated with random patterns, every net and value that a pattern shows to
-allow a change is set aside, and a SAT solver decides the rest. The resets are
-taken as released. A register that has four or more bits on one proved net is
-a miss, and a flop that neither way decides fails the check.
+allow a change is set aside, and a SAT solver decides the rest. A bit that the
+six levels already hold (a counter bit on its carry) is not searched further
+back, so every net that holds some bit of a register is also tried on the whole
+cone of each such bit that it reaches. A write enable behind the carry is found
+this way. The resets are taken as released. A register that has four or more
+bits on one proved net is a miss, and a flop that neither way decides fails the
+check.
 
 Throughput
 ----------
