@@ -2,6 +2,7 @@
 # Equivalence of sunshine_dfa netlists
 #   equivalence.sh rtl NETLIST FOLDER HINTS RTL...    the netlist against the RTL, guided by the hints of synthesis
 #   equivalence.sh netlist GOLDEN NETLIST FOLDER      a later netlist against an earlier one, register by register
+#   equivalence.sh scan GOLDEN NETLIST FOLDER         the same with scan_en free and scan_out compared
 set -eu
 
 lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
@@ -25,34 +26,40 @@ case $kind in
     hints=$3
     shift 3
     ;;
-  netlist)
+  netlist|scan)
     golden=$1
     netlist=$2
     folder=$3
     ;;
   *)
-    echo "equivalence.sh: the first word is rtl or netlist" >&2
+    echo "equivalence.sh: the first word is rtl, netlist or scan" >&2
     exit 4
     ;;
 esac
 
 # Inputs lie one folder below the real working folder, never behind a link.
-# scan_out is taken off both sides, as the RTL ties it low and the layout stitches it.
+# scan_out is taken off both sides, as the RTL ties it low and the layout stitches it. The scan proof
+# compares two stitched netlists, so it keeps scan_out and leaves scan_en free.
 rm -rf "$folder"
 mkdir -p "$folder/in"
-python3 tools/drop_port.py "$netlist" scan_out "$folder/in/netlist.v"
+if [ "$kind" = scan ]; then
+  cp "$netlist" "$folder/in/netlist.v"
+  cp "$golden" "$folder/in/golden.v"
+else
+  python3 tools/drop_port.py "$netlist" scan_out "$folder/in/netlist.v"
+fi
 if [ "$kind" = rtl ]; then
   gatesyn ref --top sunshine_dfa $(for lib in $libraries; do printf ' --lib %s' "$lib"; done) \
     --remove-port scan_out -o "$folder/in/golden.v" --findings "$folder/in/golden.findings" "$@"
   cp -r "$hints" "$folder/in/hints"
-else
+elif [ "$kind" = netlist ]; then
   python3 tools/drop_port.py "$golden" scan_out "$folder/in/golden.v"
 fi
 cd "$(realpath "$folder")"
 
 # Job
 # Two asynchronous clocks need control_rule off, so glitches and crossings are left to the crossing check.
-# scan_en is held at 0, which is functional mode.
+# scan_en is held at 0, which is functional mode, except in the scan proof.
 {
   echo "input_paths:"
   if [ "$kind" = rtl ]; then
@@ -83,7 +90,9 @@ cd "$(realpath "$folder")"
   fi
   echo "clock: ['clk_core', 'clk_pkt']"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
+  if [ "$kind" != scan ]; then
+    echo "constants: {scan_en: 0}"
+  fi
   echo "budget_wall_s: 1800"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
