@@ -87,6 +87,8 @@ $(ECO_REPORT_DIR)/%.txt: $(ECO_REPORT_DIR)/$$(word 1,$$(subst _, ,$$*)).spef eco
 	  REPORT_OUT=$(abspath $@) > /dev/null
 
 # Own checks on the ECO netlist
+ECO_CHECKS := check-eco-cells check-eco-equiv
+
 check-eco-cells: eco
 	python3 checks/eco_cells.py --banned $(BANNED_CELLS) $(ECO_NETLIST)
 
