@@ -202,7 +202,8 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
 	  SCAN_REPORT=$(FINAL_SCAN_REPORT)
 
-# Sign-off: the layout from a clean checkout to GDS and views, the sign-off command, then the own checks.
+# Sign-off: the layout from a clean checkout to GDS and views, the kit-update ECO, the sign-off command on
+# both layouts, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
   check-pick-order check-scan-final check-clock-tree-final check-bank-strip scan-shift-final
@@ -210,14 +211,19 @@ OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop c
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds views eco
 	mkdir -p $(BUILD)
 	signoff run signoff/sunshine_dfa.toml -j 8 $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	sh checks/own_checks.sh $(OWN_CHECKS)
+	signoff run signoff/sunshine_dfa_eco.toml -j 8 --out $(BUILD)/signoff_eco $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_eco.status
+	sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS)
 	test "$$(cat $(BUILD)/signoff.status)" = 0
+	test "$$(cat $(BUILD)/signoff_eco.status)" = 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # Hand-off views
 include flow/views.mk
+
+# Kit-update ECO
+include eco/eco.mk
