@@ -5,6 +5,7 @@ import argparse
 import gzip
 import itertools
 import re
+import shutil
 from pathlib import Path
 
 FLAVORS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
@@ -154,14 +155,26 @@ def main():
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
+    platform = args.platform.resolve()
 
-    banned = banned_cells(args.platform / "lib" / "NLDM")
+    # Platform copy
+    # Every entry links to the installed platform but the two RC files, which are
+    # written anew, so the flow can take the copy as its PLATFORM_DIR.
+    copy = args.out / platform.name
+    if copy.exists():
+        shutil.rmtree(copy)
+    copy.mkdir(parents=True)
+    changed = {"setRC.tcl", "rcx_patterns.rules"}
+    for entry in sorted(platform.iterdir()):
+        if entry.name not in changed:
+            (copy / entry.name).symlink_to(entry)
+
+    banned = banned_cells(platform / "lib" / "NLDM")
     (args.out / "banned_cells.txt").write_text("\n".join(banned) + "\n")
     print(f"Banned cells: {len(banned)}")
 
-    scale_set_rc(args.platform / "setRC.tcl", args.out / "setRC.tcl")
-    rows = scale_rcx_rules(args.platform / "rcx_patterns.rules", args.out / "rcx_patterns.rules")
+    scale_set_rc(platform / "setRC.tcl", copy / "setRC.tcl")
+    rows = scale_rcx_rules(platform / "rcx_patterns.rules", copy / "rcx_patterns.rules")
     print(f"Extraction rules: {rows} capacitance rows of M2 to M7 scaled by {CAP_SCALE}")
 
 
