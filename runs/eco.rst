@@ -1,0 +1,186 @@
+Kit-update ECO
+==============
+
+The kit update bans the smallest drive of every inverter, buffer and clock
+inverter family and every four-input AOI and OAI gate, in R, L and SL, and
+raises wire capacitance on M2 to M7 by 12%. We close the frozen layout under it
+by an ECO on its routed database. Macros, pins, outline, supply grid and clock
+roots stay, and nothing is synthesized or placed anew.
+
+Runs: ``make eco`` and ``make eco-report`` on commit ``b584a41``, with the
+frozen layout built by ``make gds`` from the same commit (its layout scripts
+are those of ``179af30``). Sign-off: ``signoff run signoff/sunshine_dfa_eco.toml
+-j 8 --out build/signoff_eco``. The generated figures are in the ECO report
+(``runs/eco_report.rst``, written by ``eco/report.py``).
+
+Kit update
+----------
+
+``eco/kit_update.py`` writes a copy of the platform into ``build/kit/asap7``.
+Every entry links to the installed platform except ``setRC.tcl`` and
+``rcx_patterns.rules``, which are written anew. The ECO's flow steps take the
+copy as ``PLATFORM_DIR``, and the ECO's sign-off corners name its rules.
+
+The banned list (``build/kit/banned_cells.txt``) is derived from the SS
+Liberty of each flavour. A cell with one input whose function is ``A`` or
+``!A`` is a buffer or inverter, and its family is the letters ahead of the
+size (``HB1xp67`` is of family HB). The family's smallest drive is banned, and
+where sizes share a drive (the four HB cells are all xp67) the smallest area
+decides. A cell with four inputs is a four-input AOI or OAI when its truth
+table is the inverse of a two-level AND-OR or OR-AND of its inputs, each read
+once. We checked the resulting 17 cells per flavour by hand against the cell
+lists and functions of the AO, OA and INVBUF libraries.
+
+=========================  ===================================================
+Family                     Banned cells (each in R, L and SL)
+=========================  ===================================================
+Inverters and buffers      INVxp33, BUFx2, CKINVDCx5p33, HB1xp67
+Four-input AOI             AOI22xp33, AOI22xp5, AOI22x1, AOI211xp5, AOI211x1,
+                           AOI31xp33, AOI31xp67
+Four-input OAI             OAI22xp33, OAI22xp5, OAI22x1, OAI211xp5, OAI31xp33,
+                           OAI31xp67
+=========================  ===================================================
+
+The three-level gates A2O1A1I and O2A1O1I and the non-inverting AO and OA
+gates stay legal. The design already kept every xp size out, so of the
+inverters and buffers only BUFx2 and CKINVDCx5p33 were in the layout.
+
+The capacitance of M2 to M7 is scaled by 1.12 in both files. In the layer RC
+this covers ``set_layer_rc`` of M2 to M7 and the two ``set_wire_rc`` averages,
+which stand for signal and clock wires on those layers. In the extraction
+rules it covers the coupling and fringe columns of every OVER, UNDER,
+DIAGUNDER and OVERUNDER table of metals 2 to 7 (1,845 rows). The resistance
+column and the RESOVER tables, M1, M8 and M9 are left as they are. On the
+frozen layout the extracted wire capacitance of every net with more than 2 fF
+rose by a factor between 1.1199 and 1.1200, for example:
+
+======================  ============  ===========
+Net                     Kit rules     New rules
+======================  ============  ===========
+``net7994`` (longest)   50.87 fF      56.97 fF
+======================  ============  ===========
+
+ECO stage
+---------
+
+``eco/eco.tcl`` runs on the frozen ``6_final.odb`` with the flow's platform
+settings, the flow's SDC of the built tree and the new layer RC. It keeps the
+design's own barred cells and adds the banned list as dont_use. It then:
+
+#. times the frozen layout on parasitics extracted with the new rules;
+#. removes fill and starts an incremental global route;
+#. swaps each banned inverter or buffer for the next legal size of its family
+   and flavour (BUFx2 to BUFx3, CKINVDCx5p33 to CKINVDCx6p67), dont_touch port
+   buffers included;
+#. splits each four-input AOI or OAI gate into an AOI21 or OAI21 that keeps the
+   gate's name and output, and a two-input AND2x2 or OR2x2 helper
+   (``NAME_helper``) that takes the two inputs that arrive first;
+#. repairs slew, capacitance, setup and hold on global-route estimates, without
+   pin swaps, rebuilt logic or cloned gates;
+#. sets every unchanged cell LOCKED, legalizes the rest, and sets them PLACED
+   again;
+#. removes the wires of every net whose pins or cells changed, ends the
+   incremental global route, routes in detail, places fill and connects the
+   supplies.
+
+The flow's final report and GDS merge then run on the ECO database with the
+kit copy. The router stops on a pin without access (DRT-1231) in some ECOs on
+routed blocks, so the stage removes the wires of the nets it names and routes
+again, at most three times. This run did not need it.
+
+The ECO swapped 8,459 inverters and buffers and split 254 gates. Setup repair
+found nothing to gain and was taken back. Hold repair met a 10 ps margin with
+329 buffers and resized 135 cells, 128 of them swapped BUFx2 cells that went on
+to BUFx4. Legalization moved 2,813 changed cells, by 0.3 um on average and
+3.9 um at most. 18,059 nets were routed again, and detailed routing ended with
+0 violations. The stage takes about two minutes on four
+threads, and ``make eco`` with the final report, GDS, DEF, netlist and three
+SPEF files about five.
+
+========================  ==========
+Kind                      Instances
+========================  ==========
+swapped                   8,713
+resized                   0
+added                     583
+removed                   0
+========================  ==========
+
+Swapped counts the 8,459 inverters and buffers and the 254 split gates, under
+their own names. Added are the 254 helpers and the 329 hold buffers. Fill and
+tap cells are not counted.
+
+Timing before and after
+-----------------------
+
+From ``make eco-report``: the frozen layout and the ECO layout, each extracted
+with the new rules and timed one mode and corner a session with the committed
+SDC. Slacks in ps.
+
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+Mode   Corner  WNS before  WNS after  TNS before  TNS after  Hold before  Hold after
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+func   SS      +146.7      +143.5     0           0          +22.2        +22.3
+func   FF      +389.6      +386.8     0           0          +8.3         +8.5
+shift  SS      +580.7      +581.5     0           0          +22.2        +22.3
+shift  FF      +782.6      +782.9     0           0          +8.3         +8.5
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+
+The new capacitance alone left the frozen layout with timing met, so the ECO's
+work was the swaps and the hold they cost. The larger buffers are faster, and
+hold repair added buffers where that took more than the margin.
+
+Own checks
+----------
+
+``make check-eco-cells`` reads the ECO netlist and fails on any instance of a
+banned cell, on an empty list or on a netlist with no instances. On the frozen
+netlist it fails as it should::
+
+    BUFx2_ASAP7_75t_L: 8452 (first clkbuf_0__018362_)
+    FAIL: 8713 of 75715 instances are banned cells
+
+On the ECO netlist it passes (none of 242,651 instances, fill included).
+
+``make check-eco-equiv`` proves the ECO netlist equal to the frozen netlist,
+register by register, with ``scan_en`` free and ``scan_out`` compared, so that
+the scan chains are part of the proof. It ends EQUIVALENT in about a minute,
+and only exit code 0 passes. It failed on two bad copies of the ECO netlist,
+both NOT-EQUIVALENT: one helper turned from OR2 into AND2, and the SI pins of
+two flops on different chains exchanged. The functional-mode proof of the
+flow, with ``scan_en`` held at 0, passes the second copy, which is why the ECO
+has a proof of its own.
+
+Sign-off
+--------
+
+Sign-off reads the ECO configuration, which includes the same locked limits
+file as the frozen design and keeps its modes, macros, crossings and supply
+bumps. Its corners take the new extraction rules.
+
+The first part run (``--only slack,electrical,frozen``) passed slack (36 of 36
+items) and electrical (13 of 13), with setup at +147.7 ps and hold at +8.7 ps
+in the worst mode and corner. Its frozen check failed twice before the table
+took its present form: once because a helper and its output net had the same
+name, which the netlist reader refuses (the net is now ``NAME_helper_y``), and
+once on the logic comparison described below.
+
+The whole run then passed design, size, placement, structure, grid, frozen
+(6 of 6, with 2,813 placement changes excepted) and equiv (6 of 6, compared
+with ``scan_en`` at 0 and without ``scan_out``, which the own proof covers).
+Timing, the decks, the bench checks and the rest were still running when this
+record was written, so the verdict of a whole run on the ECO layout is open.
+
+What is open
+------------
+
+The frozen table keeps ports, pins, pin order, outline and placement, the last
+with the swapped and split cells excepted by their name patterns, so that
+registers and macros are held to their places. It does not keep logic, which
+sign-off compares gate by gate: a split gate changes the structure, not the
+function, of 4,676 register cones, and those registers cannot be listed one by
+one. Equivalence is shown instead by sign-off's ``equiv`` against synthesis
+and by ``make check-eco-equiv`` against the frozen netlist.
+
+The report's slacks come from our own extraction and differ from sign-off's
+by up to 4 ps.
