@@ -10,8 +10,8 @@ roots stay, and nothing is synthesized or placed anew.
 Runs: ``make eco`` and ``make eco-report`` on commit ``b584a41``, with the
 frozen layout built by ``make gds`` from the same commit (its layout scripts
 are those of ``179af30``). Sign-off: ``signoff run signoff/sunshine_dfa_eco.toml
--j 8 --out build/signoff_eco``. The generated figures are in the ECO report
-(``runs/eco_report.rst``, written by ``eco/report.py``).
+-j 8 --out build/signoff_eco``. The generated figures are in the ECO report,
+which ``make eco-report`` writes with ``eco/report.py``.
 
 Kit update
 ----------
