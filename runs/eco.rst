@@ -168,8 +168,10 @@ once on the logic comparison described below.
 The whole run then passed design, size, placement, structure, grid, frozen
 (6 of 6, with 2,813 placement changes excepted) and equiv (6 of 6, compared
 with ``scan_en`` at 0 and without ``scan_out``, which the own proof covers).
-Timing, the decks, the bench checks and the rest were still running when this
-record was written, so the verdict of a whole run on the ECO layout is open.
+The run was then ended by the kernel's out-of-memory killer (14.5 GB resident,
+while other sign-off runs shared the machine), before timing, the decks and
+the bench checks reported. The verdict of a whole run on the ECO layout is
+therefore open.
 
 What is open
 ------------
