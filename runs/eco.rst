@@ -7,9 +7,10 @@ raises wire capacitance on M2 to M7 by 12%. We close the frozen layout under it
 by an ECO on its routed database. Macros, pins, outline, supply grid and clock
 roots stay, and nothing is synthesized or placed anew.
 
-Runs: ``make eco`` and ``make eco-report`` on commit ``b584a41``, with the
-frozen layout built by ``make gds`` from the same commit (its layout scripts
-are those of ``179af30``). Sign-off: ``signoff run signoff/sunshine_dfa_eco.toml
+Runs: ``make eco`` and ``make eco-report`` with the ECO scripts as committed
+in ``7ac02ba`` (the report names ``b584a41``, whose kit script was then not yet
+committed in that form), on the frozen layout that ``make gds`` built from the
+design of ``179af30``. Sign-off: ``signoff run signoff/sunshine_dfa_eco.toml
 -j 8 --out build/signoff_eco``. The generated figures are in the ECO report,
 which ``make eco-report`` writes with ``eco/report.py``.
 
