@@ -28,7 +28,7 @@ Check                      Holds                               Result, commit ``
                            valid                                                                   ``m_axis_tdata[3]`` driver cut: FAIL
 ``make check-size``        cells without buffers and ties      PASS, 59,573 (1.24 x 48,000)        a limits copy with a 50,000 ceiling
                            against the plan and ceiling
-``make check-gating``      every register group of four bits   PASS, 94.0% (``ff6f734``), none     the netlist of ``179af30``: six groups
+``make check-gating``      every register group of four bits   PASS, 94.0% (``ff6f734``), none     the netlist of ``179af30``: nine groups
                            or more that holds on one net       undecided                           missed, exit 1 (runs/clock_gating.rst);
                            behind a clock gate (the                                                before ``81d7f34``: the scheduler's masks
                            specification's rule)                                                   as a gated-group miss
