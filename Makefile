@@ -232,7 +232,8 @@ accept-rate-seeds:
 # both layouts, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-scan-final check-clock-tree-final check-bank-strip scan-shift-final
+  check-pick-order check-scan-final check-clock-tree-final check-vt-utilization check-bank-strip scan-shift-final \
+  views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=

@@ -1,10 +1,9 @@
 # Hand-off views of the routed layouts, included by the top Makefile
 
 # Databases
-# The frozen database and the kit-update ECO's each get a folder of views. Until the
-# ECO's database lands, the frozen one stands in for it with the installed kit.
+# The frozen database and the kit-update ECO's each get a folder of views.
 VIEWS_FROZEN_FROM ?= $(RESULTS)
-VIEWS_ECO_FROM ?= $(RESULTS)
+VIEWS_ECO_FROM ?= $(BUILD)/eco/results/asap7/sunshine_dfa/base
 VIEWS_ECO_KIT ?= $(if $(filter $(RESULTS),$(VIEWS_ECO_FROM)),,$(BUILD)/kit)
 
 VIEWS_SET ?= frozen
@@ -39,7 +38,7 @@ VIEWS_QUIET = > /dev/null || { tail -20 $(VIEWS_LOGS)/$(1).log; exit 1; }
 .PHONY: views views-check views-set views-check-set
 .SECONDARY: $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef)
 
-views: gds
+views: gds eco
 	$(MAKE) --no-print-directory views-set VIEWS_SET=frozen
 	$(MAKE) --no-print-directory views-set VIEWS_SET=eco
 
