@@ -1038,6 +1038,8 @@
     review_late_mask();
     step("Fair share: the oldest flow walks in turn while 30 flows ask for one-byte words");
     fair_share_case();
+    step("Fair share at the wrap: flow 1 walks in turn while flow 0 and 18 others ask for one-byte words");
+    fair_share_wrap_case();
     $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
   endtask
 
@@ -1108,10 +1110,62 @@
     end
   endtask
 
+  // Flow 1 accepts every byte and sends the oldest segment. Flow 0 follows with many one-byte beats and flows
+  // 2 to 19 with fewer, all behind full beats that line them up to reach their one-byte beats together. Flow 0
+  // then asks again each time the turn comes round to it, so a pick that lets flow 0 go ahead of flow 1 at the
+  // start of every round starves flow 1 for as long as the others have words.
+  localparam int WRAP_FLOWS = 20;
+  localparam int WRAP_FULL = 6;
+  localparam int WRAP_SINGLE = 24;
+  localparam int WRAP_FIRST_SINGLE = 40;
+  localparam int WRAP_LOW_SINGLE = 16;
+
+  task automatic fair_share_wrap_case();
+    bit [63:0] commands[$];
+    real gap_cycles;
+    int beats_before;
+    int full_beats;
+    commands.push_back(layer_context(1, LAYER_ALL, 7));
+    for (int flow = 0; flow < WRAP_FLOWS; flow++) begin
+      if (flow != 1) begin
+        commands.push_back(layer_context(flow, LAYER_BUSY, flow % 7));
+      end
+    end
+    send(config_packet(commands));
+    wait_idle(20000, "contexts for the wrap case");
+
+    watch_flow = 1;
+    watch_records = 0;
+    watch_gap = 0.0;
+    send(byte_beats(1, WRAP_FULL, WRAP_SINGLE, -1));
+    beats_before = WRAP_FULL + WRAP_SINGLE;
+    for (int flow = 0; flow < WRAP_FLOWS; flow++) begin
+      if (flow != 1) begin
+        full_beats = (56 * WRAP_FULL - beats_before * 9 / 8) / 56;
+        full_beats = (full_beats < 1) ? 1 : full_beats;
+        send(byte_beats(flow, full_beats, (flow == 0) ? WRAP_FIRST_SINGLE : WRAP_LOW_SINGLE, 3));
+        beats_before += full_beats + ((flow == 0) ? WRAP_FIRST_SINGLE : WRAP_LOW_SINGLE);
+      end
+    end
+    wait_idle(40000, "wrap case");
+    watch_flow = -1;
+    gap_cycles = core_cycles(0.0, watch_gap);
+    $display("fair share at the wrap: %0d records of flow 1, longest gap %0.1f core cycles", watch_records,
+             gap_cycles);
+    if (watch_records != 8 * WRAP_FULL + WRAP_SINGLE) begin
+      fail($sformatf("flow 1 gave %0d match records, not %0d", watch_records, 8 * WRAP_FULL + WRAP_SINGLE));
+    end
+    if (gap_cycles > FAIR_GAP_LIMIT) begin
+      fail($sformatf("flow 1 waited %0.1f core cycles between two bytes while flows 0 and 2 to 19 walked",
+                     gap_cycles));
+    end
+  endtask
+
   task automatic test_fair_share();
     bit [63:0] commands[$];
     start_bench();
     layer_commands(commands);
     send(config_packet(commands));
     fair_share_case();
+    fair_share_wrap_case();
   endtask
