@@ -160,3 +160,78 @@ Mutants draw                         ``179af30``                  with the new c
 all modules (bar 85%)                27 of 30 caught (90%)        27 of 30 caught (90%)
 control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caught (95%)
 ===================================  ===========================  ===========================
+
+The wrap case and a proof of the context-file mutant
+----------------------------------------------------
+
+Runs: the mutants draw (``signoff run signoff/sunshine_dfa.toml --only
+design,bench,mutants -j 3 --out build/signoff_mutants2``) on ``6b01a8a``, the
+new case on the RTL and on a copy of the RTL under ``build/`` with only the
+compare for context 1 stuck at 0, and ``python3 checks/next_valid/run.py --out
+build/proofs/next_valid`` on ``7dd0b60``. The draw ran with three jobs beside
+the proof, on a machine loaded by other jobs (bench 198 s, mutants 804 s).
+
+Mutant 27 lets flow 0 go ahead of flow 1 whenever the turn starts a new round,
+so we added a second fair-share case that makes flow 0 ask at every round. It
+is the last step of ``+test=review`` and of ``+test=fair_share``. Flow 1 sends
+the oldest segment (6 full beats, then 24 one-byte beats) on a row of bank 7
+that accepts every byte. Flow 0 follows with 40 one-byte beats and flows 2 to
+19 with 16 each, on rows of banks 0 to 6 that accept none of their bytes, all
+behind enough full beats to reach their one-byte beats together. Flow 1's match
+records may again be at most 48 core cycles apart. The case adds under 0.1 s to
+the bench.
+
+=====================================  ===================  ==========================
+Longest gap of flow 1 (core cycles)    RTL                  Mutant 27
+=====================================  ===================  ==========================
+``+test=review``, seeds 1 to 8         9.0, passes          136.1 to 137.3, fails
+``+test=fair_share``, seeds 1 and 2    9.0, passes          142.9, fails
+=====================================  ===================  ==========================
+
+The counts came from a sweep of 54 settings of the beat counts for each flow
+count (seed 1). The mutant went over 48 cycles in 1, 6, 11, 18 and 30 of them
+with 9, 11, 13, 16 and 20 flows, because with few flows the others run out of
+words before flow 1 has waited long. The RTL stayed at or under 15.8 cycles in
+all of them.
+
+Mutant 100 is equivalent, and we now prove it at the level of the context file.
+``checks/next_valid/run.py`` writes two copies of the module under ``build/``,
+one with ``next_valid`` stuck at 1 in ``move_on_end`` of context 21, turns the
+two word registers' clock gates into enables in both alike, and proves the
+copies equal with abc's PDR through SymbiYosys. The other 31 contexts are the
+same code in both copies and read only the module's inputs and their own
+registers, so the proof follows context 21: its registers, and its share of
+``ready``, ``next_free``, ``configured`` and ``idle``, of the bank request while
+it is ready, and of the read ports when a lane selects it outside the core
+reset. The inputs are constrained by these guarantees of the walker:
+
+- every run starts with the core reset asserted for at least two cycles, and
+  ``scan_en`` is low;
+- the scheduler grants only a ready context;
+- a lane reads only the context that was granted to it a cycle before;
+- a lane writes back only a context that is in flight, since the lanes'
+  valid bits and the in-flight bits share the core reset.
+
+These guarantees are read from the scheduler's and the lanes' RTL. The check
+does not prove them, and the bench cannot see them at the ports.
+
+The proof passed in 8.6 s, together with a cover trace (step 5) that shows
+the constrained inputs still reach the mutated term, a word that ends with no
+next word waiting. As the check's bad input, ``--fault idle`` sticks
+``next_valid`` at 1 in ``move_on_idle`` instead, and the check fails with a
+counterexample at step 3. A first form that compared the registers of all 32
+contexts did not finish. Its induction in Yices had no answer after 26 minutes
+and its PDR run none after 4 minutes, and both were stopped. The draw does not
+count the proof, so mutant 100 still stands there as a survivor.
+
+===================================  ===========================  ===========================
+Mutants draw                         with the reset and fair-     with the wrap case
+                                     share cases (``a80acc9``)    (``6b01a8a``)
+===================================  ===========================  ===========================
+all modules (bar 85%)                27 of 30 caught (90%)        28 of 30 caught (93%)
+control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caught (95%)
+===================================  ===========================  ===========================
+
+The survivors are now the first stage of ``u_core_rst_sync`` stuck at 0
+(drawn as 18), the lost reset of ``read_valid`` (25) and mutant 100. Coverage
+and the netlist runs were not repeated with the new case.
