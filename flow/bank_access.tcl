@@ -29,45 +29,56 @@ foreach inst $lying {
     }
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       incr pins
     }
   }
 }
 puts "Bank access: [llength $lying] lying banks, $pins signal pins"
 
+# Access windows of the lying pins
+# A lying pin takes a VIA45 whose 46 nm M4 pad overhangs it along the edge,
+# and the LEF's M4 area rule of 0.002 um2 then needs 84 nm of wire on the
+# 24 nm track, up to 60 nm past the pin. The router keeps the wide-metal
+# spacing of 72 nm from a routing obstruction, so each window reaches 140 nm
+# past the pin. Windows of 60 and 100 nm left spacing and area violations.
+set window [expr {round(0.14 * [$block getDbUnitsPerMicron])}]
+
 # Strip obstructions
 # The derived abstract clears the 0.1 um strip along each bank's pin edge on
-# M1 to M4, but a real bank has metal there. M1 to M3 are kept out of the strip
-# by obstructions, so that only M4, the pins' layer, enters it.
+# M1 to M4, but a real bank has metal there. M1 to M3 are closed over the whole
+# strip, and M4 everywhere but on the upright banks' pins and in the lying
+# pins' windows, so the strip holds only what the access of each pin needs.
 set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
 set strips 0
 foreach inst $block_banks {
   set box [$inst getBBox]
-  set pins_box {}
+  set bank_pins {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set b [$iterm getBBox]
-    if {$pins_box eq ""} {
-      set pins_box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    } else {
-      lassign $pins_box x0 y0 x1 y1
-      set pins_box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] \
-        [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend bank_pins [$iterm getBBox]
     }
   }
-  lassign $pins_box px0 py0 px1 py1
+  set px0 [tcl::mathfunc::min {*}[lmap b $bank_pins {$b xMin}]]
+  set py0 [tcl::mathfunc::min {*}[lmap b $bank_pins {$b yMin}]]
+  set px1 [tcl::mathfunc::max {*}[lmap b $bank_pins {$b xMax}]]
+  set py1 [tcl::mathfunc::max {*}[lmap b $bank_pins {$b yMax}]]
   set bx0 [$box xMin]
   set by0 [$box yMin]
   set bx1 [$box xMax]
   set by1 [$box yMax]
   if {$px0 == $bx0} {
+    set side west
     set strip [list $bx0 $by0 [expr {$bx0 + $clearance}] $by1]
   } elseif {$px1 == $bx1} {
+    set side east
     set strip [list [expr {$bx1 - $clearance}] $by0 $bx1 $by1]
   } elseif {$py0 == $by0} {
+    set side south
     set strip [list $bx0 $by0 $bx1 [expr {$by0 + $clearance}]]
   } elseif {$py1 == $by1} {
+    set side north
     set strip [list $bx0 [expr {$by1 - $clearance}] $bx1 $by1]
   } else {
     error "bank_access.tcl: the pins of [$inst getName] lie on no edge of the bank"
@@ -76,5 +87,50 @@ foreach inst $block_banks {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$strip
     incr strips
   }
+
+  # Open stretches along the edge, and the M4 left behind an upright pin
+  lassign $strip sx0 sy0 sx1 sy1
+  set openings {}
+  foreach pin $bank_pins {
+    switch -- $side {
+      west {
+        lappend openings [list [$pin yMin] [$pin yMax]]
+        odb::dbObstruction_create $block $m4 [$pin xMax] [$pin yMin] $sx1 [$pin yMax]
+        incr strips
+      }
+      east {
+        lappend openings [list [$pin yMin] [$pin yMax]]
+        odb::dbObstruction_create $block $m4 $sx0 [$pin yMin] [$pin xMin] [$pin yMax]
+        incr strips
+      }
+      default {
+        lappend openings [list [expr {[$pin xMin] - $window}] [expr {[$pin xMax] + $window}]]
+      }
+    }
+  }
+
+  # M4 between the openings
+  set start [expr {$side in {west east} ? $by0 : $bx0}]
+  set end [expr {$side in {west east} ? $by1 : $bx1}]
+  foreach opening [lsort -integer -index 0 $openings] {
+    lassign $opening low high
+    if {$low > $start} {
+      if {$side in {west east}} {
+        odb::dbObstruction_create $block $m4 $sx0 $start $sx1 $low
+      } else {
+        odb::dbObstruction_create $block $m4 $start $sy0 $low $sy1
+      }
+      incr strips
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $end} {
+    if {$side in {west east}} {
+      odb::dbObstruction_create $block $m4 $sx0 $start $sx1 $end
+    } else {
+      odb::dbObstruction_create $block $m4 $start $sy0 $end $sy1
+    }
+    incr strips
+  }
 }
-puts "Bank access: $strips strip obstructions on M1 to M3"
+puts "Bank access: $strips strip obstructions on M1 to M4, lying pins' windows [expr {double($window) / [$block getDbUnitsPerMicron]}] um each side"
