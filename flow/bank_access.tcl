@@ -44,11 +44,22 @@ puts "Bank access: [llength $lying] lying banks, $pins signal pins"
 # past the pin. Windows of 60 and 100 nm left spacing and area violations.
 set window [expr {round(0.14 * [$block getDbUnitsPerMicron])}]
 
+# Fence at the upright pins
+# A wire that ends on an upright pin must keep its end-of-line keepout clear of
+# the obstruction, and OpenROAD's checker measures that keepout 48 nm along
+# the edge from the wire. It also keeps 72 nm from an obstruction wider than
+# 24 nm, so closing the whole strip up to the pins gave two markers a pin, as
+# did gaps of 25 and 36 nm. An upright bank gets a fence only as deep as its
+# pins, open 60 nm either side of each. The wire of a next track would come
+# within 12 nm of the fence there, so it stays out.
+set keepout_side [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
+
 # Strip obstructions
 # The derived abstract clears the 0.1 um strip along each bank's pin edge on
 # M1 to M4, but a real bank has metal there. M1 to M3 are closed over the whole
-# strip, and M4 everywhere but on the upright banks' pins and in the lying
-# pins' windows, so the strip holds only what the access of each pin needs.
+# strip. M4 is closed by the fence at the upright banks and over the whole strip
+# but the windows at the lying banks, so the strip holds only what the access
+# of each pin needs.
 set tech [ord::get_db_tech]
 set m4 [$tech findLayer M4]
 set strips 0
@@ -88,20 +99,18 @@ foreach inst $block_banks {
     incr strips
   }
 
-  # Open stretches along the edge, and the M4 left behind an upright pin
+  # Open stretches along the edge
   lassign $strip sx0 sy0 sx1 sy1
   set openings {}
   foreach pin $bank_pins {
     switch -- $side {
       west {
-        lappend openings [list [$pin yMin] [$pin yMax]]
-        odb::dbObstruction_create $block $m4 [$pin xMax] [$pin yMin] $sx1 [$pin yMax]
-        incr strips
+        set sx1 [$pin xMax]
+        lappend openings [list [expr {[$pin yMin] - $keepout_side}] [expr {[$pin yMax] + $keepout_side}]]
       }
       east {
-        lappend openings [list [$pin yMin] [$pin yMax]]
-        odb::dbObstruction_create $block $m4 $sx0 [$pin yMin] [$pin xMin] [$pin yMax]
-        incr strips
+        set sx0 [$pin xMin]
+        lappend openings [list [expr {[$pin yMin] - $keepout_side}] [expr {[$pin yMax] + $keepout_side}]]
       }
       default {
         lappend openings [list [expr {[$pin xMin] - $window}] [expr {[$pin xMax] + $window}]]
