@@ -65,7 +65,10 @@ export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = constraints/sunshine_dfa_flow.sdc
-export SETUP_SLACK_MARGIN = 10
+# Setup repair works on every path under 80 ps. At 10 ps its sizing pass after
+# global route was kept in some layouts and taken back in others, which moved
+# setup there between +65 and +131 ps.
+export SETUP_SLACK_MARGIN = 80
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing

@@ -124,6 +124,9 @@ foreach entry $::memory_clock_pins {
 }
 detailed_placement
 
+# Scan chains along the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Constraints for the built tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
