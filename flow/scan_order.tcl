@@ -1,15 +1,4 @@
-# Scan chains ordered along the built clock tree, ahead of hold repair
-#
-# Chain neighbours on the same leaf net meet hold at the fast corner without
-# help. Between two leaves, the derates act on every clock stage below their
-# common buffer, which cost a hold buffer on most such links when the chains
-# were stitched by location alone. We walk each tree depth first, so that a
-# chain leaves a leaf for a near relative, and take the children of every
-# buffer from the earliest clocked to the latest. A chain then leaves each
-# subtree at its latest leaf and enters the next one at its earliest, so that
-# the crossings between subtrees, which carry most of the derate, launch late
-# and capture early. Chain count, port pairs, clock domains, the 10% balance
-# and the synchronizer pairs stay as they were stitched after placement.
+# Scan chains ordered again along the built clock tree, ahead of hold repair
 
 set block [ord::get_db_block]
 set core_chains 15
@@ -101,8 +90,13 @@ dict for {register flop} $flop_named {
 }
 
 # Depth-first walk of a clock tree
-# Each node returns {arrival units}: the mean slow-corner arrival at its scan
-# flops and its leaves in chain order. Children go earliest first.
+# Chain neighbours on one leaf net meet hold at the fast corner unaided, while
+# a link between leaves pays the derates on every clock stage below their
+# common buffer. The walk keeps each chain within a leaf as long as it can and
+# takes the children of every buffer earliest clocked first, so that a chain
+# leaves each subtree at its latest leaf and enters the next at its earliest.
+# Each node returns {arrival leaves}: the mean slow-corner arrival at its scan
+# flops and its leaves in chain order.
 proc order_walk {net} {
   set children {}
   set own {}
@@ -130,16 +124,16 @@ proc order_walk {net} {
     }
     lappend children [list [expr {$total / [llength $own]}] [list $own]]
   }
-  set units {}
+  set leaves {}
   set total 0.0
   set count 0
   foreach child [lsort -real -increasing -index 0 $children] {
-    lappend units {*}[lindex $child 1]
+    lappend leaves {*}[lindex $child 1]
     set weight [llength [lindex $child 1]]
     set total [expr {$total + [lindex $child 0] * $weight}]
     incr count $weight
   }
-  list [expr {$count ? $total / $count : 0.0}] $units
+  list [expr {$count ? $total / $count : 0.0}] $leaves
 }
 
 # Flops of one leaf by nearest neighbour, from the end of the chain so far
