@@ -28,9 +28,10 @@ Check                      Holds                               Result, commit ``
                            valid                                                                   ``m_axis_tdata[3]`` driver cut: FAIL
 ``make check-size``        cells without buffers and ties      PASS, 59,573 (1.24 x 48,000)        a limits copy with a 50,000 ceiling
                            against the plan and ceiling
-``make check-gating``      every register group whose bits     FAIL, 93.7% (open item)             the netlist before ``81d7f34``: the
-                           hold on one shared enable behind a                                      scheduler's masks listed as a gated-group
-                           clock gate; per-bit flags listed                                        miss (256 of 256 bits on one select)
+``make check-gating``      every register group of four bits   PASS, 94.0% (``ff6f734``), none     the netlist of ``179af30``: six groups
+                           or more that holds on one net       undecided                           missed, exit 1 (runs/clock_gating.rst);
+                           behind a clock gate (the                                                before ``81d7f34``: the scheduler's masks
+                           specification's rule)                                                   as a gated-group miss
 ``make check-scan-exit``   the tables after a scan session:    PASS, 5 words overwritten and       the run with the reload left out
                            overwritten as ``scan_en`` falls,   all restored                        (``+no_reload``): ``FAIL scan exit:
                            whole again after the reload                                            step 4: 5 loaded words do not hold...``
@@ -50,7 +51,12 @@ Check                      Holds                               Result, commit ``
                            ``scan_in`` to ``scan_out``                                             scan_report: chain 7: ... reaches no
                                                                                                    scan input``
 ``checks/clock_tree.tcl``  insertion and skew per clock and    PASS on a scratch tree, 38.6 ps     the placed database before the tree:
-                           corner, within 10% of the period    skew on ``clk_core`` (slow)         13.4 ns of skew
+                           corner, within 10% of the period,   skew on ``clk_core`` (slow); on     13.4 ns of skew
+                           one corner a session                the routed layout of ``179af30``,
+                                                               68.3 ps (slow)
+``check-vt-utilization``   SLVT share of the routed layout's   PASS, 2.0% SLVT, 54.9% of the L     every third LVT cell swapped for SLVT:
+                           cells, utilization of the L with    (``179af30``)                       ``FAIL slvt_share`` at 34.5%; the die
+                           and without taps and fill                                               set to its bounding box: ``FAIL outline``
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
 =========================  ==================================  ==================================  =========================================
