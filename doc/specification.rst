@@ -557,7 +557,9 @@ so chains invert, and no chain ends on a synchronizer's first stage. Shift runs
 at 100 MHz on both clocks. The RTL has the scan ports with ``scan_out`` tied
 low, and the layout swaps each flip-flop for its scan twin after the
 floorplan and stitches the chains by location after a first global placement.
-The chain order is in the layout's scan report.
+Once the clock tree is built, the chains are ordered again along it, leaf net
+by leaf net, so that neighbours in a chain share a clock buffer and scan shift
+needs few hold buffers. The chain order is in the layout's scan report.
 
 Clock gating covers every register group of four bits or more that loads
 under one enable. The per-context current and next word registers, about 78
