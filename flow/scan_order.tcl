@@ -226,6 +226,15 @@ foreach port [lsort -real -index 1 $ports] item [lsort -real -index 0 $keyed] {
 # clk_pkt: one chain
 set chain_flops($pkt_chain) [concat {*}[order_clock $block clk_pkt]]
 
+# A flop that the walk did not reach would drop out of every chain.
+set ordered 0
+foreach index [array names chain_flops] {
+  incr ordered [llength $chain_flops($index)]
+}
+if {$ordered != [dict size $flop_named]} {
+  error "scan_order.tcl: the clock trees reach $ordered of [dict size $flop_named] scan flops"
+}
+
 # Stitching
 # Every SI and chain end moves to its new net. A repeater that loses all of
 # its loads on the way is removed.
