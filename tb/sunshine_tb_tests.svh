@@ -346,6 +346,66 @@
     ready_percent = 100;
     reconfigure_and_check(64);
     wait_idle(60000, "traffic after the reset storm");
+
+    step("Minimum core resets at every offset into a segment, each followed at once by a context command or a segment");
+    reset_edges_case();
+  endtask
+
+  // Core resets alone of the minimum length, asserted 0 to 15 clk_pkt cycles after the first beat of a
+  // segment is taken, while m_axis stalls at random. The packet waiting at the input is offered in the first
+  // cycle after the release: a configuration packet with the context commands, a data segment to a context
+  // that the reset left unconfigured, or a flow start.
+  task automatic reset_edges_case();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int flow;
+    ready_delay_low = 1000000;
+    ready_delay_high = -1;
+    ready_percent = 70;
+    for (int trial = 0; trial < 48; trial++) begin
+      flow = trial % 32;
+      reconfigure_and_check(8);
+      send(data_segment(flow, 1'b0, 64));
+      wait_idle(20000, "traffic before a minimum core reset");
+
+      packet = data_segment(flow, 1'b0, 120);
+      packet.delay[1] = 2;
+      send(packet);
+      while (!(have_packet && active_packet == packet && beat_index > 0)) begin
+        @(negedge clk_pkt);
+      end
+      wait_cycles(trial % 16);
+      input_hold = 1'b1;
+      case (trial % 3)
+        0: begin
+          commands.delete();
+          context_commands(commands, 0, 31);
+          send(config_packet(commands));
+        end
+        1: send(data_segment((flow + 1) % 32, 1'($urandom()), $urandom_range(24, 1)));
+        default: send(data_segment(flow, 1'b1, $urandom_range(24, 1)));
+      endcase
+      reset_core(4);
+      wait_idle(20000, "first access after a minimum core reset");
+    end
+    ready_percent = 100;
+    $display("reset edges: s_axis_tready rose %0d to %0d clk_pkt cycles after the releases", ready_delay_low,
+             ready_delay_high);
+    reconfigure_and_check(32);
+    wait_idle(20000, "traffic after the minimum core resets");
+  endtask
+
+  task automatic test_reset_edges();
+    bit [63:0] commands[$];
+    start_bench();
+    build_random_tables(30);
+    tables.random_group(3, 8, 8, 100, 1'b1);
+    tables.load_commands(commands);
+    context_commands(commands, 0, 31);
+    send(config_packet(commands));
+    traffic(64, 1, 40, 20);
+    wait_idle(60000, "first traffic");
+    reset_edges_case();
   endtask
 
   task automatic test_reset_pkt();
@@ -976,5 +1036,82 @@
     review_release_order();
     step("Late bad mask: beat 201 of a 2 KB segment, then a continuation");
     review_late_mask();
+    step("Fair share: the oldest flow walks in turn while 30 flows ask for one-byte words");
+    fair_share_case();
     $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
+  endtask
+
+  // Segment of one-byte beats after some full beats, none of its bytes of the given class
+  function automatic sunshine_tb_packet byte_beats(int flow, int full_beats, int single_beats, int avoid_class);
+    sunshine_tb_packet packet = new();
+    bit [63:0] word;
+    int class_index;
+    packet.tid = 6'(flow);
+    packet.user = 2'b00;
+    packet.label = "one-byte beats";
+    for (int beat = 0; beat < full_beats + single_beats; beat++) begin
+      word = {$urandom(), $urandom()};
+      for (int lane = 0; lane < 8; lane++) begin
+        do begin
+          class_index = $urandom_range(LAYER_CLASSES - 1);
+        end while (class_index == avoid_class);
+        word[8*lane +: 8] = class_byte(class_index);
+      end
+      packet.add_beat(word, (beat < full_beats) ? 8'hFF : 8'h01);
+    end
+    return packet;
+  endfunction
+
+  // Flow 31 accepts every byte and sends the oldest segment, so its match records leave as it walks. Flows
+  // 0 to 29 follow, each with full beats and then one-byte beats. Their numbers of full beats fall with their
+  // arrival, so that all of them reach their one-byte beats together and ask for more words than the read
+  // port can give. Flow 31 reaches its own one-byte beats at that time and must still get its turn.
+  localparam int FAIR_FLOWS = 30;
+  localparam int FAIR_FULL = 8;
+  localparam int FAIR_SINGLE = 40;
+  localparam int FAIR_LOW_SINGLE = 12;
+  localparam real FAIR_GAP_LIMIT = 48.0;
+
+  task automatic fair_share_case();
+    bit [63:0] commands[$];
+    real gap_cycles;
+    int beats_before;
+    int full_beats;
+    commands.push_back(layer_context(31, LAYER_ALL, 7));
+    for (int flow = 0; flow < FAIR_FLOWS; flow++) begin
+      commands.push_back(layer_context(flow, LAYER_BUSY, flow % 7));
+    end
+    send(config_packet(commands));
+    wait_idle(20000, "contexts for the fair share");
+
+    watch_flow = 31;
+    watch_records = 0;
+    watch_gap = 0.0;
+    send(byte_beats(31, FAIR_FULL, FAIR_SINGLE, -1));
+    beats_before = FAIR_FULL + FAIR_SINGLE;
+    // A full word takes 56 core cycles to walk, and a beat arrives every 9/8 core cycles
+    for (int flow = 0; flow < FAIR_FLOWS; flow++) begin
+      full_beats = (56 * FAIR_FULL - beats_before * 9 / 8) / 56;
+      full_beats = (full_beats < 1) ? 1 : full_beats;
+      send(byte_beats(flow, full_beats, FAIR_LOW_SINGLE, 3));
+      beats_before += full_beats + FAIR_LOW_SINGLE;
+    end
+    wait_idle(40000, "fair share");
+    watch_flow = -1;
+    gap_cycles = core_cycles(0.0, watch_gap);
+    $display("fair share: %0d records of flow 31, longest gap %0.1f core cycles", watch_records, gap_cycles);
+    if (watch_records != 8 * FAIR_FULL + FAIR_SINGLE) begin
+      fail($sformatf("flow 31 gave %0d match records, not %0d", watch_records, 8 * FAIR_FULL + FAIR_SINGLE));
+    end
+    if (gap_cycles > FAIR_GAP_LIMIT) begin
+      fail($sformatf("flow 31 waited %0.1f core cycles between two bytes while other flows walked", gap_cycles));
+    end
+  endtask
+
+  task automatic test_fair_share();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+    fair_share_case();
   endtask
