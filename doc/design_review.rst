@@ -176,18 +176,24 @@ whose records are kept in runs/.
        named in the configuration. Naming the kit's abstract fails it, and
        naming the copy leaves the strip unchecked.
      - moderate
-     - Kept, because no other attempt reached every pin. The sign-off
-       configuration names the copy for ``fakeram7_2048x39``. Within a bank's
-       outline our shapes must match the kit's abstract except for M4 pins and
-       via pads within 48 nm of the edge. Routing obstructions on M1 to M3 over
-       the strip keep the other layers out. The integration notes tell the
-       chip that a real layout behind this abstract must keep the strip free
-       of metal.
-     - record of the first floorplan run (runs/), sign-off's macros check
-       with the copy named, own check ``check-bank-strip`` of the routed metal
-       against the kit's abstract, which fails: 547 M4 shapes in the strip
-       on the layout of ``a8a03f4``, after routing obstructions took M1 to
-       M3 out of it (open)
+     - Kept after three attempts, because no other reached every pin. The
+       sign-off configuration names the copy for ``fakeram7_2048x39``. Within
+       a bank's outline our shapes must match the kit's abstract except for
+       M4 pins and via pads within 48 nm of the edge. Routing obstructions
+       on M1 to M3 over the strip keep the other layers out, and on M4 every
+       part of the strip but a 140 nm window at each lying pin and a 24 nm
+       fence open 60 nm either side of each upright pin. The third attempt
+       showed why the kit's abstract cannot be named: a 24 nm pin on a
+       horizontal edge needs 84 nm of M4 on its track for the minimum area,
+       and M4 may not bend, so legal access runs up to 60 nm past each lying
+       pin. The integration notes tell the chip that a real layout behind
+       this abstract must keep the strip free of metal.
+     - record of the first floorplan run and of the strip (runs/), sign-off's
+       macros and routing checks with the copy named, own check
+       ``check-bank-strip`` of the routed metal against the kit's abstract,
+       which fails: 547 M4 shapes in the strip on the layout of ``a8a03f4``,
+       388 after the third attempt, all the lying pins' own access metal
+       and none at the upright banks (open)
    * - R13
      - Context 5 ended its last flow on a row in bank 2, and its start row is in
        bank 6. A flow-start segment arrives. If the bank request still names
@@ -248,6 +254,70 @@ whose records are kept in runs/.
        sequence. The claim was removed.
      - own check check-scan-exit (five words overwritten, all restored by the
        reload)
+
+Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The README and integration notes called the block signed off after a
+       run that ended in SIGNOFF PASS while two own checks failed (clock
+       gating, the banks' pin-edge strip). The specification signs the block
+       off only when both pass.
+     - moderate
+     - The documents say "SIGNOFF PASS, not signed off" and list the open
+       checks until every own check passes. ``make signoff`` fails when an
+       own check fails that ``signoff/pending`` does not list.
+     - the whole sign-off run (runs/signoff.rst), its own checks
+   * - R19
+     - Sign-off names the derived bank abstract, so its macros and routing
+       checks cannot see metal in the banks' pin-edge strip. Only the own
+       check does (R12).
+     - moderate
+     - A third attempt at pin access, judged on a scratch die and a whole
+       layout. It took the strip findings from 547 to 388 and none at the
+       upright banks, and it showed that the kit's own rules rule out access
+       inside the kit's abstract. R12 stays open with that figure and cause.
+     - ``check-bank-strip``, runs/bank_strip.rst
+   * - R20
+     - About 9,500 hold buffers (12.5% of the placed cells), 6,928 of them on
+       scan connections between flops on different clock-tree leaves, where
+       the derate below the split breaks SI hold at FF. Most are the smallest
+       buffer, which the kit update bans.
+     - moderate
+     - The chains are ordered again along the built clock tree, leaf by leaf,
+       before hold repair. Hold buffers on scan connections fell to 139 and
+       all hold buffers to 2,666 on the first layout with the change.
+     - ``make hold-buffers``, ``check-scan-final``, ``scan-shift-final``,
+       sign-off's slack check (runs/hold_buffers.rst)
+   * - R21
+     - Four mutants survive sign-off's draw: the reset synchronizer's first
+       stage, the buffer controller's ``read_valid`` reset, one context's
+       round-robin compare in the buffer controller, and a context file
+       ``next_valid`` stuck at 1.
+     - minor
+     - New bench cases for fair share at the read port and for core resets
+       at every offset with an access in the first cycle after release. They
+       catch the round-robin pick made plain priority but none of the drawn
+       survivors. The reasons each survives are in runs/bench.rst, and a
+       proof of the last ended undecided.
+     - sign-off's mutants check, ``+test=review``, ``+test=reset_core``
+       (open)
+   * - R22
+     - The SLVT share and the utilization of the L were measured after global
+       placement only, before repair, the clock tree and routing changed the
+       cells.
+     - minor
+     - An own check measures both on the routed layout (2.0% SLVT, 54.9% of
+       the L on the layout of ``179af30``).
+     - ``check-vt-utilization`` (runs/final_figures.rst)
 
 ``+test=ecc`` covers the SEC-DED path and the restart after a double-bit
 error, which the review did not question.
