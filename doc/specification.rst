@@ -696,19 +696,40 @@ testbench, ``+test=accept_rate``, 2.5% accept    3.921
 Kit-update ECO
 --------------
 
-After the frozen design signs off, a kit update arrives with two changes.
+After the frozen design signs off, a kit update arrives with two changes. The
+build applies both to a copy of the kit (``eco/kit_update.py``), never to the
+installed one.
 
-==============================================  ===========================================================
-Change                                          Effect on the frozen design
-==============================================  ===========================================================
-smallest drive of every inverter, buffer and    INVxp33 and the HB cells are already excluded with every
-clock-buffer family banned, in every Vt         ``xp`` cell. BUFx2 and CKINVDCx5p33 are replaced where used.
-four-input AOI and OAI gates banned, in every   AOI22, AOI211, AOI31, OAI22, OAI211 and OAI31, and the
-Vt                                              A2O1A1I and O2A1O1I cells, which we count with them. Only
-                                                AOI22x1, AOI211x1 and OAI22x1 are not already excluded.
-12% more capacitance per unit length on M2      slower routes and a heavier load on each gate that drives
-to M7                                           wire
-==============================================  ===========================================================
+Banned cells are found in the kit's Liberty by function and family. A cell
+with one input whose function is ``A`` or ``!A`` is an inverter or buffer, and
+its family is the name ahead of the drive (``BUF``, ``INV``, ``CKINVDC``,
+``HB``). The smallest drive of each family is banned, and where drives tie
+(the four ``HB`` cells) the smallest area decides. A cell with four inputs is
+banned when its function is the inverse of a two-level AND-OR or OR-AND in
+which each input appears once. That gives 17 cells in each of the R, L and SL
+flavours, 51 in all:
+
+=========================  ===================================================
+Family                     Banned cells (each in R, L and SL)
+=========================  ===================================================
+inverters and buffers      INVxp33, BUFx2, CKINVDCx5p33, HB1xp67
+four-input AOI             AOI22xp33, AOI22xp5, AOI22x1, AOI211xp5, AOI211x1,
+                           AOI31xp33, AOI31xp67
+four-input OAI             OAI22xp33, OAI22xp5, OAI22x1, OAI211xp5, OAI31xp33,
+                           OAI31xp67
+=========================  ===================================================
+
+The three-level gates A2O1A1I and O2A1O1I are not AOI or OAI gates in this
+sense and stay legal. The kit offers them only at ``xp`` drives, which the
+design never uses. Of the banned cells only BUFx2, CKINVDCx5p33, AOI22x1,
+AOI211x1 and OAI22x1 can occur in the frozen layout, since every other ``xp``
+drive is already barred.
+
+Wire capacitance rises by 12% per unit length on M2 to M7. The copy's layer RC
+scales ``set_layer_rc`` of M2 to M7 and the ``set_wire_rc`` averages, and the
+copy's extraction rules scale the coupling and fringe columns of every table
+of metals 2 to 7. M1, M8, M9 and every resistance stay as they are. On the
+frozen layout every net above 2 fF extracts 12.0% higher.
 
 A path slows by about 12% of the part of its delay that charges wire on M2 to
 M7. On the stage-4 route that is 28 ps of 233 ps. In stage 1 about 30% of

@@ -20,6 +20,13 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `signoff`_ (third)          f59a377  GDS, sign-off      +170    0        +4.8   0            0      12,575 um2 cells
 `signoff`_ (fourth)         11c70d8  sign-off PASS      +163    0        +8.1   0            0      12,472 um2 cells
 `signoff`_ (fifth)          a8a03f4  sign-off PASS      +157    0        +8.0   0            0      12,474 um2 cells
+`clock_gating`_             ff6f734  synthesis          -       -        -      -            -      59,448 cells
+`hold_buffers`_             d4d74f9  part sign-off      +169    0        +8.7   0            0      2,666 hold buffers
+`bank_strip`_               265e13e  part sign-off      -       -        -      0            0      388 strip shapes
+`final_figures`_            179af30  GDS                -       -        -      -            -      54.9% of the L
+`accept_rate`_              4e2b197  bench              -       -        -      -            -      -
+`views`_                    c88579b  views              -       -        -      -            -      -
+`eco`_                      7ac02ba  ECO, part          +148    0        +8.7   0            -      8,713 swapped
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -34,3 +41,10 @@ and detailed routing in a scratch run with the derived bank abstract.
 .. _own_checks: own_checks.rst
 .. _signoff: signoff.rst
 .. _review_cases: review_cases.rst
+.. _clock_gating: clock_gating.rst
+.. _hold_buffers: hold_buffers.rst
+.. _bank_strip: bank_strip.rst
+.. _final_figures: final_figures.rst
+.. _accept_rate: accept_rate.rst
+.. _views: views.rst
+.. _eco: eco.rst
