@@ -7,7 +7,8 @@ import re
 import sys
 import tomllib
 
-PLANNED = 48000
+# Planned after the first synthesis, at CONTEXTS = 32
+PLANNED = 60000
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
