@@ -162,18 +162,19 @@ Port timing
 The stream ports are timed on ``clk_pkt``. A budget counts from the mean
 arrival of the clock at the slice's registers, not from the clock pin, so the
 chip must balance its own stream registers with the slice's insertion delay.
-On the frozen database the mean arrival, counted from an ideal edge at the
-clock pin, is as follows (``make views-check``, run record "Hand-off views of
-both databases"). Extracted with the updated kit's rules, the same layout
-arrives about 9 ps later on ``clk_core`` and 4 ps later on ``clk_pkt`` at SS.
-The ECO database's own figures come from its views.
+The mean arrival, counted from an ideal edge at the clock pin, is as follows
+for both databases (``make views-check`` in the whole sign-off run of commit
+``909bccf``). The ECO database arrives later because its wires carry 12% more
+capacitance.
 
-==============  ========  ========  ========
-Clock           SS        TT        FF
-==============  ========  ========  ========
-``clk_core``    294.1 ps  221.1 ps  179.7 ps
-``clk_pkt``     145.9 ps  109.7 ps  88.8 ps
-==============  ========  ========  ========
+==============  ========  ========  ========  ========  ========  ========
+Clock           Frozen                        ECO
+--------------  ----------------------------  ----------------------------
+\               SS        TT        FF        SS        TT        FF
+==============  ========  ========  ========  ========  ========  ========
+``clk_core``    305.4 ps  227.2 ps  183.1 ps  313.6 ps  233.1 ps  187.7 ps
+``clk_pkt``     150.4 ps  112.7 ps  91.1 ps   153.8 ps  115.2 ps  93.1 ps
+==============  ========  ========  ========  ========  ========  ========
 
 =============================================  ============  =======  =======
 Ports                                          Budget        Max      Min

@@ -126,3 +126,35 @@ folder and not kept:
 Not checked: the utilization has no bar of its own after placement, and the
 script fails only when the L or its areas cannot be formed, or when fill would
 take more than the whole L.
+
+The frozen layout
+-----------------
+
+The whole sign-off run of ``909bccf`` (``make signoff`` from a clean clone)
+ran both checks on the frozen layout, which has the clock gates of
+``ff6f734``, the chains ordered along the clock tree and the banks' access
+windows. The SLVT share rose with repair on the new layout but stays far under
+the cap.
+
+==========================================  =============  =============
+Figure                                      ``179af30``    ``909bccf``
+==========================================  =============  =============
+SLVT share of the design's cells            2.0%           4.7% (3,260 of 69,205)
+SLVT share by area                          1.2%           2.4%
+utilization of the L, cells and macros      54.9%          54.3%
+the same with taps                          55.3%          54.6%
+the same with fill and decap                91.2%          91.2%
+==========================================  =============  =============
+
+==========  ======  ================================  =========  ========
+Clock       Corner  Insertion min / mean / max (ps)   Skew (ps)  Limit
+==========  ======  ================================  =========  ========
+clk_core    SS      291.0 / 333.1 / 374.5             83.5       111.1
+clk_pkt     SS      166.9 / 183.3 / 190.6             23.7       125.0
+clk_core    FF      178.0 / 202.5 / 224.6             46.5       111.1
+clk_pkt     FF      97.8 / 107.0 / 111.6              13.8       125.0
+==========  ======  ================================  =========  ========
+
+The memories' clock pins reach within 96.7 ps of the registers on
+``clk_core`` at SS. The tree's skew on ``clk_core`` grew from 68.3 to 83.5 ps
+at SS, and we have not traced why. Every row passes.

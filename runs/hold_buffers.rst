@@ -5,17 +5,19 @@ The routed layout of main (commit ``179af30``, whose layout is that of
 ``a8a03f4``) carried 9,468 hold buffers, 12.5% of its placed cells, and 7,242
 of them were BUFx2, the smallest buffer, which the coming kit update bars.
 Almost three quarters sat on scan connections. We traced them to the clock
-tree, ordered the chains along it, and the count fell to 2,666, with 139 on
-scan connections.
+tree and ordered the chains along it. On the frozen layout (commit
+``909bccf``) the count is 2,937, with 165 on scan connections, and hold at the
+fast corner is +8.1 ps in both modes.
 
-Runs: ``checks/hold_buffers.tcl`` (``make hold-buffers``) on the main
-build's ``6_final.odb``, read only, for the figures before. Whole layouts in a
-worktree, ``make gds`` at four threads, then ``make check-scan-final
-scan-shift-final check-clock-tree-final`` and ``signoff run
-signoff/sunshine_dfa.toml --only slack,electrical,clocks``. The final run used
-the flow of commit ``d4d74f9``, and ``86190e5`` after it changed only comments
-and a variable's name. The variants in the last table are scratch runs of the
-tree and global-route stages from one placed database.
+Runs: ``checks/hold_buffers.tcl`` (``make hold-buffers``) on the main build's
+``6_final.odb``, read only, for the figures before. Five whole layouts in a
+worktree, ``make gds`` at four threads, each followed by ``make
+check-scan-final scan-shift-final check-clock-tree-final`` and ``signoff run
+signoff/sunshine_dfa.toml --only slack,electrical,clocks``. Runs 1 to 3 are on
+the RTL of ``179af30``. Runs 4 and 5 are after main was merged in
+(``e9be4b6``), with the clock gates of ``ff6f734``, and run 5 is the flow of
+``5d19653``. The scratch runs in the tables below repeat the tree and
+global-route stages from one placed database.
 
 Counting
 --------
@@ -30,7 +32,7 @@ the first class that fits:
 Class               The hold buffer
 ==================  ===========================================================
 reset               is driven from a reset port or from ``core_rst``,
-                    ``pkt_rst`` or ``pkt_link_rst`` of the reset controller
+                    ``pkt_rs t`` or ``pkt_link_rst`` of the reset controller
 crossing            is driven by a synchronizer's first stage or drives its D
 scan                drives the SI pin of a scan flop
 functional          everything else, split by whether it drives a memory pin
@@ -52,17 +54,17 @@ Neighbours in a chain that share a leaf net of the clock tree need no help.
 Neighbours on different leaves pay for the derates on every clock stage below
 their common buffer. In the main build's final layout:
 
-=================================  =======  ============  ==================
+=================================  =======  ============  ===================
 Chain links                        Links    Hold buffers  Links with a buffer
-=================================  =======  ============  ==================
+=================================  =======  ============  ===================
 both flops on one leaf net         7,361    0             0
 flops on two leaf nets             10,342   6,868         5,635
-=================================  =======  ============  ==================
+=================================  =======  ============  ===================
 
 The links on one leaf meet hold at the fast corner by 13 to 17 ps unaided. The
 arc that fails is SDFHx1's SI ``hold_rising`` at the fast corner (FF), in the
 flow's constraints, which leave ``scan_en`` free so that one run covers both
-modes. SI's own hold time is small, 5 to 6 ps on these paths and much like D's,
+modes. SI's own hold time is small, 5 to 7 ps on these paths and much like D's,
 and the skew between the leaves is small too: the 10th to 90th percentile of
 the capture arrival minus the launch arrival is -5.2 to +5.3 ps at FF. What
 breaks the paths is the 5% derate on the clock path below the split, late on
@@ -96,21 +98,51 @@ matched to the port pairs from west to east by mean x, and the ``clk_pkt``
 list stays chain 15. A synchronizer's second stage follows its first stage,
 as in the stitch after placement, so no chain ends on a first stage. Each SI
 and chain end is reconnected, a held port buffer is released for the move,
-and a repeater left without loads is removed (five in every run).
+and a repeater left without loads is removed. The script stops when the walk
+misses a scan flop (seen with the clock gates left out of the walk: 1,109 of
+17,719 reached).
 
 The stitch after global placement is unchanged, so the placed database, its
 chain report and ``make check-scan`` stay as they were. The final chain
 report is traced from the layout as before.
 
-After the change, 15,325 of the 17,703 links share a leaf net, and the other
-2,378 carry 134 hold buffers.
+Two repair margins changed with it. Setup repair now works on paths under
+80 ps (``SETUP_SLACK_MARGIN``, 10 before): with 10 ps, run 1 lost setup, as
+its sizing pass after global route was taken back where main's had been kept,
+and scratch runs from one placed database ended at +71 to +110 ps there. With
+80 ps they ended at +133 to +153 ps. Run 5 tried a hold margin of 12 ps
+(``HOLD_SLACK_MARGIN``, 10 in the frozen design): in run 4 a scan link between two clock
+gates on one leaf buffer (``u_reorder.slot_next_segment[14][5]`` to
+``[13][5]``) ended at +6.1 ps in sign-off, about 4 ps below what the flow had
+estimated. Hold buffers that repair sets just at its margin meet this gap
+everywhere, and the ordered chains leave many more links unbuffered near it.
 
-Setup repair now works on paths under 80 ps (``SETUP_SLACK_MARGIN``, 10
-before). With 10 ps the first whole run lost setup: global route ended at
-+65 ps against +131 ps on main, and sign-off at +88.9 ps. Its sizing pass after
-global route was taken back there and kept on main, and scratch runs from one
-placed database ended anywhere from +71 to +110 ps. With 80 ps they ended at
-+133 to +153 ps.
+The frozen layout
+-----------------
+
+The frozen design keeps the 10 ps hold margin of run 4. Its layout, built by
+``make signoff`` from a clean clone of ``909bccf`` (the bank access of
+``265e13e`` included), meets the +8 ps aim at the fast corner without the
+12 ps of run 5:
+
+=========================  ==============  ==============  ==============
+Class                      Main            Frozen          Run 5
+=========================  ==============  ==============  ==============
+scan                       6,928           165             583
+crossing                   11              3               5
+reset                      0               0               0
+functional, registers      1,766           2,176           2,239
+functional, memories       763             593             568
+all                        9,468           2,937           3,395
+of them BUFx2              7,242           2,046           2,417
+share of placed cells      12.5% (75,701)  4.2% (69,205)   4.9% (69,700)
+hold at FF, both modes     +8.0 ps         +8.1 ps         +9.8 ps
+=========================  ==============  ==============  ==============
+
+The frozen figures come from ``make hold-buffers`` on that layout and from
+sign-off's slack check in the run that renewed the record. Run 5 is kept
+below as the measured cost of a larger margin. It was not taken, because the
+frozen layout met the aim with a quarter of its scan buffers.
 
 Results
 -------
@@ -118,50 +150,62 @@ Results
 Hold buffers of the final layout by class:
 
 =========================  ==============  ==============
-Class                      Before          After
+Class                      Main            Run 5
 =========================  ==============  ==============
-scan                       6,928           139
-crossing                   11              13
+scan                       6,928           583
+crossing                   11              5
 reset                      0               0
-functional, registers      1,766           1,785
-functional, memories       763             729
-all                        9,468           2,666
-of them BUFx2              7,242           1,959
-share of placed cells      12.5% (75,701)  3.9% (69,000)
+functional, registers      1,766           2,239
+functional, memories       763             568
+all                        9,468           3,395
+of them BUFx2              7,242           2,417
+share of placed cells      12.5% (75,701)  4.9% (69,700)
 =========================  ==============  ==============
 
-The same count at the tree stage went from 6,723 (5,551 scan) to 1,322 (101
-scan). Before repair there, 787 endpoints failed hold instead of 5,746, the
-worst by 54.2 ps at an SI.
+In run 5, 15,205 of the 17,703 links share a leaf net and carry no hold
+buffer, and 566 of the other 2,498 carry one each. The functional registers
+gained about 470 hold buffers. Most of them came with the merged RTL and its
+new clock gates: run 4, still at the 10 ps margin, had 2,177 there against
+1,785 in run 3.
 
-Sign-off, worst of both modes:
+Whole runs:
 
-=======================  ==========  ============  ============
-Figure                   Main        First run     Final run
-=======================  ==========  ============  ============
-setup, SS                +157.0 ps   +88.9 ps      +169.1 ps
-hold, FF                 +8.0 ps     +9.5 ps       +8.7 ps
-hold, TT                 -           +16.4 ps      +15.5 ps
-hold, SS                 -           +28.6 ps      +27.2 ps
-=======================  ==========  ============  ============
+=====  ========  ============  ======  ======  ================  ==========  ==========
+Run    RTL       Order         Setup   Hold    Hold buffers      Setup, SS   Hold, FF
+                               margin  margin  (scan)
+=====  ========  ============  ======  ======  ================  ==========  ==========
+main   179af30   location      10      10      9,468 (6,928)     +157.0 ps   +8.0 ps
+1      179af30   latest first  10      10      2,584 (190)       +88.9 ps    +9.5 ps
+2      179af30   latest first  80      10      2,626 (184)       not run     not run
+3      179af30   tree          80      10      2,666 (139)       +169.1 ps   +8.7 ps
+4      e9be4b6   tree          80      10      2,935 (165)       +139.7 ps   +6.1 ps
+5      5d19653   tree          80      12      3,395 (583)       +133.7 ps   +9.8 ps
+=====  ========  ============  ======  ======  ================  ==========  ==========
 
-The worst hold of the final run is a scan link between two clock gates on one
-leaf buffer (``u_release_fifo.memory[7][19]`` to ``memory[1][19]``), which the
-flow's estimate put above its 10 ps. The worst setup path moved from the
-context offset counter to the record queue's room count. ``check-scan-final``,
-``scan-shift-final`` and ``check-clock-tree-final`` pass (15 chains of 1,132 to
-1,133 flops and 738 on ``clk_pkt``, every chain shifts, clock skew 35.0 ps at
-FF), and the router ended with 0 violations.
+"Tree" is the final order, earliest clocked child first. Slacks are sign-off's,
+worst of both modes. In run 5 the worst hold at TT is +16.3 ps and at SS
++24.0 ps, the worst hold at FF is a scan link in the reorder unit
+(``list_front_segment[18][5]`` to ``[12][0]``), and the worst setup path runs
+from a context's ``pos`` to the scheduler's pick (+133.7 ps), against the
+context offset counter on main (+157.0 ps). Setup moved by tens of ps between
+runs that differed in little but the repair's choices, and we have no run of
+the merged RTL without the new order to compare with. ``electrical``,
+``slack`` and ``clocks`` passed in runs 3 to 5. ``check-scan-final``,
+``scan-shift-final`` and ``check-clock-tree-final`` passed in runs 1, 3, 4 and
+5 (15 chains of 1,132 to 1,133 flops and 738 on ``clk_pkt``, every chain
+shifts, ``clk_core`` skew 86.1 ps at SS and 48.3 ps at FF in run 5 against the
+bar of 111.1 ps). The router ended every run with 0 violations.
 
 Attempts
 --------
 
-Scratch runs of the tree and global-route stages from one placed database:
+Scratch runs of the tree and global-route stages from the placed database of
+main's layout:
 
 ======================================  ==================  ==================  =========
 Order and setup margin                  Tree stage (scan)   Global route        Setup at
-                                                            (scan)              global
-                                                                                route
+                                                             (scan)              global
+                                                                                 route
 ======================================  ==================  ==================  =========
 by location (main)                      6,723 (5,551)       9,468 (6,928)       +131
 tree, latest clocked child first, 10    1,370 (101)         2,641 (186)         +71
@@ -173,22 +217,42 @@ tree, earliest first, 80                1,381 (96)          2,619 (159)         
 
 Taking the later-clocked child first, so that links between siblings launch
 late and capture early, gained nothing. Sibling leaves lie within about 2.5 ps
-of each other, and the order reversed the far more costly links between
-subtrees. The first whole run used it (190 scan buffers), a second whole run
-with the 80 ps margin still did (184, setup +153 ps at global route), and the
-final run takes the earliest child first (139). The first try of the script
-stopped because a held port buffer's pin cannot be moved while it is held.
+of each other, and that order turns round the more costly links between
+subtrees. Runs 1 and 2 used it (190 and 184 scan buffers), and run 3 takes the
+earliest child first (139).
+
+Hold margins, in scratch runs from the placed database of run 4:
+
+=========================================  ================
+Hold margin                                After global
+                                            route (scan)
+=========================================  ================
+10 ps                                      3,582 (114)
+11 ps                                      3,774 (295)
+12 ps                                      4,035 (542)
+13 ps                                      4,392 (872)
+10 ps, and 4 ps more hold uncertainty on   4,771 (1,166)
+the capture flops of links between leaves
+=========================================  ================
+
+The last row put the extra margin only where the gap was seen, but a clock
+pin's uncertainty also pads every functional path into that flop, and it cost
+the most. 13 ps reaches the links that share a leaf. Run 4 itself ended with
+2,935 buffers where its scratch repeat had 3,582, so a count from one run is
+good to about a fifth. The first try of the script stopped because a held
+port buffer's pin cannot be moved while it is held.
 
 What it costs and what was not run
 ----------------------------------
 
 Chains now start and end wherever the tree puts them. The wire from a scan
-port to its chain end is 25 to 395 um (8 to 244 um before), and mean link
-length rose from 1.9 to 3.8 um. Shift timing passes in sign-off's shift mode.
+port to its chain end is 27 to 380 um in run 5 (8 to 244 um on main), and the
+mean link grew from 1.9 to 4.0 um. Shift timing passes in sign-off's shift
+mode.
 
 Only ``slack``, ``electrical`` and ``clocks`` of sign-off were run, not DRC,
-LVS, the drop, equivalence or the gate-level benches. The first run's
-``clocks`` check did not finish, because its output folder was moved while it
-ran. The 2,514 functional hold buffers were not looked at, and 1,959 hold
-buffers are still BUFx2. The slacks rest on the memories' typical-only timing
-views and are estimates.
+LVS, the drop, equivalence or the gate-level benches. Run 1's ``clocks`` check
+did not finish, because its output folder was moved while it ran, and run 2
+was not signed off. The 2,807 functional hold buffers were not looked
+at, and 2,417 hold buffers are still BUFx2. The slacks rest on the memories'
+typical-only timing views and are estimates.
