@@ -168,7 +168,7 @@ Runs: the mutants draw (``signoff run signoff/sunshine_dfa.toml --only
 design,bench,mutants -j 3 --out build/signoff_mutants2``) on ``6b01a8a``, the
 new case on the RTL and on a copy of the RTL under ``build/`` with only the
 compare for context 1 stuck at 0, and ``python3 checks/next_valid/run.py --out
-build/proofs/next_valid`` on ``7dd0b60``. The draw ran with three jobs beside
+build/proofs/next_valid`` on ``a512583``. The draw ran with three jobs beside
 the proof, on a machine loaded by other jobs (bench 198 s, mutants 804 s).
 
 Mutant 27 lets flow 0 go ahead of flow 1 whenever the turn starts a new round,
@@ -212,17 +212,24 @@ reset. The inputs are constrained by these guarantees of the walker:
 - a lane writes back only a context that is in flight, since the lanes'
   valid bits and the in-flight bits share the core reset.
 
-These guarantees are read from the scheduler's and the lanes' RTL. The check
-does not prove them, and the bench cannot see them at the ports.
+The same check proves the last three on the whole walker, with the RAM
+outputs left free and the mask registers' clock gate in the scheduler also
+turned into an enable, by induction (depth 1) in Yices. The induction needs two
+more facts, which it proves as well: every step in a lane carries a context
+that is in flight, and no two steps carry the same context.
 
-The proof passed in 8.6 s, together with a cover trace (step 5) that shows
-the constrained inputs still reach the mutated term, a word that ends with no
-next word waiting. As the check's bad input, ``--fault idle`` sticks
-``next_valid`` at 1 in ``move_on_idle`` instead, and the check fails with a
-counterexample at step 3. A first form that compared the registers of all 32
-contexts did not finish. Its induction in Yices had no answer after 26 minutes
-and its PDR run none after 4 minutes, and both were stopped. The draw does not
-count the proof, so mutant 100 still stands there as a survivor.
+The check passed in 65 s. The equivalence took under 10 s, with a cover trace
+(step 5) that shows the constrained inputs still reach the mutated term, a
+word that ends with no next word waiting. It was seen to fail on two bad
+inputs. With ``--fault idle``, which sticks ``next_valid`` at 1 in
+``move_on_idle`` instead, the equivalence fails with a counterexample at step
+3. With ``--fault lane-reset``, which drops the reset of a lane's stage-3 valid
+bit, the walker's guarantees fail with a counterexample at step 1 (at depth 3).
+
+A first form that compared the registers of all 32 contexts did not finish.
+Its induction in Yices had no answer after 26 minutes and its PDR run none
+after 4 minutes, and both were stopped. The draw does not count our proof, so
+mutant 100 still stands there as a survivor.
 
 ===================================  ===========================  ===========================
 Mutants draw                         with the reset and fair-     with the wrap case
