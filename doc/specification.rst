@@ -672,8 +672,9 @@ start-row copies, 64-entry segment table                  3.46
 start-row copies, 64-slot byte buffer                     3.40
 ========================================================  ===========
 
-The model keeps 3.5 bytes a cycle up to 2.66% of walked bytes accepting. We
-state the figure as 2.5%. With 32 flows of one rule group in round-robin order,
+The model keeps 3.5 bytes a cycle up to 2.38% to 2.84% of walked bytes
+accepting, depending on the seed (2.66% with seed 1). We state the figure as
+2.5%. With 32 flows of one rule group in round-robin order,
 segments of 8 to 64 bytes and random payload, the slice sustains at least 3.5
 bytes a core cycle while at most 2.5% of walked bytes accept. Above that, the
 records of younger segments fill the match buffer while the oldest segment is
@@ -690,9 +691,17 @@ on its reserved entry and slot. The rate recovers when the storm ends.
 Measured on the RTL                              Bytes/cycle
 ===============================================  ==================
 testbench, ``+test=workload``                    3.804
-testbench, ``+test=accept_rate``, 2.5% accept    3.921
+testbench, ``+test=accept_rate``, 2.51% accept   3.921 (sign-off's seed)
+the same over 200 seeds, 2.35% to 2.77% accept   3.376 to 3.943, mean 3.770
 ===============================================  ==================
 
+The accept-rate run draws its accepting bytes at random, and its rate depends
+on the seed. Every one of the 55 seeds that came out at or below 2.5%
+accepting held 3.5 bytes a cycle (the lowest 3.514), and the 7 seeds below
+3.5 accepted 2.51% to 2.70%. In each slow seed one flow draws a run of long
+segments and holds the head of the segment table, its younger records fill
+the match buffer, and the other lanes replay (run record "Spread of the
+accept-rate run over seeds").
 Kit-update ECO
 --------------
 
@@ -737,8 +746,9 @@ the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
 also load their drivers more. We therefore close the frozen design with at
 least 40 ps of setup slack at the slow corner.
 
-The ECO keeps the frozen design's RTL and scripts as they are, and the build
-still makes the frozen database. It then works as follows:
+The frozen database is the one that ``make`` builds from commit ``909bccf``,
+whose RTL and layout scripts the ECO keeps as they are. The build still makes
+the frozen database, and the ECO then works as follows:
 
 1. A build script applies both changes to a copy of the installed kit. The
    banned cells join the do-not-use list, and the capacitance of M2 to M7 is
