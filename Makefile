@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -171,6 +171,11 @@ check-release-order:
 check-pick-order:
 	python3 checks/pick_order/run.py --out $(BUILD)/pick_order/rtl --simulator '$(SIM_NETLIST) sunshine_pick_order_tb'
 
+# Own check: the context-file mutant that sign-off's draw leaves alive, proved equivalent under the walker's
+# guarantees, which the same run proves
+check-next-valid:
+	python3 checks/next_valid/run.py --out $(BUILD)/next_valid
+
 # Own check: scan shift through every chain of the stitched netlist
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST := $(NETLIST_DIR)/$(PLACED).v
@@ -236,8 +241,8 @@ accept-rate-seeds:
 # both layouts, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-scan-final check-clock-tree-final check-vt-utilization check-bank-strip scan-shift-final \
-  views-check
+  check-pick-order check-next-valid check-scan-final check-clock-tree-final check-vt-utilization check-bank-strip \
+  scan-shift-final views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
