@@ -192,8 +192,8 @@ whose records are kept in runs/.
        macros and routing checks with the copy named, own check
        ``check-bank-strip`` of the routed metal against the kit's abstract,
        which fails: 547 M4 shapes in the strip on the layout of ``a8a03f4``,
-       388 after the third attempt, all the lying pins' own access metal
-       and none at the upright banks (open)
+       374 on the frozen layout of ``909bccf`` after the third attempt, all
+       the lying pins' own access metal and none at the upright banks (open)
    * - R13
      - Context 5 ended its last flow on a row in bank 2, and its start row is in
        bank 6. A flow-start segment arrives. If the bank request still names
@@ -282,7 +282,7 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
        check does (R12).
      - moderate
      - A third attempt at pin access, judged on a scratch die and a whole
-       layout. It took the strip findings from 547 to 388 and none at the
+       layout. It took the strip findings from 547 to 374 and none at the
        upright banks, and it showed that the kit's own rules rule out access
        inside the kit's abstract. R12 stays open with that figure and cause.
      - ``check-bank-strip``, runs/bank_strip.rst
@@ -293,8 +293,9 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
        buffer, which the kit update bans.
      - moderate
      - The chains are ordered again along the built clock tree, leaf by leaf,
-       before hold repair. Hold buffers on scan connections fell to 139 and
-       all hold buffers to 2,666 on the first layout with the change.
+       before hold repair. On the frozen layout of ``909bccf`` hold buffers on
+       scan connections fell to 165 and all hold buffers to 2,937, and hold
+       at FF is +8.1 ps in both modes.
      - ``make hold-buffers``, ``check-scan-final``, ``scan-shift-final``,
        sign-off's slack check (runs/hold_buffers.rst)
    * - R21
@@ -304,19 +305,20 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
        ``next_valid`` stuck at 1.
      - minor
      - New bench cases for fair share at the read port and for core resets
-       at every offset with an access in the first cycle after release. They
-       catch the round-robin pick made plain priority but none of the drawn
-       survivors. The reasons each survives are in runs/bench.rst, and a
-       proof of the last ended undecided.
-     - sign-off's mutants check, ``+test=review``, ``+test=reset_core``
-       (open)
+       at every offset with an access in the first cycle after release, and
+       a fair-share case at the pointer wrap, which catches the drawn
+       round-robin mutant. The context file mutant is proved equivalent under
+       the walker's guarantees by an own check. The two reset mutants stay:
+       the interface's minimum reset lengths hide them (runs/bench.rst).
+     - sign-off's mutants check (28 of 30 on ``6b01a8a``), ``+test=review``,
+       ``+test=reset_core``, ``check-next-valid``
    * - R22
      - The SLVT share and the utilization of the L were measured after global
        placement only, before repair, the clock tree and routing changed the
        cells.
      - minor
-     - An own check measures both on the routed layout (2.0% SLVT, 54.9% of
-       the L on the layout of ``179af30``).
+     - An own check measures both on the routed layout (4.7% SLVT, 54.3% of
+       the L on the frozen layout of ``909bccf``).
      - ``check-vt-utilization`` (runs/final_figures.rst)
 
 ``+test=ecc`` covers the SEC-DED path and the restart after a double-bit

@@ -43,8 +43,8 @@ Check                      Holds                               Result, commit ``
                            slot lost, round-robin picks (a                                         context 0 picked a second time while
                            requester waits at most 31 picks)                                       context 4 waits``; a queue head not
                                                                                                    advanced: FAIL
-``check-bank-strip``       routed metal inside the banks       FAIL, 547 M4 shapes in the strip    an M3 wire added inside bank 2 in a
-                           matches the kit's abstract except   (open item)                         scratch copy: named as a finding,
+``check-bank-strip``       routed metal inside the banks       FAIL, 374 M4 shapes on the frozen   an M3 wire added inside bank 2 in a
+                           matches the kit's abstract except   layout (open item)                  scratch copy: named as a finding,
                            M4 pins and via pads within 48 nm                                       10,423 nm from the pin edge
                            of the pin edge (R12)
 ``flow/scan_report.tcl``   routed chains traced from           16 chains written                   ``scan_out[7]`` disconnected: ``FAIL
@@ -59,6 +59,22 @@ Check                      Holds                               Result, commit ``
                            and without taps and fill                                               set to its bounding box: ``FAIL outline``
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
+``make hold-buffers``      hold buffers of the routed layout   2,937 (165 on scan), ``909bccf``    a planted hold buffer on the core reset
+                           by class: scan, crossing, reset,                                        net counted as reset; one that drives
+                           functional                                                              nothing: ``FAIL hold_buffers``
+``make views-check``       each view of both databases         PASS, both sets, ``909bccf``        a pin moved one track, an M6
+                           against its layout: abstract,                                           obstruction removed, the fast model
+                           port timing within 2 ps, netlist                                        against the slow layout, the frozen
+                           parasitics, no banned cell (ECO)                                        netlist against the banned list: FAIL
+``check-eco-cells``        the ECO netlist holds none of the   PASS, 0 of 231,722, ``909bccf``     the frozen netlist: ``FAIL: 8713 of
+                           51 banned cells                                                         75715 instances are banned cells``
+``check-eco-equiv``        the ECO netlist equals the frozen   PASS, EQUIVALENT, ``909bccf``       a helper gate turned from OR2 to AND2,
+                           one, scan chains included                                               and two SI pins swapped between
+                                                                                                   chains: NOT-EQUIVALENT
+``check-next-valid``       the context file's surviving        PASS, ``6b01a8a``                   the fault moved to ``move_on_idle``,
+                           mutant is equivalent under the                                          and a lane's valid bit without its
+                           walker's guarantees, which the                                          reset: counterexamples
+                           same run proves
 =========================  ==================================  ==================================  =========================================
 
 The clock-gating check now judges register groups, as the specification
@@ -97,3 +113,11 @@ The fifth layout (``a8a03f4``, runs/signoff.rst) keeps M1 to M3 out of the
 strip, and the check finds 547 shapes, all on M4. The fifth run's own checks
 gave the same results as the fourth's, with ``check-pick-order`` PASS and
 ``check-bank-strip`` open.
+
+In the whole sign-off run of ``909bccf`` (``make signoff`` from a clean
+clone) every own check passed but ``check-bank-strip``, which is listed in
+``signoff/pending``: 374 findings, all on the four lying banks, each on the
+net of the pin beside it (runs/bank_strip.rst). ``check-gating`` passed with
+94.0%, ``check-vt-utilization`` with 4.7% SLVT and 54.3% of the L, and
+``check-clock-tree-final`` with 83.5 ps of skew on ``clk_core`` at SS.
+``check-next-valid`` was added after that run and passes on its own.
