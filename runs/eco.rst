@@ -7,12 +7,14 @@ raises wire capacitance on M2 to M7 by 12%. We close the frozen layout under it
 by an ECO on its routed database. Macros, pins, outline, supply grid and clock
 roots stay, and nothing is synthesized or placed anew.
 
-Runs: ``make eco`` and ``make eco-report`` with the ECO scripts as committed
-in ``7ac02ba`` (the report names ``b584a41``, whose kit script was then not yet
-committed in that form), on the frozen layout that ``make gds`` built from the
-design of ``179af30``. Sign-off: ``signoff run signoff/sunshine_dfa_eco.toml
--j 8 --out build/signoff_eco``. The generated figures are in the ECO report,
-which ``make eco-report`` writes with ``eco/report.py``.
+Runs: the whole sign-off run of the frozen commit ``909bccf`` (``make
+signoff`` from a clean clone), which builds the frozen layout, the kit copy
+and the ECO layout, and ``make eco-report`` on the same build, which writes
+the generated ECO report (runs/eco_report.rst, by ``eco/report.py``). Sign-off
+of the ECO layout: ``signoff run signoff/sunshine_dfa_eco.toml``, once with
+``--record`` on the checks that give the recorded figures and once with
+``--release``. The first trial, on the layout of ``179af30`` with the ECO
+scripts of ``7ac02ba``, is kept at the end of this record.
 
 Kit update
 ----------
@@ -89,47 +91,45 @@ kit copy. The router stops on a pin without access (DRT-1231) in some ECOs on
 routed blocks, so the stage removes the wires of the nets it names and routes
 again, at most three times. This run did not need it.
 
-The ECO swapped 8,459 inverters and buffers and split 254 gates. Setup repair
-found nothing to gain and was taken back. Hold repair met a 10 ps margin with
-329 buffers and resized 135 cells, 128 of them swapped BUFx2 cells that went on
-to BUFx4. Legalization moved 2,813 changed cells, by 0.3 um on average and
-3.9 um at most. 18,059 nets were routed again, and detailed routing ended with
-0 violations. The stage takes about two minutes on four
-threads, and ``make eco`` with the final report, GDS, DEF, netlist and three
-SPEF files about five.
+On the frozen layout the ECO swapped 3,322 inverters and buffers one size up
+and split 296 AOI and OAI gates (ECO report). The larger cells moved 1,887
+placements, all of them cells that the ECO swapped, split or added, and
+detailed routing ended with 0 violations.
 
-========================  ==========
-Kind                      Instances
-========================  ==========
-swapped                   8,713
-resized                   0
-added                     583
-removed                   0
-========================  ==========
+==============================  =========
+Kind                            Instances
+==============================  =========
+swapped (banned cell replaced)  3,618
+resized                         2,076
+added                           421
+removed                         0
+total changed                   6,115
+==============================  =========
 
-Swapped counts the 8,459 inverters and buffers and the 254 split gates, under
-their own names. Added are the 254 helpers and the 329 hold buffers. Fill and
-tap cells are not counted.
+Swapped counts the 3,322 inverters and buffers and the 296 split gates under
+their own names. Resized are the cells that repair gave another drive or
+flavour (2,117 in its log, some of them swapped cells). Added are the 296
+helpers and the hold and slew buffers. The frozen netlist has 69,219
+instances and the ECO netlist 69,640, fill and taps left out. The hold
+buffers that the frozen layout no longer needs on its scan chains (see the
+hold-buffer record) are why this ECO swaps 3,322 buffers where the first
+trial swapped 8,459.
 
-Timing before and after
------------------------
-
-From ``make eco-report``: the frozen layout and the ECO layout, each extracted
-with the new rules and timed one mode and corner a session with the committed
-SDC. Slacks in ps.
+Timing before and after, from the ECO report (our own extraction with the new
+rules, one mode and corner a session, slacks in ps):
 
 =====  ======  ==========  =========  ==========  =========  ===========  ==========
 Mode   Corner  WNS before  WNS after  TNS before  TNS after  Hold before  Hold after
 =====  ======  ==========  =========  ==========  =========  ===========  ==========
-func   SS      +146.7      +143.5     0           0          +22.2        +22.3
-func   FF      +389.6      +386.8     0           0          +8.3         +8.5
-shift  SS      +580.7      +581.5     0           0          +22.2        +22.3
-shift  FF      +782.6      +782.9     0           0          +8.3         +8.5
+func   SS      +149.2      +156.9     0           0          +29.5        +29.0
+func   FF      +377.4      +372.4     0           0          +9.8         +9.9
+shift  SS      +635.5      +636.6     0           0          +29.5        +29.0
+shift  FF      +802.4      +803.4     0           0          +9.8         +9.9
 =====  ======  ==========  =========  ==========  =========  ===========  ==========
 
-The new capacitance alone left the frozen layout with timing met, so the ECO's
-work was the swaps and the hold they cost. The larger buffers are faster, and
-hold repair added buffers where that took more than the margin.
+The report's hold at FF reads 1.7 ps above sign-off's on the frozen layout
+(+8.1 ps), as its extraction and derates are our own. Sign-off's figures are
+the ones that count.
 
 Own checks
 ----------
@@ -187,3 +187,46 @@ and by ``make check-eco-equiv`` against the frozen netlist.
 
 The report's slacks come from our own extraction and differ from sign-off's
 by up to 4 ps.
+
+First trial, on the layout of 179af30
+-------------------------------------
+
+The ECO swapped 8,459 inverters and buffers and split 254 gates. Setup repair
+found nothing to gain and was taken back. Hold repair met a 10 ps margin with
+329 buffers and resized 135 cells, 128 of them swapped BUFx2 cells that went on
+to BUFx4. Legalization moved 2,813 changed cells, by 0.3 um on average and
+3.9 um at most. 18,059 nets were routed again, and detailed routing ended with
+0 violations. The stage takes about two minutes on four
+threads, and ``make eco`` with the final report, GDS, DEF, netlist and three
+SPEF files about five.
+
+========================  ==========
+Kind                      Instances
+========================  ==========
+swapped                   8,713
+resized                   0
+added                     583
+removed                   0
+========================  ==========
+
+Swapped counts the 8,459 inverters and buffers and the 254 split gates, under
+their own names. Added are the 254 helpers and the 329 hold buffers. Fill and
+tap cells are not counted.
+
+
+From ``make eco-report``: the frozen layout and the ECO layout, each extracted
+with the new rules and timed one mode and corner a session with the committed
+SDC. Slacks in ps.
+
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+Mode   Corner  WNS before  WNS after  TNS before  TNS after  Hold before  Hold after
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+func   SS      +146.7      +143.5     0           0          +22.2        +22.3
+func   FF      +389.6      +386.8     0           0          +8.3         +8.5
+shift  SS      +580.7      +581.5     0           0          +22.2        +22.3
+shift  FF      +782.6      +782.9     0           0          +8.3         +8.5
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+
+The new capacitance alone left the frozen layout with timing met, so the ECO's
+work was the swaps and the hold they cost. The larger buffers are faster, and
+hold repair added buffers where that took more than the margin.
