@@ -339,28 +339,38 @@ of metal other than the pins.
 Sign-off status
 ---------------
 
-The slice has SIGNOFF PASS but is not signed off. The whole sign-off run on
-commit ``a8a03f4`` passed every check of the sign-off command (the fifth whole
-run in the run records), but two of our own checks fail, clock gating and the
-banks' pin-edge strip, and the block is signed off only when they pass too. Every slack rests on the
-memories' typical-only timing views, and the drop on their Liberty power plus
-the limits' figure for each memory, so both are estimates. Items that the chip
+Both databases have SIGNOFF PASS, and the slice is not signed off. The
+release runs of the sign-off command on the frozen commit ``909bccf`` passed
+every check for both the frozen and the ECO configuration, with the same locked limits (the sixth whole run in the run
+records). One own check fails, the banks' pin-edge strip below, and the block
+is signed off only when it passes too. Every slack rests on the memories'
+typical-only timing views, and the drop on their Liberty power plus the
+limits' figure for each memory, so both are estimates. Items that the chip
 should know of:
 
-- The slice's own static drop is 1.52% on VDD and 1.44% on VSS, within the
-  2.0% that the specification gives it, so 1.0% is left for the chip's grid
-  above the feed points.
+=====================================  ================  ================
+Figure                                 Frozen            ECO
+=====================================  ================  ================
+setup, worst mode and corner           +169.8 ps         +160.6 ps
+hold, FF, both modes                   +8.1 ps           +8.5 ps
+static drop, VDD and VSS               1.51%, 1.45%      1.51%, 1.45%
+power (TT, workload)                   78.5 mW           78.7 mW
+=====================================  ================  ================
+
+- The slice's own static drop is within the 2.0% that the specification gives
+  it, so 1.0% is left for the chip's grid above the feed points.
 - The tables must be loaded again after any scan session (sequence in the
   section Scan above).
-- Clock gating covers 93.7% of the flip-flops. The rest are per-bit flags and
-  a few small registers.
+- Clock gating covers 94.0% of the flip-flops, and every register group of
+  four bits or more that loads under one enable. The rest are per-bit flags
+  and registers under four bits.
 - The banks are reached only through the derived bank abstract, which
   sign-off's macro check must be given. Inside the 0.1 um strip along each
-  bank's pin edge the layout has M4 shapes beyond the pins (547, within 59 nm
-  of the edge, found by our own check), and no M1 to M3. A real bank layout
-  must keep that strip free of metal other than its pins.
-- Hold slack at the fast corner is 8.0 ps.
-- These figures are the frozen database's. The ECO database has a sign-off
-  configuration of its own with the same limits, and its results are not yet
-  recorded here. Until the ECO's database is built, ``build/views/eco`` holds
-  the frozen database's views with the installed kit.
+  lying bank's pin edge both layouts have 374 M4 shapes of the pins' own nets,
+  at most 60 nm past each pin, and no other metal. The kit's rules force them:
+  a 24 nm pin on a horizontal edge needs 84 nm of M4 on its track, and M4 may
+  not bend. A real bank layout must keep that strip free of metal other than
+  its pins.
+- Hold slack at the fast corner is 8.1 ps on the frozen database and 8.5 ps on
+  the ECO database. The chip should keep a few ps of hold margin at the
+  slice's ports when it times the slice from its views.

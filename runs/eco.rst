@@ -92,8 +92,8 @@ routed blocks, so the stage removes the wires of the nets it names and routes
 again, at most three times. This run did not need it.
 
 On the frozen layout the ECO swapped 3,322 inverters and buffers one size up
-and split 296 AOI and OAI gates (ECO report). The larger cells moved 1,887
-placements, all of them cells that the ECO swapped, split or added, and
+and split 296 AOI and OAI gates (ECO report). Legalization of the changed
+cells moved 1,887 placements, all within the frozen table's exceptions, and
 detailed routing ended with 0 violations.
 
 ==============================  =========
@@ -157,22 +157,27 @@ Sign-off
 
 Sign-off reads the ECO configuration, which includes the same locked limits
 file as the frozen design and keeps its modes, macros, crossings and supply
-bumps. Its corners take the new extraction rules.
+bumps. Its corners take the new extraction rules. In the sixth whole run, on
+the frozen commit ``909bccf``, the record run of the ECO configuration and then
+its release run ended::
 
-The first part run (``--only slack,electrical,frozen``) passed slack (36 of 36
-items) and electrical (13 of 13), with setup at +147.7 ps and hold at +8.7 ps
-in the worst mode and corner. Its frozen check failed twice before the table
-took its present form: once because a helper and its output net had the same
-name, which the netlist reader refuses (the net is now ``NAME_helper_y``), and
-once on the logic comparison described below.
+    PASS  frozen       6 of 6 items passed, 289 s
+    PASS  slack        36 of 36 items passed, 355 s
+    PASS  drc          3 of 3 items passed, 3082 s
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The whole run then passed design, size, placement, structure, grid, frozen
-(6 of 6, with 2,813 placement changes excepted) and equiv (6 of 6, compared
-with ``scan_en`` at 0 and without ``scan_out``, which the own proof covers).
-The run was then ended by the kernel's out-of-memory killer (14.5 GB resident,
-while other sign-off runs shared the machine), before timing, the decks and
-the bench checks reported. The verdict of a whole run on the ECO layout is
-therefore open.
+Setup is +160.6 ps at SS and hold +8.5 ps at FF in both modes, the drop 1.51%
+on VDD and 1.45% on VSS, and the extracted wire capacitance 123.4 pF against
+110.0 pF on the frozen layout with the kit's rules (+12.1%). The frozen check
+counted 421 cells added, none removed, 5,694 resized (its count includes the
+swaps), 1,887 moved and 10,882 nets rerouted, each within the table's
+exceptions. ``check-eco-cells`` and ``check-eco-equiv`` passed in the same
+run, and ``views-check`` passed on the ECO views.
+
+The first trial's whole run on the layout of ``179af30`` was ended by the
+kernel's out-of-memory killer (14.5 GB resident, while other sign-off runs
+shared the machine) after design, size, placement, structure, grid, frozen
+and equiv had passed. The runs of ``909bccf`` ran one at a time.
 
 What is open
 ------------
@@ -181,8 +186,8 @@ The frozen table keeps ports, pins, pin order, outline and placement, the last
 with the swapped and split cells excepted by their name patterns, so that
 registers and macros are held to their places. It does not keep logic, which
 sign-off compares gate by gate: a split gate changes the structure, not the
-function, of 4,676 register cones, and those registers cannot be listed one by
-one. Equivalence is shown instead by sign-off's ``equiv`` against synthesis
+function, of thousands of register cones (4,676 in the first trial), and
+those registers cannot be listed one by one. Equivalence is shown instead by sign-off's ``equiv`` against synthesis
 and by ``make check-eco-equiv`` against the frozen netlist.
 
 The report's slacks come from our own extraction and differ from sign-off's

@@ -27,6 +27,8 @@ Run                         Commit   Stage reached      WNS     TNS      Hold   
 `accept_rate`_              4e2b197  bench              -       -        -      -            -      -
 `views`_                    c88579b  views              -       -        -      -            -      -
 `eco`_                      7ac02ba  ECO, part          +148    0        +8.7   0            -      8,713 swapped
+`signoff`_ (sixth), frozen  909bccf  sign-off PASS      +170    0        +8.1   0            0      11,962 um2 cells
+`signoff`_ (sixth), ECO     909bccf  sign-off PASS      +161    0        +8.5   0            0      12,084 um2 cells
 ==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of

@@ -218,3 +218,100 @@ wires. What is left is all on M4 within 59 nm of the edge, and
 stays open (review finding R12). The worst setup path moved to a context's
 offset counter (+157 ps), and the worst hold to a scan connection between two
 word registers of one context (+8.0 ps).
+
+Sixth whole run: the frozen commit and the ECO
+----------------------------------------------
+
+The sixth run is on ``909bccf``, the frozen commit. Since the fifth it has the
+clock gates for the small register groups (``ff6f734``), the scan chains
+ordered along the built clock tree with the setup repair margin at 80 ps
+(``d4d74f9``), the banks' M4 access windows (``265e13e``), and the ECO stage,
+its sign-off configuration and the views of both databases.
+
+``make signoff SIGNOFF_ARGS="--record --release"`` from a clean clone built
+the frozen layout, the kit copy, the ECO layout and the views of both, and ran
+the own checks. Its two sign-off commands stopped at once, because the
+command takes ``--record`` and ``--release`` only in separate runs::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+In the same clone we then ran, by hand, ``signoff run signoff/sunshine_dfa.toml
+--record --only design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions``,
+which renewed the frozen figures in ``runs/signoff.csv``, and then the release
+run of the whole configuration, ``signoff run signoff/sunshine_dfa.toml -j 8
+--release``, which took 59 minutes::
+
+    PASS  drc          3 of 3 items passed, 3292 s
+    PASS  mutants      2 of 2 items passed, 3344 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of the same clone gave::
+
+    OPEN  check-bank-strip (listed in signoff/pending; log build/own_check-bank-strip.log)
+    PASS  check-eco-cells
+    PASS  check-eco-equiv
+
+with every other own check passing (``check-placed``, ``check-floorplan``,
+``check-size``, ``check-gating``, ``check-xprop``, ``check-scan-exit``,
+``check-release-order``, ``check-pick-order``, ``check-scan-final``,
+``check-clock-tree-final``, ``check-vt-utilization``, ``scan-shift-final``,
+``views-check``).
+
+=================================  ================  ================
+Figure                             Fifth run         Sixth run
+=================================  ================  ================
+setup, worst mode and corner       +157.0 ps         +169.8 ps
+hold, FF, both modes               +8.0 ps           +8.1 ps
+port skew, ``clk_core`` (SS)       25 ps             22.3 ps
+drop, VDD and VSS                  1.52%, 1.44%      1.51%, 1.45%
+power (TT, workload)               78.6 mW           78.5 mW
+standard-cell area                 12,474 um2        11,962 um2
+synthesized cells                  59,626            59,507
+hold buffers (scan)                9,468 (6,928)     2,937 (165)
+mutants caught                     27/30, 19/20      27/30, 19/20
+coverage, lines and branches       821, 294 (100%)   834, 300 (100%)
+``check-bank-strip`` findings      547               374
+=================================  ================  ================
+
+The worst setup path runs from a context's ``pos`` register to the
+scheduler's pick (+169.8 ps, SS), and the worst hold is a scan link in the
+reorder stage between two slots' ``slot_next_segment`` registers (+8.1 ps,
+FF). DRC ran 258 rules with no marker, LVS traced every port and net of the
+GDS (asap7 has no LVS deck), and gate-level simulation passed all twelve runs
+on the synthesized and final netlists from three random starts and all ones.
+The bench run by this release is that of the frozen commit. The fair-share
+case at the pointer wrap came after it, and a draw of sign-off's mutants with
+it caught 28 of 30 (runs/bench.rst).
+
+The ECO configuration took the same two steps in the same clone: a record run
+of the same checks with ``frozen`` added, then ``signoff run
+signoff/sunshine_dfa_eco.toml -j 8 --release``, which took 52 minutes::
+
+    PASS  frozen       6 of 6 items passed, 289 s
+    PASS  drc          3 of 3 items passed, 3082 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=================================  ================  ================
+Figure                             Frozen            ECO
+=================================  ================  ================
+setup, worst mode and corner       +169.8 ps         +160.6 ps
+hold, FF, both modes               +8.1 ps           +8.5 ps
+clock skew, port skew              62.5, 22.3 ps     66.7, 25.3 ps
+drop, VDD and VSS                  1.51%, 1.45%      1.51%, 1.45%
+power (TT, workload)               78.5 mW           78.7 mW
+wire capacitance (SS)              110.0 pF          123.4 pF
+standard-cell area                 11,962 um2        12,084 um2
+placed cells                       69,205            69,626
+DRC markers, router violations     0, 0              0, 0
+=================================  ================  ================
+
+Sign-off's ``frozen`` check counted 421 cells added, none removed, 5,694
+resized, 1,887 moved and 10,882 nets rerouted, and found ports, pins, pin
+order, outline and the placement of every other cell unchanged. The worst
+setup path of the ECO layout again runs from a context's ``pos`` to the
+scheduler's pick (+160.6 ps), and its worst hold is a scan link between two
+contexts' ``offset`` registers (+8.5 ps, FF). Both release runs drew the same
+mutants from the same bench and caught 27 of 30 and 19 of 20.

@@ -123,3 +123,23 @@ Not checked
   script that ``check-scan-final`` judges.
 - The committed ECO database, whose views ``make views`` will write once
   ``VIEWS_ECO_FROM`` names it, and its sign-off.
+
+Both databases in the whole run
+-------------------------------
+
+In the sixth whole sign-off run, on the frozen commit ``909bccf``, ``make
+signoff`` wrote both sets of views from their own databases, the ECO set from
+the ECO layout with the updated kit, and ``make views-check`` passed on both:
+the abstracts agree with their layouts, all 364 port checks of each corner lie
+within 2.0 ps of the layout, every loaded driver has parasitics, and the ECO
+netlist holds none of the 51 banned cells. The clocks reach their registers as
+follows (mean arrival from the clock pin, in ps):
+
+==============  ======  ======  ======  ======  ======  ======
+Clock           Frozen                  ECO
+--------------  ----------------------  ----------------------
+\               SS      TT      FF      SS      TT      FF
+==============  ======  ======  ======  ======  ======  ======
+``clk_core``    305.4   227.2   183.1   313.6   233.1   187.7
+``clk_pkt``     150.4   112.7   91.1    153.8   115.2   93.1
+==============  ======  ======  ======  ======  ======  ======
