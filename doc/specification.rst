@@ -473,7 +473,7 @@ pointers, the staged slots and the egress read count (own clock-gating check,
 freeze. At freeze the standard cells take
 11,464 um2 after global placement, and 53% utilization of the L gives a
 bounding box of 335.34 x 279.45 um (93,711 um2), an L of 75,511 um2 and the
-notch from (201.2, 153.6). The routed layout holds 12,648 um2 of cells. ``CONTEXTS`` stays at 32, the
+notch from (201.2, 153.6). The frozen layout holds 11,962 um2 of cells. ``CONTEXTS`` stays at 32, the
 smallest value allowed (see Sizes).
 
 The notch is a polygonal die if the whole flow and sign-off take one, which
@@ -529,13 +529,14 @@ slice, feed points to rails   2.0%                          14 mV
 chip, bumps to feed points    1.0%                          7 mV
 transition banks              8 x 3.0 mW = 24.0 mW
 other memories                6 x 1.0 mW = 6.0 mW
-whole slice, sign-off         78.6 mW, 70.0 mW of it in     VDD 10.6 mV (1.52%),
-                              memories (Liberty power       VSS 10.1 mV (1.44%)
+whole slice, sign-off         78.5 mW, 70.0 mW of it in     VDD 10.6 mV (1.51%),
+                              memories (Liberty power       VSS 10.1 mV (1.45%)
                               plus the figures above)
 ============================  ============================  ====================
 
-The sign-off figures come from its fifth whole run (runs/, "Routing and the
-whole sign-off"). Sign-off adds each memory's figure above to its own Liberty
+The sign-off figures come from its sixth whole run, on the frozen layout of
+``909bccf`` (runs/, "Routing and the whole sign-off"). The ECO layout gives
+the same drop. Sign-off adds each memory's figure above to its own Liberty
 power, so the memories count 70.0 mW instead of 30.0 mW, which makes the drop
 figure pessimistic. The worst VDD point is the match buffer on the west edge,
 which has a 4 um VDD strap on M9 of its own and M7 at twice the density, so
