@@ -134,9 +134,11 @@ one flat level, so its sign-off timing is already flat timing.
 
 ## Release
 
-Release 1.0 is tagged `release-1.0`. It is the design, layout scripts and
-ECO scripts of the frozen commit `909bccf`, with the records and documents of
-the tagged commit, which changed nothing that the build reads. It goes out with
+Release 1.0 is tagged `release-1.0`. Its RTL, constraints, layout scripts and
+ECO scripts are those of the frozen commit `909bccf`. After that commit only
+records, documents, one bench case (the fair-share case at the pointer wrap),
+the own check `check-next-valid` and the size check's planned figure changed.
+It goes out with
 both databases at SIGNOFF PASS in `--release` runs and with the open items
 above, so the design is not signed off.
 
