@@ -218,64 +218,141 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "$west on the west edge, $south on the south edge[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 7]" : ""}]"
 
 # Macro orientation
-# Banks stand upright (N or FN) with read data at the bottom, or lie (E or FW)
-# with read data at the west end, four of each. Every macro keeps a clear
-# strip in front of its pin edge for crossbar wires and hold buffers.
+# Every macro keeps the cells' gate direction, so only N, FN, S and FS are
+# allowed, for all 14 macros.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set upright 0
-set lying 0
-set wrong {}
+set turned {}
 foreach inst $macros {
-  set master [[$inst getMaster] getName]
-  set read {}
-  set control {}
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+verdict macro_orientation [expr {[llength $macros] == 14 && [llength $turned] == 0}] \
+  "[llength $macros] macros[expr {[llength $turned] ? ", turned through 90 degrees: [lrange $turned 0 7]" : ", all N, FN, S or FS"}]"
+
+# Bank row
+# The eight banks stand upright (N or FN) with read data at the bottom, in
+# one row west of the notch, their tops within one M4 track below the core's
+# top edge. Sorted west to east they pair FN and N face to face around a
+# channel, and the pairs stand back to back with no rows between them. Each
+# channel carries its own M5 pair of both supplies over its rows, and the
+# streams' pins stay below the row.
+set banks {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    lappend banks $inst
+  }
+}
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+set track [[[ord::get_db_tech] findLayer M4] getPitch]
+set row_faults {}
+set channels {}
+set index 0
+foreach inst $banks {
+  lassign [corners [$inst getBBox]] x0 y0 x1 y1
+  set read_y 0.0
+  set address_y 0.0
+  set reads 0
+  set addresses 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    set center [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0}] \
-      [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]]
-    if {[string match {r*d*_out*} $pin]} {
-      lappend read $center
-    } elseif {[string match {*addr_in*} $pin]} {
-      lappend control $center
+    set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+    if {[string match {rd_out*} $pin]} {
+      set read_y [expr {$read_y + $y}]
+      incr reads
+    } elseif {[string match {addr_in*} $pin]} {
+      set address_y [expr {$address_y + $y}]
+      incr addresses
     }
   }
-  set orient [$inst getOrient]
-  if {$master eq "fakeram7_2048x39"} {
-    set read_x [tcl::mathop::+ {*}[lmap point $read {lindex $point 0}]]
-    set read_y [tcl::mathop::+ {*}[lmap point $read {lindex $point 1}]]
-    set address_x [tcl::mathop::+ {*}[lmap point $control {lindex $point 0}]]
-    set address_y [tcl::mathop::+ {*}[lmap point $control {lindex $point 1}]]
-    set read_x [expr {$read_x / [llength $read]}]
-    set read_y [expr {$read_y / [llength $read]}]
-    set address_x [expr {$address_x / [llength $control]}]
-    set address_y [expr {$address_y / [llength $control]}]
-    if {$orient in {R0 MY} && $read_y < $address_y} {
-      incr upright
-    } elseif {$orient in {R270 MXR90} && $read_x < $address_x} {
-      incr lying
-    } else {
-      lappend wrong "[$inst getName] $orient"
+  set expected [expr {$index % 2 ? "R0" : "MY"}]
+  if {[$inst getOrient] ne $expected} {
+    lappend row_faults "[$inst getName] is [$inst getOrient], [expr {$index % 2 ? "N" : "FN"}] expected"
+  }
+  if {$reads == 0 || $addresses == 0 || $read_y / $reads >= $address_y / $addresses} {
+    lappend row_faults "[$inst getName] read data not at the bottom"
+  }
+  if {$y1 > $core_y1 || $core_y1 - $y1 > $track} {
+    lappend row_faults [format "%s top at y %.3f, core top %.3f" [$inst getName] [um $y1] [um $core_y1]]
+  }
+  if {$x0 < $core_x0 || $x1 > $core_notch_x} {
+    lappend row_faults [format "%s x %.3f to %.3f, outside the west part" [$inst getName] [um $x0] [um $x1]]
+  }
+  if {$index > 0} {
+    set gap [expr {$x0 - $previous}]
+    if {$index % 2} {
+      lappend channels [list $previous $x0 $y0 $y1]
+      if {$gap < 8 * $dbu} {
+        lappend row_faults [format "channel of %.2f um west of %s" [um $gap] [$inst getName]]
+      }
+    } elseif {$gap > 2 * $dbu} {
+      lappend row_faults [format "%.2f um between the backs west of %s" [um $gap] [$inst getName]]
     }
-  } elseif {$orient ni {R0 MY}} {
-    lappend wrong "[$inst getName] $orient"
+  }
+  set previous $x1
+  incr index
+}
+if {[llength $banks] != 8} {
+  lappend row_faults "[llength $banks] banks"
+}
+
+# Channel straps: an M5 shape of each supply that crosses the channel's rows
+foreach channel $channels {
+  lassign $channel cx0 cx1 cy0 cy1
+  set rows_x0 [expr {$cx0 + 2 * $dbu}]
+  set rows_x1 [expr {$cx1 - 2 * $dbu}]
+  foreach net_name {VDD VSS} {
+    set found 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire xMin] >= $rows_x0
+              && [$wire xMax] <= $rows_x1 && [$wire yMin] <= $cy0 + 2 * $dbu && [$wire yMax] >= $cy1 - 2 * $dbu} {
+            set found 1
+          }
+        }
+      }
+    }
+    if {!$found} {
+      lappend row_faults [format "no M5 %s strap over the rows of the channel at x %.3f" $net_name \
+        [um [expr {($cx0 + $cx1) / 2}]]]
+    }
   }
 }
 
+# Stream pins below the row
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+foreach bterm [$block getBTerms] {
+  if {[string match {[sm]_axis_*} [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] > $row_bottom - 2 * $dbu} {
+          lappend row_faults [format "%s at y %.3f, beside the bank row" [$bterm getName] [um [$box yMax]]]
+        }
+      }
+    }
+  }
+}
+verdict bank_row [expr {[llength $row_faults] == 0}] \
+  "[llength $banks] banks, [llength $channels] channels[expr {[llength $row_faults] ? ", [llength $row_faults] faults: [lrange $row_faults 0 5]" : ""}]"
+
+# Pin edges
+# Every macro keeps a clear strip in front of its pin edge for crossbar wires
+# and hold buffers: half a channel at a bank, 6 um at the smaller macros.
 set blocked {}
 foreach inst $macros {
   set box [corners [$inst getBBox]]
   lassign $box x0 y0 x1 y1
-  set depth [expr {([[$inst getMaster] getName] eq "fakeram7_2048x39" ? 8 : 6) * $dbu}]
+  set depth [expr {([[$inst getMaster] getName] eq "fakeram7_2048x39" ? 4 : 6) * $dbu}]
   switch [$inst getOrient] {
-    R0 { set strip [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
-    MY { set strip [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
-    R270 { set strip [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
-    MXR90 { set strip [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+    R0 - MX { set strip [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+    MY - R180 { set strip [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
     default { set strip $box }
   }
   lassign $strip sx0 sy0 sx1 sy1
@@ -288,8 +365,8 @@ foreach inst $macros {
     }
   }
 }
-verdict macro_orientation [expr {$upright == 4 && $lying == 4 && [llength $wrong] == 0 && [llength $blocked] == 0}] \
-  "$upright banks upright, $lying lying, [llength $macros] macros[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 5]" : ""}][expr {[llength $blocked] ? ", blocked: [lrange $blocked 0 5]" : ""}]"
+verdict pin_edges [expr {[llength $blocked] == 0}] \
+  "[llength $macros] macros[expr {[llength $blocked] ? ", blocked: [lrange $blocked 0 5]" : ", every pin edge clear"}]"
 
 # Routing layers
 # Signals use M1 to M7, in the layers that the flow set in the database, in

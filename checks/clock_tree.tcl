@@ -155,6 +155,16 @@ foreach clock {clk_core clk_pkt} {
   } else {
     puts "PASS $text"
   }
+
+  # Bank clock pins hang on the register tree at the top of the bank row, so
+  # their insertion is shown against the registers' mean arrival.
+  set bank_pins [lsearch -all -inline -glob [lmap pin $macros {get_full_name $pin}] *u_bank.u_ram/clk]
+  if {[llength $bank_pins]} {
+    lassign [spread [get_pins $bank_pins]] bank_low bank_mean bank_high
+    puts [format "INFO %s %s banks (%d clock pins): insertion delay %.1f / %.1f / %.1f ps, %+.1f / %+.1f ps against the registers' mean of %.1f ps" \
+      $clock $corner [llength $bank_pins] $bank_low $bank_mean $bank_high [expr {$bank_low - $mean}] \
+      [expr {$bank_high - $mean}] $mean]
+  }
   lappend rows [list $clock $corner macros [llength $macros] $macro_low $macro_high [expr {$macro_high - $macro_low}] \
     [expr {$macro_high - $macro_late_low}] ""]
   lappend rows [list $clock $corner "all sinks" [expr {[llength $registers] + [llength $macros]}] \

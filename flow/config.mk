@@ -51,6 +51,7 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 
 # Taps and power grid
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
 
 # Global placement, then scan stitching by location
 export PLACE_DENSITY = 0.45

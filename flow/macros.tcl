@@ -1,5 +1,5 @@
-# Macro placement: banks folded around the notch, class maps in the hub,
-# stream buffers on the west edge
+# Macro placement: eight upright banks in one row across the north of the
+# west part, class maps at the seam of the hub, stream buffers on the west edge
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,97 +59,71 @@ set bank_length [expr {double([$bank_master getHeight]) / $dbu}]
 set map_master [[lindex $class_maps 0] getMaster]
 set map_width [expr {double([$map_master getWidth]) / $dbu}]
 set map_length [expr {double([$map_master getHeight]) / $dbu}]
-set buffer_width [expr {double([[$byte_buffer getMaster] getWidth]) / $dbu}]
 set byte_length [expr {double([[$byte_buffer getMaster] getHeight]) / $dbu}]
+set match_length [expr {double([[$match_buffer getMaster] getHeight]) / $dbu}]
 
-# Spacing
-# Facing pin edges share a channel for the crossbar wires and about five hold
-# buffers an input. Backs stand 4 um apart, so the 2 um row halo leaves no
-# sliver of rows between them.
-set bank_channel 16.0
-set map_channel 12.0
-set west_channel 12.0
-set back_gap 4.0
+# Bank row
+# The banks fill the west part from the core's west edge to the notch, in
+# four face-to-face pairs: FN (pins east) and N (pins west) around a shared
+# channel, with read data at the bottom. The pairs stand back to back, so no
+# rows are left between their backs, and the rest of the width is split
+# evenly among the four channels.
+set channel [expr {($notch_x - $x0 - 8 * $bank_width) / 4.0}]
+if {$channel < 8.0} {
+  error [format "macros.tcl: %.2f um channels between the banks, less than 8 um" $channel]
+}
 
-# Upright banks, north of the hub
-# Every pin is on the macro's left edge with read data at the bottom, so FN
-# (pins east) and N (pins west) face each other and keep read data down.
 # place_macro moves a macro by up to half a track to put its pins on the M4
 # tracks, so the row starts one track low to keep the tops inside the core.
 set track [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set upright_y [expr {$y1 - $bank_length - $track}]
-set x [expr {$x0 + $buffer_width + $west_channel}]
-foreach {left right} [lrange $banks 0 3] {
-  place_macro -macro_name [$left getName] -location [list $x $upright_y] -orientation MY
-  set x [expr {$x + $bank_width + $bank_channel}]
-  place_macro -macro_name [$right getName] -location [list $x $upright_y] -orientation R0
-  set x [expr {$x + $bank_width + $back_gap}]
+set bank_y [expr {$y1 - $bank_length - $track}]
+set x $x0
+foreach {left right} $banks {
+  place_macro -macro_name [$left getName] -location [list $x $bank_y] -orientation MY
+  set x [expr {$x + $bank_width + $channel}]
+  place_macro -macro_name [$right getName] -location [list $x $bank_y] -orientation R0
+  set x [expr {$x + $bank_width}]
 }
-set upright_east [expr {$x - $back_gap}]
-
-# Lying banks, east of the hub
-# E puts the pins north and FW south, both with read data at the west end.
-set lying_x [expr {$x1 - $bank_length}]
-if {$lying_x < $upright_east + $back_gap} {
-  error [format "macros.tcl: lying banks from x %.1f overlap the upright ones up to x %.1f" \
-    $lying_x $upright_east]
-}
-set y $y0
-foreach {lower upper} [lrange $banks 4 7] {
-  place_macro -macro_name [$lower getName] -location [list $lying_x $y] -orientation R270 -exact
-  set y [expr {$y + $bank_width + $bank_channel}]
-  place_macro -macro_name [$upper getName] -location [list $lying_x $y] -orientation MXR90 -exact
-  set y [expr {$y + $bank_width + $back_gap}]
+if {$x > $notch_x + 0.001} {
+  error [format "macros.tcl: the bank row ends at x %.3f, east of the notch at %.3f" $x $notch_x]
 }
 
-# Pins of the lying banks on tracks
-# place_macro cannot snap a turned macro. Its M4 pins then stand on the north
-# or south edge and are reached only by a via up to M5, so each bank is moved
-# north and west until its pins sit on both an M4 and an M5 track.
-set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
-set m4_origin [lindex $m4_tracks 0]
-set m4_step [expr {[lindex $m4_tracks 1] - $m4_origin}]
-set m5_origin [lindex $m5_tracks 0]
-set m5_step [expr {[lindex $m5_tracks 1] - $m5_origin}]
-foreach bank [lrange $banks 4 7] {
-  set pin [[$bank findITerm {rd_out[0]}] getBBox]
-  set shift_x [expr {(([$pin xMin] + [$pin xMax]) / 2 - $m5_origin) % $m5_step}]
-  set shift_y [expr {($m4_origin - ([$pin yMin] + [$pin yMax]) / 2) % $m4_step}]
-  lassign [$bank getLocation] location_x location_y
-  $bank setPlacementStatus PLACED
-  $bank setLocation [expr {$location_x - $shift_x}] [expr {$location_y + $shift_y}]
-}
-set lying_north [expr {$y - $back_gap}]
-if {$lying_north > $notch_y} {
-  error [format "macros.tcl: lying banks reach y %.1f, above the notch at %.1f" $lying_north $notch_y]
-}
-
-# Class maps, in the middle of the hub
-set hub_x [expr {($x0 + $lying_x) / 2.0}]
-set hub_y [expr {($y0 + $upright_y) / 2.0}]
+# Class maps, by the lanes at the seam of the hub's two regions
+# Two face-to-face pairs side by side, halfway up the hub's south strip.
+set map_channel 12.0
+set back_gap 4.0
 set row_width [expr {4 * $map_width + 2 * $map_channel + $back_gap}]
-set x [expr {$hub_x - $row_width / 2.0}]
-set y [expr {$hub_y - $map_length / 2.0}]
+set x [expr {$notch_x - $row_width / 2.0}]
+set map_y [expr {($y0 + $bank_y) / 2.0 - $map_length / 2.0}]
 foreach {left right} $class_maps {
-  place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [$left getName] -location [list $x $map_y] -orientation MY
   set x [expr {$x + $map_width + $map_channel}]
-  place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$right getName] -location [list $x $map_y] -orientation R0
   set x [expr {$x + $map_width + $back_gap}]
 }
 
-# Stream buffers, on the west edge either side of the hub's north boundary
-# FN turns their pins east, towards the ingress and egress logic.
+# Stream buffers on the west edge below the bank row, pins east towards the
+# ingress and egress. The byte buffer stands in the upper half of the strip,
+# beside the input stream's pins, and the match buffer in the lower half.
+set strip_middle [expr {($y0 + $bank_y) / 2.0}]
 place_macro -macro_name [$byte_buffer getName] \
-  -location [list $x0 [expr {$upright_y - $back_gap - $byte_length}]] -orientation MY
+  -location [list $x0 [expr {($strip_middle + $bank_y) / 2.0 - $byte_length / 2.0}]] -orientation MY
 place_macro -macro_name [$match_buffer getName] \
-  -location [list $x0 [expr {$upright_y + $back_gap}]] -orientation MY
+  -location [list $x0 [expr {($y0 + $strip_middle) / 2.0 - $match_length / 2.0}]] -orientation MY
 
-# Room for hold buffers
-# A soft blockage along every pin edge keeps global placement out of it, and
-# the hold repair later legalizes its buffers there, next to the macro pins.
+# Channels and pin edges kept for access and hold buffers
+# Global placement is kept out of the bank channels, which hold only the pin
+# access, the grid and the hold buffers at the pins. Hold repair later
+# legalizes its buffers there. The smaller macros keep a 6 um band.
 set band 6.0
-foreach inst [concat $banks $class_maps [list $byte_buffer $match_buffer]] {
+foreach {left right} $banks {
+  set lx [expr {double([[$left getBBox] xMax]) / $dbu}]
+  set ux [expr {double([[$right getBBox] xMin]) / $dbu}]
+  set ly [expr {double([[$left getBBox] yMin]) / $dbu}]
+  set uy [expr {double([[$left getBBox] yMax]) / $dbu}]
+  create_blockage -region [list $lx $ly $ux $uy] -soft
+}
+foreach inst [concat $class_maps [list $byte_buffer $match_buffer]] {
   set box [$inst getBBox]
   set lx [expr {double([$box xMin]) / $dbu}]
   set ly [expr {double([$box yMin]) / $dbu}]
@@ -158,8 +132,6 @@ foreach inst [concat $banks $class_maps [list $byte_buffer $match_buffer]] {
   switch [$inst getOrient] {
     R0 { set region [list [expr {$lx - $band}] $ly $lx $uy] }
     MY { set region [list $ux $ly [expr {$ux + $band}] $uy] }
-    R270 { set region [list $lx $uy $ux [expr {$uy + $band}]] }
-    MXR90 { set region [list $lx [expr {$ly - $band}] $ux $ly] }
   }
   create_blockage -region $region -soft
 }
@@ -167,5 +139,5 @@ foreach inst [concat $banks $class_maps [list $byte_buffer $match_buffer]] {
 foreach inst [concat $banks $class_maps [list $byte_buffer $match_buffer]] {
   $inst setPlacementStatus FIRM
 }
-puts [format "Macros: upright banks x %.1f to %.1f from y %.1f, lying banks x %.1f to %.1f up to y %.1f" \
-  [expr {$x0 + $buffer_width + $west_channel}] $upright_east $upright_y $lying_x $x1 $lying_north]
+puts [format "Macros: banks x %.1f to %.1f, y %.3f to %.3f, channels %.2f um; class maps from x %.1f y %.1f" \
+  $x0 $notch_x $bank_y [expr {$bank_y + $bank_length}] $channel [expr {$notch_x - $row_width / 2.0}] $map_y]
