@@ -86,11 +86,45 @@ $(ECO_REPORT_DIR)/%.txt: $(ECO_REPORT_DIR)/$$(word 1,$$(subst _, ,$$*)).spef eco
 	  REPORT_SDC=constraints/sunshine_dfa_$(word 2,$(subst _, ,$*)).sdc REPORT_CORNER=$(word 3,$(subst _, ,$*)) \
 	  REPORT_OUT=$(abspath $@) > /dev/null
 
-# Own checks on the ECO netlist
-ECO_CHECKS := check-eco-cells check-eco-equiv
+# Own checks on the ECO netlist and layout
+ECO_CHECKS := check-eco-cells check-eco-equiv check-scan-final-eco check-clock-tree-final-eco \
+  check-vt-utilization-eco check-bank-strip-eco scan-shift-final-eco hold-buffers-eco
+
+.PHONY: $(ECO_CHECKS)
 
 check-eco-cells: eco
 	python3 checks/eco_cells.py --banned $(BANNED_CELLS) $(ECO_NETLIST)
 
 check-eco-equiv: eco $(FINAL_NETLIST)
 	$(EQUIV_RUN) scan $(FINAL_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/equiv
+
+# The final-layout checks again, on the ECO database
+ECO_SCAN_REPORT := $(ECO_DIR)/reports/asap7/sunshine_dfa/base/scan_chains_final.txt
+
+$(ECO_SCAN_REPORT): $(ECO_ODB) flow/scan_report.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< SCAN_REPORT=$@ $(PNR_RUN) flow/scan_report.tcl
+
+check-scan-final-eco: eco $(ECO_SCAN_REPORT)
+	ODB_FILE=$(ECO_ODB) SCAN_REPORT=$(ECO_SCAN_REPORT) $(PNR_RUN) checks/check_scan.tcl
+
+check-clock-tree-final-eco: eco
+	status=0; for corner in slow fast; do \
+	  ODB_FILE=$(ECO_ODB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(ECO_RESULTS)/6_final.spef CORNER=$$corner \
+	    $(PNR_RUN) checks/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+check-vt-utilization-eco: eco
+	ODB_FILE=$(ECO_ODB) $(PNR_RUN) checks/vt_utilization.tcl
+
+check-bank-strip-eco: eco
+	ODB_FILE=$(ECO_ODB) KIT_LEF=$(KIT_PLATFORM)/lef/fakeram7_2048x39.lef $(PNR_RUN) checks/check_bank_strip.tcl
+
+hold-buffers-eco: eco
+	ODB_FILE=$(ECO_ODB) $(PNR_RUN) checks/hold_buffers.tcl
+
+# The eco step writes the netlist, and the chains need no placement of the frozen flow, so -o keeps the inner
+# run from remaking either.
+scan-shift-final-eco: eco $(ECO_SCAN_REPORT)
+	$(MAKE) --no-print-directory -o place -o $(ECO_NETLIST) scan-shift SCAN_NETLIST=$(ECO_NETLIST) \
+	  SCAN_DIR=$(BUILD)/scan_shift_eco SCAN_REPORT=$(ECO_SCAN_REPORT)
