@@ -242,9 +242,10 @@ accept-rate-seeds:
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
   check-pick-order check-next-valid check-scan-final check-clock-tree-final check-vt-utilization check-bank-strip \
-  scan-shift-final views-check
+  scan-shift-final hold-buffers views-check
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. A release build is
+# make release.
 SIGNOFF_ARGS ?=
 
 signoff: gds views eco
@@ -254,6 +255,28 @@ signoff: gds views eco
 	sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS)
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 	test "$$(cat $(BUILD)/signoff_eco.status)" = 0
+
+# Release: each configuration's figures recorded, then its release run against that record
+# The command takes --record and --release only in separate runs. Every run goes ahead when one fails,
+# and the target fails at the end if any run or own check did.
+RECORD_CHECKS := design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+ECO_RECORD_CHECKS := $(RECORD_CHECKS),frozen
+RELEASE_RUNS := signoff_record signoff_release signoff_eco_record signoff_eco_release
+RELEASE_STATUS := $(RELEASE_RUNS:%=$(BUILD)/%.status) $(BUILD)/own_checks.status
+
+signoff_run = signoff run signoff/$(1).toml -j 8 --out $(BUILD)/$(2) $(3); echo $$? > $(BUILD)/$(2).status
+
+.PHONY: release
+
+release: gds views eco
+	mkdir -p $(BUILD)
+	rm -f $(RELEASE_STATUS)
+	$(call signoff_run,sunshine_dfa,signoff_record,--record --only $(RECORD_CHECKS))
+	$(call signoff_run,sunshine_dfa,signoff_release,--release)
+	$(call signoff_run,sunshine_dfa_eco,signoff_eco_record,--record --only $(ECO_RECORD_CHECKS))
+	$(call signoff_run,sunshine_dfa_eco,signoff_eco_release,--release)
+	sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.status
+	grep -H . $(RELEASE_STATUS) && ! grep -q -v -x 0 $(RELEASE_STATUS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
