@@ -252,7 +252,7 @@ signoff: gds views eco
 	mkdir -p $(BUILD)
 	signoff run signoff/sunshine_dfa.toml -j 8 $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	signoff run signoff/sunshine_dfa_eco.toml -j 8 --out $(BUILD)/signoff_eco $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_eco.status
-	sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS)
+	BUILD=$(BUILD) sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS)
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 	test "$$(cat $(BUILD)/signoff_eco.status)" = 0
 
@@ -275,7 +275,7 @@ release: gds views eco
 	$(call signoff_run,sunshine_dfa,signoff_release,--release)
 	$(call signoff_run,sunshine_dfa_eco,signoff_eco_record,--record --only $(ECO_RECORD_CHECKS))
 	$(call signoff_run,sunshine_dfa_eco,signoff_eco_release,--release)
-	sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.status
+	BUILD=$(BUILD) sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.status
 	grep -H . $(RELEASE_STATUS) && ! grep -q -v -x 0 $(RELEASE_STATUS)
 
 clean-flow:
