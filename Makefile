@@ -263,3 +263,6 @@ include flow/views.mk
 
 # Kit-update ECO
 include eco/eco.mk
+
+# Scratch pair of transition banks
+include runs/scratch_pair/scratch_pair.mk
