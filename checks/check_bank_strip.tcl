@@ -1,4 +1,4 @@
-# Routed shapes over the transition banks against the kit's abstract (ODB_FILE, KIT_LEF)
+# Routed shapes over the upright transition banks against the kit's abstract (ODB_FILE, KIT_LEF, BANK_COUNT)
 
 set failures 0
 
@@ -117,12 +117,6 @@ foreach layer [$tech getLayers] {
     }
   }
 }
-set top_obstructed ""
-foreach layer [$tech getLayers] {
-  if {[$layer getName] in $obstructed} {
-    set top_obstructed [$layer getName]
-  }
-}
 set checked_layers [lmap layer [$tech getLayers] {expr {$checked([$layer getName]) ? [$layer getName] : [continue]}}]
 puts "checked layers: [join $checked_layers {, }]"
 
@@ -171,16 +165,18 @@ proc place_rect {inst rect} {
 }
 
 # Banks
-# The database holds the run-time copy of the abstract, whose signal pins
-# are the kit's, so each placed kit pin must fall on its instance pin.
-set expected_banks 8
-set pad_limit [expr {round(0.048 * $dbu)}]
+# Only N and FN are taken: a bank turned through 90 degrees has its pins on a
+# horizontal edge, where no access keeps its M4 on the pin.
+set expected_banks [expr {[info exists ::env(BANK_COUNT)] ? $::env(BANK_COUNT) : 8}]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $master} {
     continue
   }
   lappend banks $inst
+  if {[$inst getOrient] ni {R0 MY}} {
+    verdict "orientation [$inst getName]" 0 "[$inst getOrient] is not N or FN"
+  }
   set box [$inst getBBox]
   set outline($inst) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set placed [place_rect $inst [list 0 0 {*}$size]]
@@ -192,6 +188,19 @@ foreach inst [$block getInsts] {
   set blocked($inst) {}
   foreach rect $obstructions {
     lappend blocked($inst) [list [lindex $rect 0] [place_rect $inst [lrange $rect 1 end]]]
+  }
+
+  # The layout must have been made with the kit's obstruction too
+  set made {}
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    lappend made [list [[$obstruction getTechLayer] getName] [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+  set kit {}
+  foreach rect $obstructions {
+    lappend kit [list [lindex $rect 0] {*}[lmap value [lrange $rect 1 end] {expr {round($value * $dbu)}}]]
+  }
+  if {[lsort $made] ne [lsort $kit]} {
+    lappend mismatches "obstruction of the database's abstract differs from the kit's"
   }
 
   # Pin edge, the outline side that each pin touches
@@ -216,13 +225,15 @@ foreach inst [$block getInsts] {
     }
   }
   set pin_side($inst) [lindex [lsearch -inline -index 1 $pin_shapes($inst) SIGNAL] end]
+  if {$pin_side($inst) ni {west east}} {
+    lappend mismatches "signal pins on the $pin_side($inst) edge"
+  }
   if {[llength $mismatches] > 0} {
     verdict "placement [$inst getName]" 0 "kit abstract does not fit the placed bank: [lrange $mismatches 0 3]"
   }
   set examined($inst) 0
   set on_pin($inst) 0
   set on_supply($inst) 0
-  set pads($inst) 0
   set findings($inst) {}
 }
 verdict banks [expr {[llength $banks] == $expected_banks}] "[llength $banks] instances of $master (expected $expected_banks)"
@@ -242,8 +253,9 @@ proc depth {box outline side} {
 
 # One layout shape against every bank it overlaps
 # A shape over a pin is judged by its part inside the outline, so that a
-# wire or pad that stops on the pin from outside is accepted.
-proc judge {layer net box kind cuts} {
+# wire that stops on the pin from outside is accepted. Nothing else of a
+# signal net may enter the obstruction, not even a via pad on the pin.
+proc judge {layer net box kind} {
   foreach inst $::banks {
     if {![overlaps $box $::outline($inst)]} {
       continue
@@ -284,34 +296,6 @@ proc judge {layer net box kind cuts} {
       }
       set reason "past the edge of pin $name"
     }
-    if {$reason eq ""} {
-      continue
-    }
-
-    # Via pad on a signal pin, at most 48 nm deep from the pin edge
-    foreach pin [expr {[llength $cuts] > 0 ? $::pin_shapes($inst) : {}}] {
-      lassign $pin name use pin_layer shape pin_net side
-      if {$use ne "SIGNAL" || $pin_layer ne $layer || $pin_net ne $net} {
-        continue
-      }
-      set landed 0
-      foreach cut $cuts {
-        if {[overlaps $cut $shape]} {
-          set landed 1
-        }
-      }
-      if {!$landed} {
-        continue
-      }
-      set reach [depth $inside $::outline($inst) $side]
-      if {$reach <= $::pad_limit} {
-        incr ::pads($inst)
-        set reason ""
-      } else {
-        set reason "pad on pin $name deeper than $::pad_limit nm"
-      }
-      break
-    }
     if {$reason ne ""} {
       set reach [depth $inside $::outline($inst) $::pin_side($inst)]
       lappend ::findings($inst) "$layer $kind, net $net, box [microns $box], $reach nm from the pin edge, $reason"
@@ -320,28 +304,16 @@ proc judge {layer net box kind cuts} {
 }
 
 # Boxes of a via placed at an origin
-# The cuts of a via from the top obstructed layer go with its pad, for the pad rule.
 proc judge_via {via net origin_x origin_y} {
-  set pad_layer [[$via getBottomLayer] getName]
   set name [$via getName]
-  set cuts {}
-  set enclosures {}
   foreach shape [$via getBoxes] {
-    set box [list [expr {[$shape xMin] + $origin_x}] [expr {[$shape yMin] + $origin_y}] \
-                  [expr {[$shape xMax] + $origin_x}] [expr {[$shape yMax] + $origin_y}]]
     set layer [[$shape getTechLayer] getName]
-    if {[[$shape getTechLayer] getType] eq "CUT"} {
-      lappend cuts $box
-      if {$::checked($layer)} {
-        judge $layer $net $box "cut of $name" {}
-      }
-    } elseif {$::checked($layer)} {
-      lappend enclosures $layer $box
+    if {$::checked($layer)} {
+      set box [list [expr {[$shape xMin] + $origin_x}] [expr {[$shape yMin] + $origin_y}] \
+                    [expr {[$shape xMax] + $origin_x}] [expr {[$shape yMax] + $origin_y}]]
+      set kind [expr {[[$shape getTechLayer] getType] eq "CUT" ? "cut of $name" : "enclosure of $name"}]
+      judge $layer $net $box $kind
     }
-  }
-  foreach {layer box} $enclosures {
-    set pad_cuts [expr {$layer eq $pad_layer && $layer eq $::top_obstructed ? $cuts : {}}]
-    judge $layer $net $box "enclosure of $name" $pad_cuts
   }
 }
 
@@ -373,7 +345,7 @@ foreach net [$block getNets] {
       set extent [$via getBBox]
       judge_via $via [$net getName] [expr {[$shape xMin] - [$extent xMin]}] [expr {[$shape yMin] - [$extent yMin]}]
     } elseif {$checked([[$shape getTechLayer] getName])} {
-      judge [[$shape getTechLayer] getName] [$net getName] $box wire {}
+      judge [[$shape getTechLayer] getName] [$net getName] $box wire
     }
   }
 }
@@ -390,7 +362,7 @@ foreach net [$block getNets] {
         set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
         judge_via $via [$net getName] {*}[$sbox getViaXY]
       } elseif {$checked([[$sbox getTechLayer] getName])} {
-        judge [[$sbox getTechLayer] getName] [$net getName] $box "special wire" {}
+        judge [[$sbox getTechLayer] getName] [$net getName] $box "special wire"
       }
     }
   }
@@ -400,8 +372,7 @@ foreach net [$block getNets] {
 foreach inst $banks {
   set count [llength $findings($inst)]
   verdict "bank [$inst getName]" [expr {$count == 0 && [llength $blocked($inst)] > 0}] \
-    "$examined($inst) shapes examined, $on_pin($inst) on signal pins, $pads($inst) via pads within 48 nm,\
- $on_supply($inst) on supply stripes, $count findings"
+    "$examined($inst) shapes examined, $on_pin($inst) on signal pins, $on_supply($inst) on supply stripes, $count findings"
   foreach finding $findings($inst) {
     puts "  $finding"
   }
