@@ -17,11 +17,9 @@ FLOW_SDC := constraints/sunshine_dfa_flow.sdc
 NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
 PLACED := 3_3_place_gp
 
-BANK_LEF := $(FLOW_DIR)/lef/fakeram7_2048x39.lef
-
 # The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) BANK_LEF=$(BANK_LEF) \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -55,7 +53,7 @@ $(UNITS_DIR)/unit_usage.txt: $(RTL) $(FUNC_SDC) tools/synth_units.tcl design.jso
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
 LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
 	mkdir -p $(RESULTS)
 	cp $< $@
@@ -63,10 +61,6 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(BANK_LEF)
 $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(RESULTS)/1_2_yosys.v
 	rm -f $(RESULTS)/[123]_*.odb $(RESULTS)/[123]_*.sdc
 	cp $< $@
-
-# Run-time abstract of the transition bank
-$(BANK_LEF): flow/bank_lef.tcl
-	tclsh flow/bank_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@
 
 # Layout stages, each saved as a database and a DEF
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

@@ -15,7 +15,7 @@ ECO_SPEF := $(ECO_CORNERS:%=$(ECO_DIR)/spef/sunshine_dfa_%.spef)
 
 # The flow's steps on the kit copy, whose layer RC and extraction rules carry the new capacitance
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(ECO_DIR) PLATFORM_DIR=$(abspath $(KIT_PLATFORM)) OPENROAD_EXE=$(PNR) BANK_LEF=$(BANK_LEF) \
+  WORK_HOME=$(ECO_DIR) PLATFORM_DIR=$(abspath $(KIT_PLATFORM)) OPENROAD_EXE=$(PNR) \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: kit eco eco-report check-eco-cells check-eco-equiv

@@ -16,11 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
-# The transition bank takes a run-time abstract whose pin edge is cleared for access (flow/bank_lef.tcl),
-# which the top Makefile writes into the build folder.
-BANK_LEF ?= build/flow/lef/fakeram7_2048x39.lef
-export ADDITIONAL_LEFS = $(BANK_LEF) \
-  $(foreach macro,$(filter-out fakeram7_2048x39,$(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The kit's own abstracts, banks included
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The fakeregfiles have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*

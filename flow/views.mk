@@ -31,7 +31,7 @@ VIEWS_KIT_ARGS = $(if $(VIEWS_KIT),PLATFORM_DIR=$(abspath $(VIEWS_KIT))/asap7 VI
 # Each view is written in a session of its own, with the flow's platform settings.
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(VIEWS_DIR)/work LOG_DIR=$(VIEWS_LOGS) OPENROAD_EXE=$(PNR) BANK_LEF=$(BANK_LEF) NUM_CORES=4 \
+  WORK_HOME=$(VIEWS_DIR)/work LOG_DIR=$(VIEWS_LOGS) OPENROAD_EXE=$(PNR) NUM_CORES=4 \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_ODB=$(VIEWS_ODB) $(VIEWS_KIT_ARGS) run
 VIEWS_QUIET = > /dev/null || { tail -20 $(VIEWS_LOGS)/$(1).log; exit 1; }
 

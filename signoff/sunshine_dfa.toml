@@ -17,7 +17,6 @@ sdc = ["constraints/sunshine_dfa_shift.sdc"]
 # Macros, with the project's own simulation models
 [[macro]]
 name = "fakeram7_2048x39"
-lef = "build/flow/lef/fakeram7_2048x39.lef"
 model = ["tb/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
