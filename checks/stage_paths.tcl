@@ -14,7 +14,10 @@ foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_6
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Clocks are propagated once the tree is built; before it they stay ideal.
+if {[llength [get_cells -quiet clkbuf*]]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
@@ -75,7 +78,7 @@ proc worst {label args} {
 puts "Stage paths, slow corner, parasitics $source"
 worst "stage 4 (lane to bank)" -from $lanes -to $bank_requests
 worst "stage 4 (lane to bank 0)" -from $lanes -to [get_pins -of_objects $west_banks -filter "direction == input"]
-worst "table write (to bank control)" -to $bank_requests
+worst "any path to bank control" -to $bank_requests
 worst "table write (to bank data)" -to $bank_writes
 worst "stage 5 (bank read)" -through $bank_reads
 worst "stage 6 (return)" -from $results
