@@ -176,24 +176,18 @@ whose records are kept in runs/.
        named in the configuration. Naming the kit's abstract fails it, and
        naming the copy leaves the strip unchecked.
      - moderate
-     - Kept after three attempts, because no other reached every pin. The
-       sign-off configuration names the copy for ``fakeram7_2048x39``. Within
-       a bank's outline our shapes must match the kit's abstract except for
-       M4 pins and via pads within 48 nm of the edge. Routing obstructions
-       on M1 to M3 over the strip keep the other layers out, and on M4 every
-       part of the strip but a 140 nm window at each lying pin and a 24 nm
-       fence open 60 nm either side of each upright pin. The third attempt
-       showed why the kit's abstract cannot be named: a 24 nm pin on a
-       horizontal edge needs 84 nm of M4 on its track for the minimum area,
-       and M4 may not bend, so legal access runs up to 60 nm past each lying
-       pin. The integration notes tell the chip that a real layout behind
-       this abstract must keep the strip free of metal.
-     - record of the first floorplan run and of the strip (runs/), sign-off's
-       macros and routing checks with the copy named, own check
-       ``check-bank-strip`` of the routed metal against the kit's abstract,
-       which fails: 547 M4 shapes in the strip on the layout of ``a8a03f4``,
-       374 on the frozen layout of ``909bccf`` after the third attempt, all
-       the lying pins' own access metal and none at the upright banks (open)
+     - Closed in release 1.1 by the floorplan, not by access. Every bank
+       stands upright (N or FN), so its M4 pins face the track direction, and
+       the router and both sign-off configurations use the kit's own abstract
+       with no derived copy and no access blockage (R24). Release 1.0 kept
+       the copy after three attempts: a 24 nm pin on a horizontal edge needs
+       84 nm of M4 on its track for the minimum area, and M4 may not bend, so
+       legal access ran up to 60 nm past each lying pin.
+     - own check ``check-bank-strip`` of the routed metal against the kit's
+       abstract: 547 shapes in the strip on ``a8a03f4``, 374 on the frozen
+       layout of release 1.0, 0 on the frozen layout of release 1.1 and its
+       ECO; sign-off's macros and routing checks with the kit's abstract
+       named (runs/floorplan_upright.rst, runs/signoff.rst)
    * - R13
      - Context 5 ended its last flow on a row in bank 2, and its start row is in
        bank 6. A flow-start segment arrives. If the bank request still names
@@ -284,7 +278,9 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
      - A third attempt at pin access, judged on a scratch die and a whole
        layout. It took the strip findings from 547 to 374 and none at the
        upright banks, and it showed that the kit's own rules rule out access
-       inside the kit's abstract. R12 stays open with that figure and cause.
+       inside the kit's abstract. R12 stayed open with that figure and
+       cause in release 1.0 and closed in release 1.1 with every bank
+       upright.
      - ``check-bank-strip``, runs/bank_strip.rst
    * - R20
      - About 9,500 hold buffers (12.5% of the placed cells), 6,928 of them on
@@ -320,6 +316,74 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
      - An own check measures both on the routed layout (4.7% SLVT, 54.3% of
        the L on the frozen layout of ``909bccf``).
      - ``check-vt-utilization`` (runs/final_figures.rst)
+
+Findings R23 and R24 and three lesser ones come from a review of the
+floorplan for release 1.1, which stands all eight banks upright in one row west
+of the notch. That review read the requirements, the revised plan, the kit's
+bank abstract and the release 1.0 records, and ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - With channels of about 8.5 um and the kit's 2 um row halo, a channel
+       has 4.4 to 5.0 um of rows against a 5.4 um pitch of M5 strap pairs.
+       With the 1.0 grid, the west-most channel's rows (x 23.44 to 27.86) lie
+       between two pairs, so its tap cells and the clock buffers at banks 0
+       and 1 have no supply.
+     - serious
+     - Each channel gets its own M5 VDD and VSS pair at its centre, placed
+       from the banks' pin edges, and the core's pairs are set off so that
+       none comes within 0.6 um of it. The grid is checked on both nets at the
+       floorplan stage, and the floorplan check asks for an M5 strap of each
+       supply over each channel's rows.
+     - grid check at the floorplan stage (``flow/pdn_check.tcl``, seen to
+       fail with a channel's VDD straps removed), ``check-floorplan``,
+       sign-off's grid and IR checks (runs/floorplan_upright.rst,
+       runs/signoff.rst)
+   * - R24
+     - The kit's M4 obstruction covers the whole bank, pins included. The
+       only 1.0 layout whose M4 obstruction reached the upright pins failed
+       sign-off's routing check with 736 end-of-line keepout markers, two at
+       each pin.
+     - moderate
+     - A scratch N and FN pair on the kit's abstract was routed and run
+       through sign-off's routing, macros and DRC checks first. It passed with
+       no access aid. The 1.0 markers came from the flow's own M4 fence,
+       whose notch at each pin put two corners in the wire end's keepout, not
+       from the kit's obstruction. Both configurations name the kit's
+       abstract, and the flow adds no blockage at the pins.
+     - the scratch pair's record (runs/scratch_pair.rst), then the whole
+       layout's sign-off (runs/signoff.rst)
+   * - L6
+     - The stage 4 and 6 wires have one leg each. Corner to corner, the wire
+       to bank 0's enables is about 380 um and the return from the west-most
+       pair about 200 um, roughly 550 ps and 400 ps of about 1,081 ps.
+     - minor
+     - Taken into the plan. Measured on the final layout at the slow corner,
+       stage 4's worst path takes 569 ps (+307.8 ps slack) and stage 6's
+       244 ps (+682.6 ps).
+     - ``checks/stage_paths.tcl`` at placement, global routing and on the
+       final layout, sign-off's slack check
+   * - L7
+     - The bank tops must sit one M4 track below the core's top edge (about
+       y 111.7 to 278.3), not above it.
+     - minor
+     - The macro script hangs the row one track below the core's top edge.
+     - ``check-floorplan`` (bank row)
+   * - L8
+     - The stream pins must move down the west edge below the bank row, since
+       the 1.0 pin script would put the match stream behind bank 0.
+     - minor
+     - The pin script puts both streams below the row, each on half of the
+       strip.
+     - ``check-floorplan`` (bank row and port edges)
 
 ``+test=ecc`` covers the SEC-DED path and the restart after a double-bit
 error, which the review did not question.

@@ -483,29 +483,62 @@ abstract shows the L, and our floorplan check measures utilization and
 core area over the rows of the L, because sign-off's figures take the bounding
 box (R11).
 
-====================  ==================  ====================  =====================================
-Group                 Place (um)          Orientation           Why
-====================  ==================  ====================  =====================================
-4 upright banks       x 20 to 135,        MY and R0 in two      read-data ends down, next to the hub
-                      y 92 to 259         face-to-face pairs
-4 lying banks         x 140 to 307,       E and FW in two       read-data ends west, next to the hub
-                      y 4 to 121          face-to-face pairs
-                                          (R270 and MXR90 in
-                                          OpenROAD)
-class maps            in the hub          MY and R0 pairs       stage 3 sits beside the context file
-byte and match        west edge           MY                    by the stream pins
-buffers
-hub                   southwest           standard cells        scheduler, context file, lanes
-====================  ==================  ====================  =====================================
+Every macro keeps the standard cells' gate direction, so it is placed N, FN,
+S or FS and never turned through 90 degrees. A FinFET process does not take a
+hard macro across the cells' gates, and a bank turned that way would put its
+M4 pins on a horizontal edge, where no access keeps its metal out of the kit's
+obstruction (R12). The router and sign-off both use the kit's own abstracts.
 
-The places are those of the planned 310.9 x 259.1 um box and move with it.
-The banks fill most of the area and fold around the notch in two groups of
-four. Facing pin edges share a 16 um channel for the crossbar wires and the hold
-buffers. Only orientations E and FW put a lying bank's read data west. Once
-rotated, its M4 pins and supply stripes run north to south, and the first
-floorplan run must show pin access and grid connection for them. Both streams
-enter on the west edge, and clocks, resets and scan on the south edge below
-the hub. Signals route on M1 to M7.
+=====================  ===========================  ===================  ===================================
+Group                  Place (um)                   Orientation          Why
+=====================  ===========================  ===================  ===================================
+8 banks                one row, x 1.1 to 200.1,     FN and N in four     read-data ends down, next to the
+                       y 111.7 to 278.3             face-to-face pairs   hub; the west part is the only
+                                                    (MY and R0 in        place where the L is 166.6 um tall
+                                                    OpenROAD)
+class maps             two pairs across the seam    FN and N pairs       stage 3 beside the lanes
+                       of the hub, x 169 to 231,
+                       y 35 to 77
+byte buffer            west edge, y 67 to 101       FN                   beside the input stream's pins
+match buffer           west edge, y 15 to 43        FN                   beside the output stream's pins
+hub                    y 1 to 110 in the west       standard cells       scheduler, context file, lanes,
+                       part, and all of the part                         crossbars, ingress and egress
+                       under the notch
+=====================  ===========================  ===================  ===================================
+
+A 166.6 um bank stands upright only where the L is at least that tall, which
+is west of the notch, since the core under the notch is about 151 um tall. The
+eight banks therefore hang from the core's top edge, one M4 track below it, in
+four face-to-face pairs: an FN bank (pins east) and an N bank (pins west)
+around a shared channel, read data at the bottom. The pairs stand back to back
+with no rows between them, and the 36.4 um left of the west part's 199.0 um
+after 8 x 20.33 um of banks gives four channels of 9.10 um. The kit cuts rows
+2 um from every macro edge, so a channel holds about 5 um of rows, less than
+the 5.4 um pitch of the M5 pairs. Each channel therefore gets its own M5 VDD
+and VSS pair at its centre, placed from the banks' pin edges, and the flow
+checks the grid on both nets at the floorplan stage (R23). The banks'
+obstruction covers M1 to M4 only, so M5 to M7 cross them. A channel holds only
+the pin access, the grid and the hold buffers that sit at the pins, and global
+placement is kept out of it by a soft blockage.
+
+The banks' address, enable and clock pins are at their tops, about 165 um
+above the hub. The wire to bank 0's enables from the lanes at the seam runs
+about 380 um corner to corner, which the plan put at about 550 ps of stage 4's
+1,081 ps at the slow corner, and the return from the west-most pair runs about
+200 um, about 400 ps of stage 6. The macros' clock pins hang on the register
+tree, so the bank tops add insertion delay, which our clock-tree check shows
+against the registers' mean arrival. Stage-5 logic (SEC-DED and the per-bank
+result register) is placed just south of each bank's read-data end. Both
+streams enter on the west edge below the bank row, the input stream in the
+upper half of the strip and the output stream in the lower half, and clocks,
+resets and scan enter on the south edge. ``clk_core`` enters at the middle of
+the south edge and ``clk_pkt`` under the west sixth, nearer the ingress and
+egress. Signals route on M1 to M7.
+
+Release 1.0 folded the banks around the notch, four upright north of the hub
+and four lying (E and FW) under the notch, and needed a derived bank abstract
+with a cleared pin edge for the lying ones. That layout is still built from
+its release commit (see the README).
 
 Power grid and IR drop
 ----------------------
