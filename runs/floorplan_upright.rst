@@ -108,8 +108,8 @@ Hold buffers rose by a fifth. The first build of this floorplan, still on
 1.0's derived bank abstract, had 2,579. With the kit's abstract the
 routability-driven placement moved, the tree's register skew at the slow
 corner rose from 70.3 to 82.2 ps, and hold repair at global routing met 403
-failing endpoints instead of 204, nearly all between registers of the context
-file and the lanes. The macro inputs' share stayed at about 720. We did not
+failing endpoints instead of 204. As in 1.0, most hold buffers pad inputs of
+the context file's registers. The macro inputs' share stayed at about 720. We did not
 try to win them back by seeds or settings.
 
 The channels are not crowded. ``checks/channel_usage.py`` reads the routed
