@@ -256,6 +256,12 @@ are raw and take the 5% derate in the total, and slack is against 1056 ps.
 Everything that rests on a memory's timing is an estimate, and the first
 placement replaces these figures.
 
+On the layout of release 1.1, with every bank in one row, the worst stage-4
+path runs from lane 3's address register to bank 0's address pins, 270 um
+apart, in 569 ps from the launching clock pin, with 308 ps of slack at the
+slow corner. Stage 5 keeps 164 ps and stage 6 683 ps (run record "Floorplan
+with every bank upright").
+
 Stage 1 has the least slack, because the round-robin arbiters look across all
 contexts and the four-of-eight grant depends on all eight arbiters. At 48
 contexts stages 1, 2 and 7 each gain one level (37 ps). If stage 1 misses,
