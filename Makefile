@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -176,6 +176,11 @@ check-pick-order:
 check-next-valid:
 	python3 checks/next_valid/run.py --out $(BUILD)/next_valid
 
+# Own check: the reset-controller mutant that the draw leaves alive (first stage of u_core_rst_sync stuck at 0),
+# proved to give the same s_axis_tready under the interface's reset rule
+check-reset-sync:
+	python3 checks/reset_sync/run.py --out $(BUILD)/reset_sync
+
 # Own check: scan shift through every chain of the stitched netlist
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST := $(NETLIST_DIR)/$(PLACED).v
@@ -241,8 +246,8 @@ accept-rate-seeds:
 # both layouts, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-next-valid check-scan-final check-clock-tree-final check-vt-utilization check-bank-strip \
-  scan-shift-final views-check
+  check-pick-order check-next-valid check-reset-sync check-scan-final check-clock-tree-final \
+  check-vt-utilization check-bank-strip scan-shift-final views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
