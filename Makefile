@@ -30,7 +30,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -181,6 +181,11 @@ check-next-valid:
 check-reset-sync:
 	python3 checks/reset_sync/run.py --out $(BUILD)/reset_sync
 
+# Own check: the buffer-controller mutant that the draw leaves alive (read_valid not reset), proved to change
+# no output of the buffer controller or the context file, with the shortest core reset that the rule gives
+check-read-valid:
+	python3 checks/read_valid/run.py --out $(BUILD)/read_valid
+
 # Own check: scan shift through every chain of the stitched netlist
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST := $(NETLIST_DIR)/$(PLACED).v
@@ -246,7 +251,7 @@ accept-rate-seeds:
 # both layouts, then the own checks.
 # The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-next-valid check-reset-sync check-scan-final check-clock-tree-final \
+  check-pick-order check-next-valid check-reset-sync check-read-valid check-scan-final check-clock-tree-final \
   check-vt-utilization check-bank-strip scan-shift-final views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
