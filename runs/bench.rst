@@ -242,3 +242,159 @@ control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caugh
 The survivors are now the first stage of ``u_core_rst_sync`` stuck at 0
 (drawn as 18), the lost reset of ``read_valid`` (25) and mutant 100. Coverage
 and the netlist runs were not repeated with the new case.
+
+Proofs of the two reset mutants
+-------------------------------
+
+Runs: the mutants draw (``signoff run signoff/sunshine_dfa.toml --only
+design,bench,mutants -j 4 --out build/mutants``) on ``e0b6e4f``, then
+``make check-reset-sync`` and ``make check-read-valid`` and their bad inputs.
+The draw passed its bench in 106 s and its mutants in 707 s, with 28 of 30
+caught (93%) and 19 of 20 in control logic (95%). It named the two reset
+survivors as follows.
+
+.. code-block:: text
+
+   note: survivor 18 (all): rtl/sunshine_sync.sv:13: u_reset.u_core_rst_sync.stage1 stuck at 0
+   note: survivor 25 (all): rtl/sunshine_buffer_ctrl.sv:279: u_walker.g_lane[0].u_lane.rst stuck at 0
+         as the condition of 'if (rst) begin', in the logic of u_buffer_ctrl.read_valid
+
+The net in the second line is ``core_rst`` under one of its many names. Both
+mutants change behaviour only inside a reset, where the interface's rule
+forbids the input that would show it, so neither could get a bench case and
+both are now proved equivalent. The bench is unchanged. As with mutant 100,
+the draw does not count the proofs and still lists both as survivors.
+
+Both proofs copy the RTL under ``build/``, make the mutant in the copy by
+text, and compare the copy with the original in SymbiYosys. Both copies
+power up in one arbitrary state, since the registers are the same. A check
+fails on a counterexample, a time-out, a missing file or a prover that gives
+no verdict.
+
+Core reset synchronizer (mutant 18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/reset_sync/run.py`` gives ``u_core_rst_sync`` of the copy a
+synchronizer whose second stage loads 0 in place of the first stage, and
+runs both reset controllers with the free-slot FIFO between the domains. It
+compares ``s_axis_tready`` as the ingress forms it (``core_ready``, not
+``pkt_link_rst``, not empty), leaving out the descriptor FIFO's full flag,
+which can only hide a difference. It also compares the three reset outputs.
+The core side may push and the ingress may pop in any cycle.
+
+The clocks are free inputs of the prover, so they run at any ratio and
+phase. The interface's rule is written as assumptions on the prover's step
+clock:
+
+- a run starts with ``rst_pkt_n`` low;
+- a port reset may rise only after four rising edges of ``clk_pkt`` and four
+  of ``clk_core`` have sampled it low, which four ``clk_pkt`` cycles at 800
+  MHz always give at 900 MHz;
+- outputs count from the fourth edge of each clock, when the start reset has
+  acted.
+
+The mutant's ``core_ready`` rises as soon as the packet side leaves its link
+reset, while the core may still be in reset. ``s_axis_tready`` still waits,
+because the free-slot FIFO is empty until the core pushes a slot after its
+reset, and that slot reaches the packet side three ``clk_pkt`` edges after the
+push, no earlier than the original's ``core_ready``, which follows the end of
+the core reset by three edges. abc's PDR proves it in 10 to 42 s (the machine
+was shared). Two cover traces show that the mutated term is reached (step 18,
+``core_ready`` differs while the packet side is out of reset) and that
+``s_axis_tready`` rises again after a core reset in mid-run (step 47).
+
+==============================================  ====================================
+Run of ``checks/reset_sync/run.py``             Result
+==============================================  ====================================
+draw's mutant, rule as stated                   PASS, 24 s in all
+second stage stuck at 1 (``--fault one``)       FAIL, counterexample at step 26
+rule at three edges of each clock               PASS
+rule at two edges of each clock                 FAIL, step 26
+rule left out (``--edges 0``)                   FAIL, step 10
+four ``clk_pkt`` and three ``clk_core`` edges   PASS
+four ``clk_pkt`` and two ``clk_core`` edges     FAIL, step 21
+==============================================  ====================================
+
+The failures with a short rule are not about the mutant alone. Their traces
+end the reset before both sides of the free-slot FIFO have been in reset
+together, so a stale pointer crosses after the packet side is out of reset,
+and the original's ``core_ready`` is then the only thing that holds
+``s_axis_tready`` low. A variant of the rules (not committed) that kept four
+edges of each clock for the start reset and allowed two ``clk_core`` edges
+in later resets failed as well (step 43), with a free slot pushed before a
+mid-run reset crossing after the packet side had left it. The proof
+therefore needs at least three ``clk_core`` edges in every reset. The
+nominal clocks give four, but the interface states the rule in ``clk_pkt``
+cycles only, and the bench runs with the core clock slowed to 2.5 and 3.7 ns
+lie outside what the proof covers.
+
+Buffer controller ``read_valid`` (mutant 25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its reset, ``read_valid`` takes the last pick into the first cycle
+of a core reset, and the buffer controller loads that word into a context's
+next-word register. ``checks/read_valid/run.py`` proves in three parts that no
+output changes. The clock gates of the copies become enables, alike in both.
+
+1. The buffer controller against its mutant copy, by induction (depth 2) in
+   Yices. Every output is the same, and the word load is the same outside
+   the core reset. Every register but ``read_valid`` stays equal, and
+   ``read_valid`` differs only in the first cycle of a reset. The inputs
+   are free but for these rules: a run starts in the core reset, every core
+   reset lasts two cycles or more, and ``scan_en`` is low.
+2. The context file against a copy fed with the mutant's loads, which differ
+   only in the core reset. Its registers stay equal but for a next-word
+   register, which differs only while its valid bit is clear. Each context
+   reads only the inputs and its own registers, so the proof follows one
+   context at a time, and it is run for all 32.
+3. The reset controller under the rule of the first check, where every run
+   of ``core_rst`` after the start reset has reached the core lasts two core
+   cycles or more. It lasts four in fact: asserting five fails at step 19.
+
+The two modules meet only through registers, since the context file's
+outputs come from its registers and the read selects, and the buffer
+controller's load comes from its registers and the read data. So the first
+two proofs chain cycle by cycle, and the pair gives the rest of the block the
+same signals as the RTL does.
+
+A first form put both modules with all 32 contexts into one comparison, and
+it did not finish. abc's PDR had no answer after 20 minutes on the shared
+machine, and the induction in Yices had not finished its base case after 16
+minutes (with 4 contexts, still over 6 minutes). Memories with many compared
+elements are also mapped to registers first, since each compared element
+otherwise adds a read port.
+
+====================================  ==============================================
+Run of ``checks/read_valid/run.py``   Result
+====================================  ==============================================
+draw's mutant, rule as stated         PASS in 5 min 15 s and 5 min 23 s (two runs):
+                                      buffer controller 170 and 188 s, 32
+                                      contexts 2 to 3 s each, reset controller
+                                      under 1 s
+``--reset-cycles 1``                  FAIL, buffer controller, step 1
+``--fault next-valid``                FAIL, context 0, step 1
+``--edges 0`` (rule left out)         FAIL, reset controller, step 7
+====================================  ==============================================
+
+The second run allows core resets of one cycle, and the third also drops the
+reset of ``next_valid`` in the mutant's context file.
+
+The cover traces show a load that the original drops in a reset that follows
+traffic (step 8), an extra load into a next-word register (step 1), and a
+second core reset that ends after the start one (step 33).
+
+Weaknesses: the proofs take the synchronizers as ideal. A metastable first
+stage can move a sampled edge by one cycle, which the margins above absorb
+(three ``clk_core`` edges needed against four, two core reset cycles against
+four). Both copies power up in one state, and the block's behaviour before
+its first reset is not compared. The ``read_valid`` proof follows one
+context at a time on the argument that the contexts are the same code.
+
+===================================  ===========================  ===========================
+Mutants draw                         ``6b01a8a``                  ``e0b6e4f``
+===================================  ===========================  ===========================
+all modules (bar 85%)                28 of 30 caught (93%)        28 of 30 caught (93%)
+control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caught (95%)
+survivors proved equivalent          100                          18, 25 and 100
+                                     (``check-next-valid``)       (own checks)
+===================================  ===========================  ===========================
