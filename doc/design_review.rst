@@ -304,10 +304,14 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
        at every offset with an access in the first cycle after release, and
        a fair-share case at the pointer wrap, which catches the drawn
        round-robin mutant. The context file mutant is proved equivalent under
-       the walker's guarantees by an own check. The two reset mutants stay:
-       the interface's minimum reset lengths hide them (runs/bench.rst).
-     - sign-off's mutants check (28 of 30 on ``6b01a8a``), ``+test=review``,
-       ``+test=reset_core``, ``check-next-valid``
+       the walker's guarantees by an own check, and each reset mutant under
+       the interface's reset rule by an own check of its own. The
+       synchronizer's proof needs three ``clk_core`` edges in every reset,
+       which the interface now states for a slowed ``clk_core``
+       (runs/bench.rst).
+     - sign-off's mutants check (28 of 30 on ``6b01a8a`` and ``e0b6e4f``),
+       ``+test=review``, ``+test=reset_core``, ``check-next-valid``,
+       ``check-reset-sync``, ``check-read-valid``
    * - R22
      - The SLVT share and the utilization of the L were measured after global
        placement only, before repair, the clock tree and routing changed the

@@ -61,32 +61,33 @@ out from the synthesized netlist on every run, at 53% utilization of the L,
 so it follows the cell area until it is frozen at RTL freeze. The figures
 above moved by about 0.3 um between the first synthesis and the current one.
 
-The eight transition banks fill most of the L. Four stand upright along the
-north edge west of the notch, and four lie along the east edge below it, each
-within about 1 um of the die edge.
+The eight transition banks fill most of the L. They stand upright in one row
+along the north edge west of the notch (x 1.1 to 200.1, y 111.7 to 278.3),
+their tops about 1 um inside the die edge.
 
 Pins
 ----
 
 Both streams enter on the west edge on M4, and the clocks, resets and scan on
 the south edge on M5. The north edge, the east edge and both edges of the notch
-have no pins. The pin script derives the regions below from the hub's
-boundaries, and the pin placer puts each pin inside its region.
+have no pins. The pin script derives the regions below from the bank row's
+lower edge, and the pin placer puts each pin inside its region.
 
 =======================================  ======  =====  =================  =========================
 Pins                                     Edge    Layer  Region (um)        Placed today (um)
 =======================================  ======  =====  =================  =========================
-``s_axis_*``                             west    M4     y 44.6 to 111.8    y 44.7 to 96.9
-``m_axis_*``                             west    M4     y 111.8 to 167.8   y 111.9 to 134.2
-``clk_pkt``, ``rst_pkt_n``               south   M5     fixed              x 41.9, 43.9
-``clk_core``, ``rst_core_n``             south   M5     fixed              x 83.8, 85.8
-``scan_en``, ``scan_in``, ``scan_out``   south   M5     x 4.0 to 163.7     x 4.1 to 163.6
+``s_axis_*``                             west    M4     y 56.9 to 108.8    y 59.5 to 91.2
+``m_axis_*``                             west    M4     y 3.0 to 54.9      y 5.9 to 26.8
+``clk_pkt``, ``rst_pkt_n``               south   M5     fixed              x 55.9, 57.9
+``clk_core``, ``rst_core_n``             south   M5     fixed              x 167.7, 169.7
+``scan_en``, ``scan_in``, ``scan_out``   south   M5     x 4.0 to 331.3     x 4.0 to 186.7
 =======================================  ======  =====  =================  =========================
 
-The input stream lies just south of the hub's north boundary, next to the byte
-buffer, and the output stream just north of it, next to the match buffer.
-``clk_pkt`` comes in under the west quarter of the hub and ``clk_core`` under
-its middle, where its trunk starts.
+Both streams lie below the bank row, the input stream in the upper half of the
+strip under it, next to the byte buffer, and the output stream in the lower
+half, next to the match buffer. ``clk_core`` comes in at the middle of the
+south edge, where its trunk starts between the two parts of the hub, and
+``clk_pkt`` under the west sixth, nearer the ingress and egress.
 
 Layers
 ------
@@ -329,12 +330,11 @@ A LEF macro is a rectangle, so a chip placer treats the whole bounding box as
 taken unless the chip adds its own rule for the notch. The written SDC names one
 register clock pin of this layout for each clock's port budget, and must be
 written again whenever the layout changes. The timing models are written in
-functional mode only, so ``scan_en`` has no arcs. Inside the slice, the
-transition bank uses a copy of the kit's abstract that the build derives, with
-the pin edge cleared ("Sunshine-DFA design review", finding R12). Any
-chip-level check that opens the slice must use that copy, and a real layout
-behind the bank's abstract must keep the 0.1 um strip along its pin edge free
-of metal other than the pins.
+functional mode only, so ``scan_en`` has no arcs. Inside the slice, every
+memory is placed N or FN and uses the kit's own abstract, so a chip-level
+check that opens the slice needs no copy of it. Release 1.0 used a derived
+bank abstract with a cleared pin edge, and chips built on that release must
+keep using it.
 
 Sign-off status
 ---------------

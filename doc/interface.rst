@@ -230,6 +230,9 @@ Resets
 
 Both resets are asynchronous at the port and may be asserted at any time. A
 reset must stay low for at least four ``clk_pkt`` cycles while both clocks run.
+At the specified frequencies that holds at least four ``clk_core`` cycles too.
+A chip that runs ``clk_core`` slower must keep the reset low for four cycles of
+each clock.
 Both clocks must run while a reset is released. Each reset is synchronized
 into both clock domains, so it acts within four cycles of each clock after the
 port goes low, and "asserted" below means from then on. A beat taken or

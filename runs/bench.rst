@@ -324,9 +324,11 @@ edges of each clock for the start reset and allowed two ``clk_core`` edges
 in later resets failed as well (step 43), with a free slot pushed before a
 mid-run reset crossing after the packet side had left it. The proof
 therefore needs at least three ``clk_core`` edges in every reset. The
-nominal clocks give four, but the interface states the rule in ``clk_pkt``
-cycles only, and the bench runs with the core clock slowed to 2.5 and 3.7 ns
-lie outside what the proof covers.
+nominal clocks give four. The interface stated the rule in ``clk_pkt``
+cycles only, and now asks for four cycles of each clock where ``clk_core`` is
+slowed. The bench runs with the core clock slowed to 2.5 and 3.7 ns hold some
+resets for fewer core cycles than that, so they test beyond the rule and lie
+outside what the proof covers, and the RTL passes them.
 
 Buffer controller ``read_valid`` (mutant 25)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
