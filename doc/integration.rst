@@ -165,7 +165,7 @@ arrival of the clock at the slice's registers, not from the clock pin, so the
 chip must balance its own stream registers with the slice's insertion delay.
 The mean arrival, counted from an ideal edge at the clock pin, is as follows
 for both databases (``make views-check`` in the whole sign-off run of commit
-``909bccf``). The ECO database arrives later because its wires carry 12% more
+``48ca165``). The ECO database arrives later because its wires carry 12% more
 capacitance.
 
 ==============  ========  ========  ========  ========  ========  ========
@@ -173,8 +173,8 @@ Clock           Frozen                        ECO
 --------------  ----------------------------  ----------------------------
 \               SS        TT        FF        SS        TT        FF
 ==============  ========  ========  ========  ========  ========  ========
-``clk_core``    305.4 ps  227.2 ps  183.1 ps  313.6 ps  233.1 ps  187.7 ps
-``clk_pkt``     150.4 ps  112.7 ps  91.1 ps   153.8 ps  115.2 ps  93.1 ps
+``clk_core``    250.9 ps  184.8 ps  147.7 ps  257.4 ps  189.4 ps  151.3 ps
+``clk_pkt``     158.7 ps  120.7 ps  99.1 ps   162.8 ps  123.9 ps  101.9 ps
 ==============  ========  ========  ========  ========  ========  ========
 
 =============================================  ============  =======  =======
@@ -339,22 +339,22 @@ keep using it.
 Sign-off status
 ---------------
 
-Both databases have SIGNOFF PASS, and the slice is not signed off. The
-release runs of the sign-off command on the frozen commit ``909bccf`` passed
-every check for both the frozen and the ECO configuration, with the same locked limits (the sixth whole run in the run
-records). One own check fails, the banks' pin-edge strip below, and the block
-is signed off only when it passes too. Every slack rests on the memories'
-typical-only timing views, and the drop on their Liberty power plus the
-limits' figure for each memory, so both are estimates. Items that the chip
-should know of:
+Both databases have SIGNOFF PASS, and the slice is signed off. The release
+runs of the sign-off command on the frozen commit ``48ca165`` passed every
+check for both the frozen and the ECO configuration, with the same locked
+limits and the kit's own abstracts for every macro, and every own check of the
+same build passed (the seventh whole run in the run records). Every slack
+rests on the memories' typical-only timing views, and the drop on their
+Liberty power plus the limits' figure for each memory, so both are estimates.
+Items that the chip should know of:
 
 =====================================  ================  ================
 Figure                                 Frozen            ECO
 =====================================  ================  ================
-setup, worst mode and corner           +169.8 ps         +160.6 ps
-hold, FF, both modes                   +8.1 ps           +8.5 ps
-static drop, VDD and VSS               1.51%, 1.45%      1.51%, 1.45%
-power (TT, workload)                   78.5 mW           78.7 mW
+setup, worst mode and corner           +152.8 ps         +151.7 ps
+hold, FF, both modes                   +7.4 ps           +5.5 ps
+static drop, VDD and VSS               1.55%, 1.30%      1.55%, 1.30%
+power (TT, workload)                   78.4 mW           78.6 mW
 =====================================  ================  ================
 
 - The slice's own static drop is within the 2.0% that the specification gives
@@ -364,13 +364,10 @@ power (TT, workload)                   78.5 mW           78.7 mW
 - Clock gating covers 94.0% of the flip-flops, and every register group of
   four bits or more that loads under one enable. The rest are per-bit flags
   and registers under four bits.
-- The banks are reached only through the derived bank abstract, which
-  sign-off's macro check must be given. Inside the 0.1 um strip along each
-  lying bank's pin edge both layouts have 374 M4 shapes of the pins' own nets,
-  at most 60 nm past each pin, and no other metal. The kit's rules force them:
-  a 24 nm pin on a horizontal edge needs 84 nm of M4 on its track, and M4 may
-  not bend. A real bank layout must keep that strip free of metal other than
-  its pins.
-- Hold slack at the fast corner is 8.1 ps on the frozen database and 8.5 ps on
+- Every memory is placed N or FN and routed against the kit's own abstract,
+  and sign-off's routing check finds no wire in any obstruction. Signal wires
+  and straps on M5 to M7 cross the banks, whose obstruction covers M1 to M4
+  only.
+- Hold slack at the fast corner is 7.4 ps on the frozen database and 5.5 ps on
   the ECO database. The chip should keep a few ps of hold margin at the
   slice's ports when it times the slice from its views.

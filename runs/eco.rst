@@ -235,3 +235,37 @@ shift  FF      +782.6      +782.9     0           0          +8.3         +8.5
 The new capacitance alone left the frozen layout with timing met, so the ECO's
 work was the swaps and the hold they cost. The larger buffers are faster, and
 hold repair added buffers where that took more than the margin.
+
+The ECO on the frozen database of release 1.1
+---------------------------------------------
+
+With every bank upright, the ECO ran again on the new frozen database of
+``48ca165``, with the same scripts and the same kit copy (``make eco
+eco-report`` in the seventh whole run's build). Macros, pins and outline
+stayed, and sign-off's ``frozen`` check found no change to them. From
+runs/eco_report.rst:
+
+========================  ==========
+Kind                      Instances
+========================  ==========
+swapped                   3,678
+resized                   1,300
+added                     396
+removed                   0
+========================  ==========
+
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+Mode   Corner  WNS before  WNS after  TNS before  TNS after  Hold before  Hold after
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+func   SS      +138.0      +146.3     0           0          +17.1        +25.9
+func   FF      +370.4      +373.4     0           0          +9.9         +10.0
+shift  SS      +570.1      +603.8     0           0          +17.1        +25.9
+shift  FF      +782.1      +799.0     0           0          +9.9         +10.0
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+
+Of the swaps, 3,382 are BUFx2 hold and repair buffers taken one size up and
+296 are AOI or OAI gates split. The ECO netlist holds none of the 51 banned
+cells (``check-eco-cells``, 239,943 instances with fill and taps) and is
+proved equal to the frozen netlist with the scan chains (``check-eco-equiv``).
+Sign-off on the ECO layout gave +151.7 ps of setup and +5.5 ps of hold at FF
+(runs/signoff.rst, seventh whole run).

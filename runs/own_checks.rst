@@ -13,10 +13,15 @@ Check                      Holds                               Result, commit ``
                            query matching nothing, legal                                           query for a missing port, bank 0 moved
                            macros, every supply pin                                                onto bank 1, one cell's VDD cut: five
                            connected, SLVT share                                                   FAIL lines, exit 1
-``check_floorplan.tcl``    outline, utilization over the L,    PASS, 53.6%                         a lying bank turned R90 and
-                           notch empty, pin sides, macro                                           ``s_axis_tdata[0]`` moved north:
-                           orientations, layers, scan flops                                        ``FAIL pin_sides``,
-                                                                                                   ``FAIL macro_orientation``
+``check_floorplan.tcl``    outline, utilization over the L,    PASS, 53.6% (``48ca165``)           the placed database of release 1.0:
+                           notch empty, pin sides, every                                           ``FAIL macro_orientation`` (four banks
+                           macro N, FN, S or FS, the bank                                          R270 and MXR90), ``FAIL bank_row``
+                           row (FN and N pairs, tops one                                           (176 faults); the channel check before
+                           track below the core's top,                                             its fix failed the new floorplan on
+                           channels, an M5 strap of each                                           straps that end short of the bank
+                           supply over each channel, stream                                        tops (runs/floorplan_upright.rst)
+                           pins below the row), pin edges
+                           clear, layers, scan flops
 ``check_scan.tcl``         16 chains, one clock each, chain    PASS, 1,132 to 1,133 and 738        chain 7 broken at flop 500: five FAIL
                            15 on ``clk_pkt``, balance within                                       lines; a synchronizer pair swapped:
                            10%, synchronizers off chain ends                                       ``FAIL synchronizers``
@@ -43,10 +48,15 @@ Check                      Holds                               Result, commit ``
                            slot lost, round-robin picks (a                                         context 0 picked a second time while
                            requester waits at most 31 picks)                                       context 4 waits``; a queue head not
                                                                                                    advanced: FAIL
-``check-bank-strip``       routed metal inside the banks       FAIL, 374 M4 shapes on the frozen   an M3 wire added inside bank 2 in a
-                           matches the kit's abstract except   layout (open item)                  scratch copy: named as a finding,
-                           M4 pins and via pads within 48 nm                                       10,423 nm from the pin edge
-                           of the pin edge (R12)
+``check-bank-strip``       routed metal inside each bank       PASS, 0 shapes at all eight banks,  a wire drawn 60 nm into a bank of the
+                           matches the kit's abstract: only    frozen and ECO (``48ca165``); 374   scratch pair: 1 finding, 84 nm from the
+                           pins, no via pad allowance; every   on release 1.0 (R12)                pin edge; the routed layout of release
+                           bank N or FN with its pins on the                                       1.0's strip run: 16 checks fail
+                           west or east edge
+``flow/pdn_check.tcl``     every rail, strap and tap of both   PASS at the floorplan stage         the VDD straps over the west-most
+                           supplies reaches the grid's pins    (``48ca165``)                       channel's rows removed after pdngen:
+                           at the floorplan stage (R23)                                            ``PSM-0069 Check connectivity failed
+                                                                                                   on VDD``
 ``flow/scan_report.tcl``   routed chains traced from           16 chains written                   ``scan_out[7]`` disconnected: ``FAIL
                            ``scan_in`` to ``scan_out``                                             scan_report: chain 7: ... reaches no
                                                                                                    scan input``
@@ -59,22 +69,33 @@ Check                      Holds                               Result, commit ``
                            and without taps and fill                                               set to its bounding box: ``FAIL outline``
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
-``make hold-buffers``      hold buffers of the routed layout   2,937 (165 on scan), ``909bccf``    a planted hold buffer on the core reset
+``make hold-buffers``      hold buffers of the routed layout   3,486 (142 on scan), ``48ca165``    a planted hold buffer on the core reset
                            by class: scan, crossing, reset,                                        net counted as reset; one that drives
                            functional                                                              nothing: ``FAIL hold_buffers``
-``make views-check``       each view of both databases         PASS, both sets, ``909bccf``        a pin moved one track, an M6
+``make views-check``       each view of both databases         PASS, both sets, ``48ca165``        a pin moved one track, an M6
                            against its layout: abstract,                                           obstruction removed, the fast model
                            port timing within 2 ps, netlist                                        against the slow layout, the frozen
                            parasitics, no banned cell (ECO)                                        netlist against the banned list: FAIL
-``check-eco-cells``        the ECO netlist holds none of the   PASS, 0 of 231,722, ``909bccf``     the frozen netlist: ``FAIL: 8713 of
+``check-eco-cells``        the ECO netlist holds none of the   PASS, 0 of 239,943, ``48ca165``     the frozen netlist: ``FAIL: 8713 of
                            51 banned cells                                                         75715 instances are banned cells``
-``check-eco-equiv``        the ECO netlist equals the frozen   PASS, EQUIVALENT, ``909bccf``       a helper gate turned from OR2 to AND2,
+``check-eco-equiv``        the ECO netlist equals the frozen   PASS, EQUIVALENT, ``48ca165``       a helper gate turned from OR2 to AND2,
                            one, scan chains included                                               and two SI pins swapped between
                                                                                                    chains: NOT-EQUIVALENT
 ``check-next-valid``       the context file's surviving        PASS, ``6b01a8a``                   the fault moved to ``move_on_idle``,
                            mutant is equivalent under the                                          and a lane's valid bit without its
                            walker's guarantees, which the                                          reset: counterexamples
                            same run proves
+``check-reset-sync``       the reset synchronizer's surviving  PASS, 31 s (after ``48ca165``)      the second stage stuck at 1, the rule
+                           mutant gives the same                                                   cut to two edges or left out:
+                           ``s_axis_tready`` under the                                             counterexamples (runs/bench.rst)
+                           interface's reset rule
+``check-read-valid``       the buffer controller's surviving   PASS, 5 min (after ``48ca165``)     one-cycle core resets, ``next_valid``
+                           mutant changes no output under                                          also without its reset, the rule left
+                           the interface's reset rule                                              out: counterexamples (runs/bench.rst)
+``-eco`` layout checks     scan, scan shift, clock tree,       PASS on the ECO database of         each reads the ECO database; with none
+                           SLVT and utilization, bank strip,   ``48ca165``: SLVT 3.5%, 54.4% of    built it fails (``ORD-0007``)
+                           hold buffers on the ECO database    the L, 3,586 hold buffers, 0 strip
+                                                               shapes
 =========================  ==================================  ==================================  =========================================
 
 The clock-gating check now judges register groups, as the specification

@@ -5,35 +5,42 @@ One row a run that decided something. Slacks are setup at the slow corner in
 functional mode unless stated, in ps. The memories have typical-only timing
 views, so every slack that involves them is an estimate.
 
-==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
-Run                         Commit   Stage reached      WNS     TNS      Hold   Overflow     DRC    Area
-==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
-`first_synthesis`_          b1be40c  synthesis          -760    -551000  -      -            -      38,443 um2 with macros
-`floorplan_polygon`_        b1be40c  GDS (scratch)      -       -        -      2 tracks     0      L 75,545 um2, 335.7 x 279.7
-`placement`_                5b497c6  detailed place     +46     0        -      -            -      53.6% of the L
-`throughput_window`_        11942f7  bench              -       -        -      -            -      -
-`bench`_                    832e852  bench, mutants     -       -        -      -            -      -
-`own_checks`_               0e24ed7  placement          -       -        -      -            -      -
-`signoff`_ (first)          cc0b45c  GDS, sign-off      +70     0        +6.3   0            -      12,392 um2 cells
-`signoff`_ (second)         0665734  GDS, sign-off      +111    0        +6.0   0            0      12,648 um2 cells
-`review_cases`_             1a5ea11  bench, own checks  -       -        -      -            -      -
-`signoff`_ (third)          f59a377  GDS, sign-off      +170    0        +4.8   0            0      12,575 um2 cells
-`signoff`_ (fourth)         11c70d8  sign-off PASS      +163    0        +8.1   0            0      12,472 um2 cells
-`signoff`_ (fifth)          a8a03f4  sign-off PASS      +157    0        +8.0   0            0      12,474 um2 cells
-`clock_gating`_             ff6f734  synthesis          -       -        -      -            -      59,448 cells
-`hold_buffers`_             d4d74f9  part sign-off      +169    0        +8.7   0            0      2,666 hold buffers
-`bank_strip`_               265e13e  part sign-off      -       -        -      0            0      388 strip shapes
-`final_figures`_            179af30  GDS                -       -        -      -            -      54.9% of the L
-`accept_rate`_              4e2b197  bench              -       -        -      -            -      -
-`views`_                    c88579b  views              -       -        -      -            -      -
-`eco`_                      7ac02ba  ECO, part          +148    0        +8.7   0            -      8,713 swapped
-`signoff`_ (sixth), frozen  909bccf  sign-off PASS      +170    0        +8.1   0            0      11,962 um2 cells
-`signoff`_ (sixth), ECO     909bccf  sign-off PASS      +161    0        +8.5   0            0      12,084 um2 cells
-==========================  =======  =================  ======  =======  =====  ===========  =====  ==========================
+============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
+Run                           Commit   Stage reached       WNS   TNS      Hold  Overflow  DRC  Area
+============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
+`first_synthesis`_            b1be40c  synthesis           -760  -551000  -     -         -    38,443 um2 with macros
+`floorplan_polygon`_          b1be40c  GDS (scratch)       -     -        -     2 tracks  0    L 75,545 um2, 335.7 x 279.7
+`placement`_                  5b497c6  detailed place      +46   0        -     -         -    53.6% of the L
+`throughput_window`_          11942f7  bench               -     -        -     -         -    -
+`bench`_                      832e852  bench, mutants      -     -        -     -         -    -
+`own_checks`_                 0e24ed7  placement           -     -        -     -         -    -
+`signoff`_ (first)            cc0b45c  GDS, sign-off       +70   0        +6.3  0         -    12,392 um2 cells
+`signoff`_ (second)           0665734  GDS, sign-off       +111  0        +6.0  0         0    12,648 um2 cells
+`review_cases`_               1a5ea11  bench, own checks   -     -        -     -         -    -
+`signoff`_ (third)            f59a377  GDS, sign-off       +170  0        +4.8  0         0    12,575 um2 cells
+`signoff`_ (fourth)           11c70d8  sign-off PASS       +163  0        +8.1  0         0    12,472 um2 cells
+`signoff`_ (fifth)            a8a03f4  sign-off PASS       +157  0        +8.0  0         0    12,474 um2 cells
+`clock_gating`_               ff6f734  synthesis           -     -        -     -         -    59,448 cells
+`hold_buffers`_               d4d74f9  part sign-off       +169  0        +8.7  0         0    2,666 hold buffers
+`bank_strip`_                 265e13e  part sign-off       -     -        -     0         0    388 strip shapes
+`final_figures`_              179af30  GDS                 -     -        -     -         -    54.9% of the L
+`accept_rate`_                4e2b197  bench               -     -        -     -         -    -
+`views`_                      c88579b  views               -     -        -     -         -    -
+`eco`_                        7ac02ba  ECO, part           +148  0        +8.7  0         -    8,713 swapped
+`signoff`_ (sixth), frozen    909bccf  sign-off PASS       +170  0        +8.1  0         0    11,962 um2 cells
+`signoff`_ (sixth), ECO       909bccf  sign-off PASS       +161  0        +8.5  0         0    12,084 um2 cells
+`scratch_pair`_               789d08b  part sign-off       -     -        -     -         0    0 routing markers
+`floorplan_upright`_          a98c7a3  GDS, part sign-off  +153  0        +7.4  9 tracks  0    0 strip shapes
+`signoff`_ (seventh), frozen  48ca165  sign-off PASS       +153  0        +7.4  0         0    11,962 um2 cells
+`signoff`_ (seventh), ECO     48ca165  sign-off PASS       +152  0        +5.5  0         0    12,038 um2 cells
+============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
 fanout 128 and 130. The floorplan run's overflow and DRC are those of global
-and detailed routing in a scratch run with the derived bank abstract.
+and detailed routing in a scratch run with the derived bank abstract. The upright
+floorplan's overflow is that of its first global routing report, which the
+router's later passes cleared, and its slacks are those of sign-off's slack
+check on that layout.
 
 .. _first_synthesis: first_synthesis.rst
 .. _floorplan_polygon: floorplan_polygon.rst
@@ -50,3 +57,5 @@ and detailed routing in a scratch run with the derived bank abstract.
 .. _accept_rate: accept_rate.rst
 .. _views: views.rst
 .. _eco: eco.rst
+.. _scratch_pair: scratch_pair.rst
+.. _floorplan_upright: floorplan_upright.rst

@@ -315,3 +315,89 @@ setup path of the ECO layout again runs from a context's ``pos`` to the
 scheduler's pick (+160.6 ps), and its worst hold is a scan link between two
 contexts' ``offset`` registers (+8.5 ps, FF). Both release runs drew the same
 mutants from the same bench and caught 27 of 30 and 19 of 20.
+
+Seventh whole run: release 1.1
+------------------------------
+
+The seventh run is ``make release`` on a clean clone of ``48ca165``, the frozen
+commit of release 1.1. Since the sixth it has every bank upright in one row
+west of the notch, an M5 pair in each bank channel, the kit's own bank
+abstract in the router and in both configurations (runs/floorplan_upright.rst,
+runs/scratch_pair.rst), and the ECO run again on the new frozen database. The
+target built the frozen layout, the kit copy, the ECO layout and the views of
+both, then ran for each configuration a record run of ``design, bench, size,
+placement, routing, power, slack, sdc, constrained, exceptions`` (with
+``frozen`` for the ECO) and the ``--release`` run, each into its own folder,
+and then the own checks of both databases. ``make signoff``, the plain whole run, was
+not run on its own: the release target makes the same build and runs every
+check of both configurations in its ``--release`` runs.
+
+The frozen release run took 48 minutes::
+
+    PASS  macros       19 of 19 items passed, 1484 s
+    PASS  ir           2 of 2 items passed, 2036 s
+    PASS  routing      5 of 5 items passed, 2124 s
+    PASS  drc          3 of 3 items passed, 2852 s
+    PASS  mutants      2 of 2 items passed, 2901 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its macros check found 0 differences from the kit's LEF for every macro, and
+its routing check 0 violations, with the banks' obstruction reaching their
+pins. The worst setup path runs from context 0's ``pos`` register to the
+scheduler's pick (+152.8 ps, SS), and the worst hold is a scan link in the
+buffer controller, ``settle_valid`` to a ``queue_tail`` register (+7.4 ps,
+FF). The drop is worst for VDD at the match buffer on the west edge (1.55%)
+and for VSS at lane 1's class map (1.30%). DRC ran 258 rules with no marker
+on 191 of 952 windows, LVS traced all 70,166 nets, and gate-level simulation
+passed all twelve runs on the synthesized and final netlists. The mutants
+check caught 28 of 30 and 19 of 20.
+
+The ECO configuration's release run took 49 minutes::
+
+    PASS  frozen       6 of 6 items passed, 333 s
+    PASS  ir           2 of 2 items passed, 1819 s
+    PASS  mutants      2 of 2 items passed, 2902 s
+    PASS  drc          3 of 3 items passed, 2956 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``frozen`` check found no change to ports, pins, pin order, outline or the
+placement of any cell that the table keeps. The worst setup path of the ECO
+layout is stage 5 of bank 7, ``rd_out[19]`` to its result register (+151.7 ps,
+SS), and its worst hold is a table-write data bit into bank 7's ``wd_in[36]``
+(+5.5 ps, FF). The own checks of the same build gave::
+
+    PASS  check-bank-strip
+    PASS  views-check
+    PASS  check-eco-cells
+    PASS  check-eco-equiv
+    PASS  check-bank-strip-eco
+    PASS  hold-buffers-eco
+    own checks: 24 passed, 0 open, 0 failed
+
+=================================  ==================  ==================  ==================
+Figure                             Sixth run, frozen   Seventh, frozen     Seventh, ECO
+=================================  ==================  ==================  ==================
+setup, worst mode and corner       +169.8 ps           +152.8 ps           +151.7 ps
+hold, FF, both modes               +8.1 ps             +7.4 ps             +5.5 ps
+clock skew, port skew              62.5, 22.3 ps       65.3, 42.6 ps       71.2, 49.2 ps
+drop, VDD and VSS                  1.51%, 1.45%        1.55%, 1.30%        1.55%, 1.30%
+power (TT, workload)               78.5 mW             78.4 mW             78.6 mW
+wire length                        725,411 um          667,462 um          669,047 um
+wire capacitance (SS)              110.0 pF            100.5 pF            112.7 pF
+standard-cell area                 11,962 um2          11,962 um2          12,038 um2
+placed cells                       69,205              69,189              69,585
+hold buffers (scan)                2,937 (165)         3,486 (142)         3,586 (150)
+DRC markers, router violations     0, 0                0, 0                0, 0
+mutants caught                     27/30, 19/20        28/30, 19/20        28/30, 19/20
+``check-bank-strip`` findings      374                 0                   0
+=================================  ==================  ==================  ==================
+
+The port skew of ``clk_core`` is that of its 30 port registers, the scan
+outputs' last flops, against the registers' mean (limit 55.6 ps). The worst
+is context 0's ``current_word[8]``, whose clock arrives 42.6 ps after the mean
+on the frozen layout. We did not look further into why it rose from 22.3 ps.
+The two reset proofs that came after
+``48ca165`` (``check-reset-sync``, ``check-read-valid``) were run on their own
+in another build of the same layout and passed (runs/bench.rst).

@@ -143,3 +143,24 @@ Clock           Frozen                  ECO
 ``clk_core``    305.4   227.2   183.1   313.6   233.1   187.7
 ``clk_pkt``     150.4   112.7   91.1    153.8   115.2   93.1
 ==============  ======  ======  ======  ======  ======  ======
+
+Release 1.1
+-----------
+
+In the seventh whole run (``make release`` on ``48ca165``) both sets of views
+were written from their own databases, and ``make views-check`` passed on
+both. The abstracts agree with their layouts (189 pins, 40 obstructions on 20
+layers), all 364 port checks of each corner lie within 2.0 ps of the layout,
+every loaded driver has parasitics, and the ECO netlist holds none of the 51
+banned cells. On the new floorplan, with ``clk_core`` entering at the middle
+of the south edge, its mean arrival at SS is 54.5 ps earlier than in release
+1.0 (305.4 ps), and that of ``clk_pkt`` 8.3 ps later:
+
+==============  ======  ======  ======  ======  ======  ======
+Clock           Frozen                  ECO
+--------------  ----------------------  ----------------------
+\               SS      TT      FF      SS      TT      FF
+==============  ======  ======  ======  ======  ======  ======
+``clk_core``    250.9   184.8   147.7   257.4   189.4   151.3
+``clk_pkt``     158.7   120.7   99.1    162.8   123.9   101.9
+==============  ======  ======  ======  ======  ======  ======

@@ -10,8 +10,10 @@ at 800 MHz.
 ![Routed layout](runs/layout.png)
 
 The L-shaped outline leaves the northeast corner to the chip's rule-load DMA.
-Four banks stand north of the hub and four lie east of it, read-data ends
-towards the hub (picture: the frozen layout of commit `909bccf`).
+The eight banks stand upright in one row across the north of the west part,
+in four face-to-face pairs with their read-data ends down, and the hub fills
+the strip below them and the part under the notch (picture: the frozen layout
+of release 1.1, commit `48ca165`).
 
 ## Status
 
@@ -19,53 +21,52 @@ The slice comes as two routed databases of one design. The frozen database is
 for the kit as installed. The ECO database closes the same design under the
 kit update, which bans the smallest inverters and buffers and the four-input
 AOI and OAI gates and adds 12% to the wire capacitance of M2 to M7. `make`
-builds both from commit `909bccf`, the frozen commit, whose RTL and layout
-scripts the ECO keeps as they are.
+builds both from the frozen commit `48ca165`, whose RTL and layout scripts
+the ECO keeps as they are.
 
-**SIGNOFF PASS on both databases, not signed off.** The release runs of the
-sign-off command on commit `909bccf` gave SIGNOFF PASS for both the frozen
-and the ECO configuration, with the same locked limits. Every own check passes
-but one: `check-bank-strip` finds 374 routed M4 shapes inside the lying banks' pin-edge strip, where the kit's abstract has
-obstruction (review finding R12). Three attempts could not clear them, because
-the kit's own rules force that metal at every lying pin. The item stays in
-`signoff/pending`, and the block is not signed off until it passes.
+**Signed off.** `make release` on a clean clone of `48ca165` gave SIGNOFF
+PASS in the `--release` runs of both the frozen and the ECO configuration,
+with the same locked limits and the kit's own abstracts for every macro, and
+all 24 own checks of that build passed, `check-bank-strip` included (0 shapes
+in any bank's pin-edge strip). The two reset proofs that came after the frozen
+commit pass on their own (`make check-reset-sync check-read-valid`, 31 s and
+5 minutes). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the sixth whole run, on commit `909bccf`
-([runs/signoff.rst](runs/signoff.rst)): `make signoff` from a clean clone
-built both layouts, the views and the own checks, then the sign-off command
-ran once with `--record` and once with `--release` on each configuration.
-Slacks rest on the memories' typical-only timing views, and the drop on their
-Liberty power plus the limits' figure for each memory, so both are estimates.
+Figures come from the seventh whole run, `make release` on a clean clone of
+commit `48ca165` ([runs/signoff.rst](runs/signoff.rst)). Slacks rest on the
+memories' typical-only timing views, and the drop on their Liberty power plus
+the limits' figure for each memory, so both are estimates.
 
 | Target | Specification | Frozen database | ECO database | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS/TT/FF | >= 0 | +169.8 ps | +160.6 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | >= 0 | +8.1 ps (FF) | +8.5 ps (FF) | sign-off `slack` |
-| Clocks | built trees, port skew | skew 62.5 ps, port skew 22.3 ps | skew 66.7 ps, port skew 25.3 ps | sign-off `clocks`, `make check-clock-tree-final` |
+| Setup, both modes, SS/TT/FF | >= 0 | +152.8 ps | +151.7 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | >= 0 | +7.4 ps (FF) | +5.5 ps (FF) | sign-off `slack` |
+| Clocks | built trees, port skew | skew 65.3 ps, port skew 42.6 ps | skew 71.2 ps, port skew 49.2 ps | sign-off `clocks`, `make check-clock-tree-final` |
 | Slew, capacitance, fanout | kit and SDC limits | met | met | sign-off `electrical` |
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | same RTL | bench `+test=workload` |
 | Throughput at 2.5% of bytes accepting | >= 3.5 bytes/cycle | 3.921 at 2.51% (sign-off's seed); 3.376 to 3.943 over 200 seeds, every seed at or below 2.50% above 3.5 | same RTL | bench `+test=accept_rate`, [runs/accept_rate.rst](runs/accept_rate.rst) |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | same RTL | bench `+test=workload` |
 | Size | about 60,000 cells (planned after the first synthesis) | 59,507 cells, `CONTEXTS` = 32 | same synthesis | sign-off `size` |
-| SLVT share | <= 25% of cells | 4.7% of the routed layout's cells | 4.0% | `make check-vt-utilization` |
-| Utilization of the L | 53% at start | 54.3% routed (cells and macros) | 54.4% (1,887 cells moved) | `make check-vt-utilization` |
+| SLVT share | <= 25% of cells | 3.4% of the routed layout's cells | 3.5% | `make check-vt-utilization`, `check-vt-utilization-eco` |
+| Utilization of the L | 53% at start | 54.3% routed (cells and macros) | 54.4% | `make check-vt-utilization`, `check-vt-utilization-eco` |
 | Outline | L, box 1.2:1, notch 40% x 45%; die at most 93,711 um2 | 335.34 x 279.45 um (93,711 um2), notch from (201.2, 153.6) | same | sign-off `goals`, `make check-floorplan` |
-| Scan | 16 chains, `clk_core` within 10% | 15 x 1,132-1,133 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | same chains, proved equal | `make check-scan-final scan-shift-final`, `check-eco-equiv` |
-| Hold buffers | (hand-off quality) | 2,937, 165 on scan connections (9,468 and 6,928 before) | 3,061, 185 on scan connections; none is BUFx2 | `make hold-buffers` |
-| Static IR drop | <= 3% a rail (2.0% for the slice) | VDD 1.51%, VSS 1.45% | VDD 1.51%, VSS 1.45% | sign-off `ir` |
-| Power | (for the drop) | 78.5 mW | 78.7 mW | sign-off `power` |
+| Macro orientation | N, FN, S or FS only | 8 banks upright (FN and N pairs), every macro N or FN | same placement | `make check-floorplan` |
+| Scan | 16 chains, `clk_core` within 10% | 15 x 1,132-1,133 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | same chains, proved equal; shift simulation passes | `make check-scan-final scan-shift-final` and their `-eco` twins, `check-eco-equiv` |
+| Hold buffers | (hand-off quality) | 3,486, 142 on scan connections (2,937 and 165 in release 1.0) | 3,586, 150 on scan connections; none is BUFx2 | `make hold-buffers`, `hold-buffers-eco` |
+| Static IR drop | <= 3% a rail (2.0% for the slice) | VDD 1.55%, VSS 1.30% | VDD 1.55%, VSS 1.30% | sign-off `ir` |
+| Power | (for the drop) | 78.4 mW | 78.6 mW | sign-off `power` |
 | DRC, LVS | clean | 0 markers; LVS passes | 0 markers; LVS passes | sign-off `drc`, `lvs` |
-| Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% of 834 lines and 300 branches; mutants 27/30 and 19/20 | all pass, same bench; 100% coverage; mutants 27/30 and 19/20; `[frozen]` 6 of 6 | sign-off |
+| Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% of 834 lines and 300 branches; mutants 28/30 and 19/20, the three survivors proved equivalent by own checks | all pass, same bench; 100% coverage; mutants 28/30 and 19/20; `[frozen]` 6 of 6 | sign-off, `make check-next-valid check-reset-sync check-read-valid` |
 | Clock gating | throughout (rule in the specification) | 94.0% of flops; every group of 4 bits or more with one enable gated | same | `make check-gating` |
-| Banned cells | none in the ECO netlist | 3,618 in use | 0 | `make check-eco-cells` |
+| Banned cells | none in the ECO netlist | 3,678 in use | 0 | `make check-eco-cells` |
 | ECO netlist equal to the frozen one, scan included | proved | | EQUIVALENT | `make check-eco-equiv` |
-| Routed metal in the banks' pin-edge strip (R12) | as the kit's abstract allows | 374 M4 shapes (open) | 374 (same access) | `make check-bank-strip` |
+| Routed metal in the banks' pin-edge strip (R12) | none beyond the kit's abstract | 0 | 0 | `make check-bank-strip`, `check-bank-strip-eco` |
 
-The ECO column's SLVT share, utilization, hold buffers and strip findings come
-from the same scripts run by hand on the ECO database of that build, since the
-make targets read the frozen one.
+Every figure of the ECO column comes from make on the ECO database: the
+sign-off command on `signoff/sunshine_dfa_eco.toml` and the `-eco` twins of
+the layout checks.
 
 ## The kit-update ECO
 
@@ -75,22 +76,23 @@ update is applied to a copy of the kit at build time (`eco/kit_update.py`):
 51 banned cells, 17 in each of R, L and SL, found in the Liberty by function
 and family, and 12% more capacitance on M2 to M7 in the layer RC and the
 extraction rules. The list and the rule that made it are in the
-specification. Figures from the ECO report ([runs/eco_report.rst](runs/eco_report.rst),
-generated by `make eco-report`, and [runs/eco.rst](runs/eco.rst)):
+specification. Figures from the ECO report of the release build
+([runs/eco_report.rst](runs/eco_report.rst), generated by `make eco-report`,
+and [runs/eco.rst](runs/eco.rst)):
 
 | Instances | Count |
 |---|---|
-| swapped (banned cell replaced, 3,322 buffers one size up and 296 AOI or OAI gates split) | 3,618 |
-| resized | 2,076 |
-| added (split helpers, hold and slew buffers) | 421 |
+| swapped (banned cell replaced, 3,382 buffers one size up and 296 AOI or OAI gates split) | 3,678 |
+| resized | 1,300 |
+| added (split helpers, hold and slew buffers) | 396 |
 | removed | 0 |
 
 | Mode, corner | WNS before / after | TNS before / after | Hold before / after |
 |---|---|---|---|
-| func, SS | +149.2 / +156.9 ps | 0 / 0 | +29.5 / +29.0 ps |
-| func, FF | +377.4 / +372.4 ps | 0 / 0 | +9.8 / +9.9 ps |
-| shift, SS | +635.5 / +636.6 ps | 0 / 0 | +29.5 / +29.0 ps |
-| shift, FF | +802.4 / +803.4 ps | 0 / 0 | +9.8 / +9.9 ps |
+| func, SS | +138.0 / +146.3 ps | 0 / 0 | +17.1 / +25.9 ps |
+| func, FF | +370.4 / +373.4 ps | 0 / 0 | +9.9 / +10.0 ps |
+| shift, SS | +570.1 / +603.8 ps | 0 / 0 | +17.1 / +25.9 ps |
+| shift, FF | +782.1 / +799.0 ps | 0 / 0 | +9.9 / +10.0 ps |
 
 "Before" is the frozen layout timed with the updated kit, "after" the ECO
 layout, both on our own extraction with the new rules. Sign-off's own figures
@@ -100,31 +102,25 @@ banned cells and is proved equal to the frozen netlist with the scan chains
 `signoff/sunshine_dfa_eco.toml` includes the same locked limits and a
 `[frozen]` table for ports, pins, pin order, outline and placement.
 
-## Open items
+## Open items and weaknesses
 
-- The banks' pin-edge strip (R12, `signoff/pending`): 374 M4 shapes of the
-  lying pins' own access lie inside the kit's obstruction, at most 60 nm past
-  each pin. A 24 nm pin on a horizontal edge needs 84 nm of M4 on its track for
-  the minimum area, and M4 may not bend, so no legal access stays on the pin.
-  Sign-off is therefore given a derived bank abstract whose strip is cleared,
-  and a real bank layout must keep that strip free of metal
-  ([runs/bank_strip.rst](runs/bank_strip.rst)).
-- Two mutants of sign-off's draw survive: the core reset synchronizer's first
-  stage and the buffer controller's `read_valid` reset. The interface's
-  minimum reset lengths hide both. A third, the context file's `next_valid`
-  stuck at 1, is proved equivalent by the own check `check-next-valid`, which
-  sign-off does not count. The fair-share case that catches the drawn
-  round-robin mutant came after the frozen commit, so the release run counted
-  27 of 30; a draw with it catches 28 of 30 ([runs/bench.rst](runs/bench.rst)).
 - The `[frozen]` table of the ECO does not keep logic: each split AOI or OAI
   gate changes the gate structure of its register cones, and the equivalence
   proofs stand in for that comparison.
+- Sign-off's mutant draw still lists three survivors (28 of 30 caught). Own
+  checks prove each equivalent: `check-next-valid` under the walker's
+  guarantees, and `check-reset-sync` and `check-read-valid` under the
+  interface's reset rule. The synchronizer's proof needs at least three
+  `clk_core` edges in every reset, which the specified clocks give; the
+  interface now asks for four cycles of each clock where `clk_core` is
+  slowed ([runs/bench.rst](runs/bench.rst)).
 - The accept-rate throughput depends on the seed. Seven of 200 seeds fall
   below 3.5 bytes a cycle, all with 2.51% to 2.70% of bytes accepting.
 - Match storms: when every byte accepts, the walk slows to about one
   context's rate (0.08 to 0.09 records a cycle).
-- Hold at the fast corner is +8.1 ps, with 2,937 hold buffers, of which 2,046
-  are BUFx2, a banned cell that the ECO replaces.
+- Hold at the fast corner is +7.4 ps. Hold buffers rose from 2,937 in release
+  1.0 to 3,486 in 1.1, with the placement that the new floorplan gives
+  ([runs/floorplan_upright.rst](runs/floorplan_upright.rst)).
 - Sign-off adds the limits' figure for each memory on top of its Liberty power,
   so the memories count 70 mW instead of 30 mW and the drop is pessimistic.
 
@@ -132,15 +128,44 @@ The tables do not survive a scan session and must be loaded again after it
 (review finding R17, [doc/integration.rst](doc/integration.rst)). The slice is
 one flat level, so its sign-off timing is already flat timing.
 
-## Release
+## Releases
 
-Release 1.0 is tagged `release-1.0`. Its RTL, constraints, layout scripts and
-ECO scripts are those of the frozen commit `909bccf`. After that commit only
-records, documents, one bench case (the fair-share case at the pointer wrap),
-the own check `check-next-valid` and the size check's planned figure changed.
-It goes out with
-both databases at SIGNOFF PASS in `--release` runs and with the open items
-above, so the design is not signed off.
+### Release 1.1
+
+Release 1.1 is the commit that brings this section. Its RTL, constraints,
+layout scripts and ECO scripts are those of the frozen commit `48ca165`, on
+which the release runs above were made, and the RTL is still that of release
+1.0. After `48ca165` only records, documents, the interface's reset rule for
+a slowed `clk_core` and the two reset proofs (`check-reset-sync`,
+`check-read-valid`, run on their own) changed. What changed since 1.0, and
+why:
+
+- Every bank stands upright. Release 1.0 laid four banks on their side under
+  the notch, which put their M4 pins on a horizontal edge, where no legal
+  access keeps metal out of the kit's obstruction, and turned their gates
+  across the cells'. The eight banks now stand in one row west of the notch,
+  each channel has its own M5 supply pair, and the grid is checked at the
+  floorplan stage ([runs/floorplan_upright.rst](runs/floorplan_upright.rst)).
+- The router and both sign-off configurations use the kit's own bank
+  abstract, as a scratch pair showed they can
+  ([runs/scratch_pair.rst](runs/scratch_pair.rst)). The derived abstract is
+  gone, and `check-bank-strip` went from 374 findings to 0 (R12 closed).
+- `check-floorplan` holds every macro to N, FN, S or FS and the bank row to
+  the plan, and it fails on the 1.0 floorplan.
+- The ECO was run again on the new frozen database with the same scripts.
+- `make release` runs the record and `--release` runs of both configurations
+  in one build, and the layout checks run on both databases from make.
+- Both reset mutants that survive sign-off's draw are proved equivalent by
+  own checks.
+
+### Release 1.0
+
+Release 1.0 is commit `e0b6e4f`, with the frozen commit `909bccf`. It folded
+the banks around the notch with a derived bank abstract and is SIGNOFF PASS
+but not signed off (374 findings of `check-bank-strip`). To rebuild it, check
+out `e0b6e4f` in a clone of its own and follow that commit's README (`make
+signoff`, then the record and `--release` runs by hand). Its figures are in
+that commit's README and in the sixth whole run of runs/signoff.rst.
 
 ## Build and test
 
@@ -154,24 +179,28 @@ record path and the buffer controller's pick, then the flow through global
 placement with its checks: the placed-design check, the floorplan and scan
 checks, `signoff run --early` on the placed DEF and the equivalence proofs.
 
-`make signoff` builds the frozen layout to GDS, the kit copy and the ECO
-layout, the views of both, runs the sign-off command on both configurations
-(`signoff/sunshine_dfa.toml` and `signoff/sunshine_dfa_eco.toml`) and then
-the own checks. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release
-run is `signoff run CONFIG --release` in the same build, after the record has
-been renewed, since the command takes the two flags only in separate runs.
+`make release` builds the frozen layout to GDS, the kit copy, the ECO layout
+and the views of both, then runs the sign-off command on each configuration
+(`signoff/sunshine_dfa.toml`, `signoff/sunshine_dfa_eco.toml`) twice, once
+with `--record` on the main figures and once with `--release`, and then the
+own checks of both databases. It takes about three hours. `make signoff` is
+the plain whole run of both configurations with the own checks, and
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `synth-units`, `floorplan`, `place`,
 `place-detail`, `cts`, `route`, `gds`, `eco`, `eco-report`, `views`,
-`views-check`, `layout-image`, `equiv`, `hold-buffers`, and the own checks
-`check-size`, `check-gating`, `check-xprop`, `check-scan-exit`,
-`check-release-order`, `check-pick-order`, `check-next-valid`,
+`views-check`, `layout-image`, `equiv`, `hold-buffers`, `scratch-pair`, and
+the own checks `check-size`, `check-gating`, `check-xprop`,
+`check-scan-exit`, `check-release-order`, `check-pick-order`,
+`check-next-valid`, `check-reset-sync`, `check-read-valid`,
 `check-vt-utilization`, `check-bank-strip`, `check-eco-cells`,
-`check-eco-equiv` and `scan-shift`. Build output goes to `build/`.
+`check-eco-equiv` and `scan-shift`, with `-eco` twins of the layout checks.
+`checks/stage_paths.tcl` and `checks/channel_usage.py` report the walker's
+stage paths and the channels' track use. Build output goes to `build/`.
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), OpenROAD, Verilator, Python 3, z3, SymbiYosys with Yices, and
-the machine's `signoff` command, which is the project's sign-off. The
+(`$FLOW_HOME`), OpenROAD, Verilator, Python 3, z3, SymbiYosys with Yices and
+abc, and the machine's `signoff` command, which is the project's sign-off. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
@@ -189,5 +218,5 @@ and the step each runs are listed in [tools/README.rst](tools/README.rst).
 | `eco/` | kit update, ECO stage and ECO report |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | run table and records |
+| `runs/` | run table and records, the scratch bank pair |
 | `tools/` | tool settings and scripts |
