@@ -28,7 +28,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers hold-causes accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -230,6 +230,13 @@ check-scan-final: gds $(FINAL_SCAN_REPORT)
 # Hold buffers of the final layout by the kind of path they pad
 hold-buffers: gds
 	ODB_FILE=$(RESULTS)/6_final.odb $(PNR_RUN) checks/hold_buffers.tcl
+
+# Hold buffers of the final layout by cause, group by group, and the port registers' clock arrivals (a report)
+HOLD_CORNER ?= fast
+
+hold-causes: gds
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$(HOLD_CORNER) $(PNR_RUN) \
+	  checks/hold_causes.tcl
 
 scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
