@@ -267,13 +267,14 @@ signoff: gds views eco
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 	test "$$(cat $(BUILD)/signoff_eco.status)" = 0
 
-# Release: each configuration's figures recorded, then its release run against that record
-# The command takes --record and --release only in separate runs. Every run goes ahead when one fails,
-# and the target fails at the end if any run or own check did.
+# Release: each configuration's figures recorded, then one make signoff with the release bars, so that the
+# sign-off that the requirements define and the release run are one run
+# The command takes --record and --release only in separate runs. The record runs go ahead when one fails, and
+# the target fails at the end if any run or own check did.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
 ECO_RECORD_CHECKS := $(RECORD_CHECKS),frozen
-RELEASE_RUNS := signoff_record signoff_release signoff_eco_record signoff_eco_release
-RELEASE_STATUS := $(RELEASE_RUNS:%=$(BUILD)/%.status) $(BUILD)/own_checks.status
+RELEASE_RUNS := signoff_record signoff_eco_record signoff_target
+RELEASE_STATUS := $(RELEASE_RUNS:%=$(BUILD)/%.status)
 
 signoff_run = signoff run signoff/$(1).toml -j 8 --out $(BUILD)/$(2) $(3); echo $$? > $(BUILD)/$(2).status
 
@@ -281,13 +282,12 @@ signoff_run = signoff run signoff/$(1).toml -j 8 --out $(BUILD)/$(2) $(3); echo 
 
 release: gds views eco
 	mkdir -p $(BUILD)
-	rm -f $(RELEASE_STATUS)
+	rm -f $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status
 	$(call signoff_run,sunshine_dfa,signoff_record,--record --only $(RECORD_CHECKS))
-	$(call signoff_run,sunshine_dfa,signoff_release,--release)
 	$(call signoff_run,sunshine_dfa_eco,signoff_eco_record,--record --only $(ECO_RECORD_CHECKS))
-	$(call signoff_run,sunshine_dfa_eco,signoff_eco_release,--release)
-	BUILD=$(BUILD) sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.status
-	grep -H . $(RELEASE_STATUS) && ! grep -q -v -x 0 $(RELEASE_STATUS)
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release; echo $$? > $(BUILD)/signoff_target.status
+	grep -H . $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status && \
+	  ! grep -q -v -x 0 $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
