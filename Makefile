@@ -28,7 +28,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers hold-causes accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers hold-causes layout-slack accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -237,6 +237,12 @@ HOLD_CORNER ?= fast
 hold-causes: gds
 	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$(HOLD_CORNER) $(PNR_RUN) \
 	  checks/hold_causes.tcl
+
+# Worst setup and hold slack of the final layout in both modes at SS and FF (a report between layouts)
+layout-slack: gds
+	for corner in slow fast; do for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$$sdc CORNER=$$corner \
+	    $(PNR_RUN) checks/layout_slack.tcl | grep -E '^(layout_slack|FAIL)' || exit 1; done; done
 
 scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \

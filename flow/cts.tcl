@@ -71,12 +71,55 @@ foreach port [dict keys $leaves] {
 }
 
 # Memory clock pins
-# Each memory clock pin gets a buffer of its own at the pin, a sibling of a
-# leaf buffer. Of the branch nets that drive the eight leaf buffers nearest to
-# the pin, it takes the one that clocks the memory closest to the mean arrival
-# of its clock's registers.
+# Each memory clock pin gets a buffer of its own at the pin. It is hung on the
+# branch that drives one of the eight leaf buffers nearest to the pin, or for
+# all but the banks on a branch up to three levels above it, whichever clocks
+# the memory closest to a set lead before the mean arrival of its clock's
+# registers.
+#
+# The lead: the memories ask 50 ps of hold at every corner from a typical view,
+# and the flow adds 10 ps to the clock's 8 ps uncertainty at their clock pins,
+# against 37 to 50 ps of clock-to-output and wire from the registers that write
+# them. With the memories at the registers' mean, release 1.1 padded their
+# inputs with 717 hold buffers, 402 on the byte buffer's write data alone,
+# which lacked up to 43 ps at the fast corner (runs/hold_recovery.rst). The
+# fast corner's insertion is about 0.63 of the slow one's, so 40 ps at the slow
+# corner gives about 25 ps there. The lead costs the paths into the memories as
+# much setup, and the worst of them had 234.6 ps (class map of lane 3), while
+# the paths out of the memories gain it. Leads of 70 and 50 ps broke our own
+# clock-tree check, which holds every memory clock pin within a tenth of the
+# period (111 ps) of the registers: their arrivals spread over 95 to 100 ps at
+# SS in these layouts, and the branch nearest the target could clock a memory
+# 20 ps before it.
+#
+# The banks keep no lead. Their inputs took only 24 hold buffers in 1.1, their
+# clock pins lie 100 to 200 um from any branch above the leaves, and a first
+# run that hung five of them on the root delayed the whole tree by about 50 ps.
+set memory_clock_lead 40.0
 set tried 8
 set hung 0
+
+# Nets above a branch, through the tree's own buffers, up to the held trunk
+proc nets_above {net levels} {
+  set nets {}
+  for {set level 0} {$level < $levels && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name port
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -91,10 +134,13 @@ foreach entry $::memory_clock_pins {
     lassign $leaf branch x y
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $branch]
   }
+  set is_bank [string match fakeram7_2048x39* [[[$block findInst $inst_name] getMaster] getName]]
   set branches {}
   foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$tried - 1}]] {
-    if {[lindex $candidate 1] ni $branches} {
-      lappend branches [lindex $candidate 1]
+    foreach net [concat [list [lindex $candidate 1]] [expr {$is_bank ? {} : [nets_above [lindex $candidate 1] 3]}]] {
+      if {$net ni $branches} {
+        lappend branches $net
+      }
     }
   }
 
@@ -104,24 +150,60 @@ foreach entry $::memory_clock_pins {
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name $name -net_name $name]
   set input [[$block findInst [get_name $buffer]] findITerm A]
+  set lead [expr {$is_bank ? 0.0 : $memory_clock_lead}]
+  set target [expr {[dict get $mean_arrival $port] - $lead}]
   set best ""
   set best_error 1e18
+  set best_arrival 0.0
+  # A branch high in the tree may be far from the pin: the wire to the memory
+  # then loads that branch and delays every register below it (by about 50 ps
+  # where a first run hung five banks on the root). For the memories with a
+  # lead, such a branch is passed over where it moves its own load pins by
+  # more than 5 ps. The banks take the leaves' branches as in release 1.1.
+  set slowed_limit 5.0
   foreach branch $branches {
     $input disconnect
+    set probe ""
+    foreach load [$branch getITerms] {
+      if {[$load isInputSignal]} {
+        set probe [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        break
+      }
+    }
+    estimate_parasitics -placement
+    set unloaded [expr {$probe eq "" ? 0.0 : [get_property $probe arrival_max_rise]}]
     $input connect $branch
     estimate_parasitics -placement
+    set slowed [expr {$probe eq "" ? 0.0 : [get_property $probe arrival_max_rise] - $unloaded}]
     set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
-    set error [expr {abs($arrival - [dict get $mean_arrival $port])}]
+    if {!$is_bank && $slowed > $slowed_limit && $branch ne [lindex $branches 0]} {
+      continue
+    }
+    # A branch that clocks the memory more than 5 ps before the target counts
+    # three times its distance, so that the lead is not overshot.
+    set error [expr {$arrival >= $target - 5.0 ? abs($arrival - $target) : 3.0 * ($target - $arrival)}]
     if {$error < $best_error} {
       set best $branch
       set best_error $error
+      set best_arrival $arrival
     }
   }
   $input disconnect
   $input connect $best
-  puts [format "Clock tree: %s/%s hung on %s, %.1f ps from the mean register arrival" \
-    $inst_name $pin_name [$best getName] $best_error]
+  puts [format "Clock tree: %s/%s hung on %s at %.1f ps, %.1f ps before the mean register arrival (lead %.1f ps)" \
+    $inst_name $pin_name [$best getName] $best_arrival [expr {[dict get $mean_arrival $port] - $best_arrival}] \
+    $lead]
 }
+estimate_parasitics -placement
+detailed_placement
+
+# Clock gates beside the sources of their short paths, in the functional
+# constraints that the stage reads (scan_en held at 0): paths under twice the
+# hold margin are counted short, and no move may take a setup path through the
+# gate's registers below the setup margin.
+set ::gate_hold_window [expr {2.0 * $::env(HOLD_SLACK_MARGIN)}]
+set ::gate_setup_floor $::env(SETUP_SLACK_MARGIN)
+source [file join [file dirname [info script]] clock_gates.tcl]
 detailed_placement
 
 # Scan chains along the tree

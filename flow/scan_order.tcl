@@ -183,22 +183,93 @@ set ::order_follower $follower
 
 # clk_core: the sequence cut into chains of equal flop count, matched to the
 # port pairs from west to east by their mean x
+#
+# The chain ends are the port registers of scan_in and scan_out, which sign-off
+# holds to the registers' mean clock arrival (port skew). A cut at an exact
+# count fell where it fell: in release 1.1 chain 6 ended on a flop of a late
+# leaf, 42.6 ps after the mean at the slow corner, and the walk's first and
+# last flops are its earliest and latest leaves. So the sequence is read as a
+# ring and each cut, the first one included, takes the unit boundary within
+# cut_window units of the equal count whose flops on either side are clocked
+# nearest the mean. Chain lengths then differ by at most twice the window, well
+# within the 10% that the specification allows.
 set core_units [order_clock $block clk_core]
 set core_total 0
 foreach unit $core_units {
   incr core_total [llength $unit]
 }
-set pieces {}
-set piece {}
-set count 0
+set unit_count [llength $core_units]
+set cut_window 20
+set arrivals {}
+set arrival_sum 0.0
 foreach unit $core_units {
-  lappend piece {*}$unit
-  incr count [llength $unit]
-  if {$count >= round(([llength $pieces] + 1) * double($core_total) / $core_chains)} {
-    lappend pieces $piece
-    set piece {}
+  set times [lmap flop $unit {get_property [get_pins [$flop getName]/CLK] arrival_max_rise}]
+  lappend arrivals [list [lindex $times 0] [lindex $times end]]
+  foreach time $times {
+    set arrival_sum [expr {$arrival_sum + $time}]
   }
 }
+set core_mean [expr {$arrival_sum / $core_total}]
+# Cost of a cut before unit index k: the chain before it ends on unit k-1 and
+# the next begins on unit k.
+proc order_cut_cost {k} {
+  set count [llength $::order_arrivals]
+  set before [lindex $::order_arrivals [expr {($k - 1 + $count) % $count}] 1]
+  set after [lindex $::order_arrivals [expr {$k % $count}] 0]
+  expr {abs($before - $::order_mean) + abs($after - $::order_mean)}
+}
+set ::order_arrivals $arrivals
+set ::order_mean $core_mean
+set start 0
+set start_cost 1e18
+for {set k [expr {-$cut_window}]} {$k <= $cut_window} {incr k} {
+  set cost [order_cut_cost [expr {($k + $unit_count) % $unit_count}]]
+  if {$cost < $start_cost} {
+    set start [expr {($k + $unit_count) % $unit_count}]
+    set start_cost $cost
+  }
+}
+set core_units [concat [lrange $core_units $start end] [lrange $core_units 0 [expr {$start - 1}]]]
+set arrivals [concat [lrange $arrivals $start end] [lrange $arrivals 0 [expr {$start - 1}]]]
+set ::order_arrivals $arrivals
+set cuts [list 0]
+set position 0
+set counted 0
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+  set aim [expr {round($chain * double($core_total) / $core_chains)}]
+  while {$counted + [llength [lindex $core_units $position]] <= $aim} {
+    incr counted [llength [lindex $core_units $position]]
+    incr position
+  }
+  set best $position
+  set best_cost 1e18
+  for {set k [expr {$position - $cut_window}]} {$k <= $position + $cut_window} {incr k} {
+    if {$k <= [lindex $cuts end] || $k >= $unit_count} {
+      continue
+    }
+    set cost [order_cut_cost $k]
+    if {$cost < $best_cost} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  lappend cuts $best
+}
+lappend cuts $unit_count
+set pieces {}
+set ends {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set piece {}
+  foreach unit [lrange $core_units [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] {
+    lappend piece {*}$unit
+  }
+  lappend pieces $piece
+  lappend ends [format "%+.1f/%+.1f" \
+    [expr {[lindex $arrivals [lindex $cuts $chain] 0] - $core_mean}] \
+    [expr {[lindex $arrivals [expr {[lindex $cuts [expr {$chain + 1}]] - 1}] 1] - $core_mean}]]
+}
+puts [format "Scan order: clk_core ring started at unit %d of %d; chain ends against the mean arrival of %.1f ps (first/last flop): %s" \
+  $start $unit_count $core_mean $ends]
 if {[llength $pieces] != $core_chains} {
   error "scan_order.tcl: $core_total clk_core flops gave [llength $pieces] chains"
 }
