@@ -9,11 +9,13 @@
 # such paths is hung on the net that clocks the gate (or leaf) of their
 # sources, so that the split moves down to that net. A move is kept only where
 # the timer, with the new tree, finds less hold shortfall in and out of the
-# gate's registers and no setup path through them below the setup margin that
-# was not there before.
+# gate's registers, no setup path through them below the setup margin that
+# was not there before, and no register clock more than 45 ps from the mean of
+# its clock's registers.
 #
-# Globals used: ::gate_hold_window (ps, endpoints under it count as short) and
-# ::gate_setup_floor (ps).
+# Globals used: ::gate_hold_window (ps; a gate whose registers capture paths
+# under it is taken up), ::gate_choice_window (ps; the window in which each
+# target is judged) and ::gate_setup_floor (ps).
 
 set block [ord::get_db_block]
 
@@ -138,16 +140,29 @@ proc gate_arrivals {registers} {
 
 # Gates of the register tree whose registers capture short paths, worst first
 estimate_parasitics -placement
-# No move may take a register's clock outside the span of the registers'
-# arrivals before the moves: a first run without this bound spread the
-# clk_core registers from 70 to 100 ps at SS, which our own clock-tree check
-# then failed against the memories.
-set all_times [gate_arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {
-  regsub {/CLK$} [get_full_name $pin] {}
-}]]
-set ::gate_earliest [tcl::mathfunc::min {*}$all_times]
-set ::gate_latest [tcl::mathfunc::max {*}$all_times]
-puts [format "Clock gates: registers' clock arrivals span %.1f to %.1f ps before the moves" $::gate_earliest $::gate_latest]
+# No move may take a register's clock more than gate_span_half ps from the
+# mean arrival of its own clock's registers before the moves. A first run
+# without this bound spread the clk_core registers from 82 to 100 ps at SS,
+# which our own clock-tree check (all within 111 ps) then failed against the
+# memories; in release 1.1 they lay 38 ps before to 45 ps after their mean.
+set gate_span_half 45.0
+set ::gate_span [dict create]
+foreach clock [all_clocks] {
+  set times [gate_arrivals [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    regsub {/CLK$} [get_full_name $pin] {}
+  }]]
+  if {[llength $times]} {
+    set total 0.0
+    foreach time $times {
+      set total [expr {$total + $time}]
+    }
+    set mean [expr {$total / [llength $times]}]
+    dict set ::gate_span [get_name $clock] [list [expr {$mean - $gate_span_half}] [expr {$mean + $gate_span_half}]]
+  }
+}
+dict for {clock span} $::gate_span {
+  puts [format "Clock gates: %s registers may be moved within %.1f to %.1f ps" $clock {*}$span]
+}
 set window $::gate_hold_window
 set gates {}
 foreach inst [$block getInsts] {
@@ -189,6 +204,7 @@ puts "Clock gates: [llength $gates] gates, [llength $candidates] whose registers
 
 set moved 0
 set kept 0
+set selection_window $::gate_hold_window
 foreach candidate $candidates {
   lassign $candidate gate registers source_name from_source count
   # A gate is moved only where most of its short paths come from one source.
@@ -226,6 +242,11 @@ foreach candidate $candidates {
       }
     }
   }
+  set ::gate_hold_window $::gate_choice_window
+  # The span of the gate's own clock
+  set gate_clocks [get_property [get_pins -quiet "[lindex $registers 0]/CLK"] clocks]
+  lassign [dict get $::gate_span [expr {[llength $gate_clocks] ? [get_name [lindex $gate_clocks 0]] : "clk_core"}]] \
+    earliest latest
   lassign [gate_figures $registers] before_shortfall before_short before_setup
   set setup_floor [expr {min($::gate_setup_floor, $before_setup)}]
   set best NULL
@@ -236,8 +257,8 @@ foreach candidate $candidates {
     estimate_parasitics -placement
     set figures [gate_figures $registers]
     set times [gate_arrivals $registers]
-    if {[llength $times] && ([tcl::mathfunc::max {*}$times] > $::gate_latest ||
-                             [tcl::mathfunc::min {*}$times] < $::gate_earliest)} {
+    if {[llength $times] && ([tcl::mathfunc::max {*}$times] > $latest ||
+                             [tcl::mathfunc::min {*}$times] < $earliest)} {
       continue
     }
     if {[lindex $figures 0] < [lindex $best_figures 0] && [lindex $figures 2] >= $setup_floor} {
@@ -245,6 +266,7 @@ foreach candidate $candidates {
       set best_figures $figures
     }
   }
+  set ::gate_hold_window $selection_window
   $clock_pin disconnect
   if {$best eq "NULL"} {
     $clock_pin connect $original

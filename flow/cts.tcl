@@ -198,10 +198,14 @@ estimate_parasitics -placement
 detailed_placement
 
 # Clock gates beside the sources of their short paths, in the functional
-# constraints that the stage reads (scan_en held at 0): paths under twice the
-# hold margin are counted short, and no move may take a setup path through the
-# gate's registers below the setup margin.
+# constraints that the stage reads (scan_en held at 0): gates whose registers
+# capture paths under twice the hold margin are taken up, and each one's
+# targets are judged on paths under three times the margin, since the repair
+# at global route still padded ends that this stage had met by 10 to 20 ps.
+# No move may take a setup path through the gate's registers below the setup
+# margin.
 set ::gate_hold_window [expr {2.0 * $::env(HOLD_SLACK_MARGIN)}]
+set ::gate_choice_window [expr {3.0 * $::env(HOLD_SLACK_MARGIN)}]
 set ::gate_setup_floor $::env(SETUP_SLACK_MARGIN)
 source [file join [file dirname [info script]] clock_gates.tcl]
 detailed_placement

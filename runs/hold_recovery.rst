@@ -174,3 +174,103 @@ buffers below its gate, the same leaf that holds group 1's worst end). The
 walk's own first and last flops are its earliest and latest leaves, so chains
 0 and 14 begin and end at the extremes as well. In release 1.0 the worst port
 register was 22.3 ps after the mean; its chain ends were not traced.
+
+Attempts
+--------
+
+Each attempt is a whole layout from the same netlist, ``make gds`` in a
+worktree of its own at eight threads, read with ``make hold-buffers``,
+``make hold-causes``, ``make check-clock-tree-final`` and ``make
+layout-slack`` (new: worst setup and hold slack at SS and FF from the routed
+parasitics, both modes; the sign-off command's ``slack`` check stays the
+judge). Each one changes what a report before it justified. Scratch runs on
+1.1's tree-stage database with its hold buffers removed
+(runs/hold_recovery/scratch_census.tcl) judged the clock-gate moves before
+the first whole run: 845 ends under the 10 ps margin at FF before the moves
+and 551 after them, with the worst end from -29.7 to -11.4 ps.
+
+The changes, in the order in which they came:
+
+A. **Memories ahead of the registers** (cause 2). Each memory clock pin other
+   than the banks' is hung on the branch that clocks it nearest a lead before
+   the registers' mean, from the branches of the eight nearest leaves and up
+   to three levels above them, with its buffer at the pin.
+B. **Clock gates beside their sources** (cause 1, ``flow/clock_gates.tcl``).
+   Inside the tree stage, after the memories are hung and before the chains
+   are ordered, each clock gate whose registers capture hold paths under twice
+   the margin (20 ps) is found by a timing query. Where most of those paths
+   come from registers behind one other gate (or one leaf), the gate is tried
+   on the net that clocks that source and on the net a level above it. A try
+   is kept where the timer, with the new tree, finds less hold shortfall in
+   and out of the gate's registers, no setup path through them below the
+   80 ps setup margin that was not there before, and no register clock
+   outside a bound.
+C. **Chain cuts at the mean** (port skew). ``flow/scan_order.tcl`` reads the
+   walk as a ring and takes each cut, the first one included, at the unit
+   boundary within 20 units of the equal count whose flops on either side are
+   clocked nearest the mean.
+
+=====  ===============================================  =======  =====  =====  =====  =======  =======  =================================
+Run    Change against the run before                    Hold     Scan   Regs   Mems   Setup    Hold     Own clock-tree check (SS)
+                                                        buffers                       SS       FF
+=====  ===============================================  =======  =====  =====  =====  =======  =======  =================================
+1.1    frozen layout of ``48ca165``                     3,486    142    2,623  717    +142.5   +8.4     pass, registers 82.2 ps
+1      A with a 70 ps lead, banks too; B                1,859    160    1,541  153    +116.8   +8.8     fail: memories 172.0 ps apart
+2      branches that the memory's wire slows by over    2,218    165    1,458  590    +146.8   +6.3     fail: banks up to 78.8 ps late
+       2 ps passed over; C
+3      the memory's buffer beside the branch's driver   stopped at the tree stage: banks at 379 to 490 ps (estimated)
+4      banks without a lead                             2,124    176    1,472  471    +130.1   +8.4     fail: banks up to 73.2 ps late
+5      banks as in 1.1, others passed over at 5 ps      1,830    152    1,482  190    +146.4   +7.2     fail: memories 126.9 ps
+6      lead 50 ps                                       1,829    148    1,483  193    +146.1   +8.8     fail: memories 129.1 ps
+7      B bounded to the span of all registers           1,772    153    1,428  186    +141.1   +8.7     fail: memories 129.9 ps
+8      run 6 without B                                  3,221    142    2,888  186    +169.5   +8.5     fail: memories 127.7 ps
+9      lead 40 ps, a branch before the lead counted     1,823    155    1,454  208    +152.6   +6.2     pass, registers 88.5 ps
+       three times its distance
+10     run 9 with the tree's slew aim at 70 ps          1,882    177    1,469  218    +162.2   -2.0     pass, registers 82.7 ps
+11     run 9, each gate's targets judged with a 30 ps   1,644    134    1,246  259    +184.1   +7.9     pass, registers 106.2 ps
+       window (the gates are still picked at 20 ps)
+12     run 11, bound to the span of the gate's own      1,943    142    1,564  232    +164.3   +5.5     pass, registers 91.8 ps
+       clock's registers at the tree stage
+13     run 11, bound to 45 ps about the mean of the     1,695    138    1,323  229    +140.7   +8.6     pass, registers 96.2 ps
+       gate's own clock's registers (chosen)
+=====  ===============================================  =======  =====  =====  =====  =======  =======  =================================
+
+Setup and hold are ``make layout-slack``'s functional figures, in ps; the
+other mode is looser in every run. The count of hold buffers moves by about a
+fifth from run to run of one flow (runs/hold_buffers.rst), so only runs 1, 8,
+11 and 12 against their neighbours are results; runs 5, 6, 7 and 9 are one
+result, and so are runs 11 and 13.
+
+What the runs showed:
+
+- **B is the largest step.** Run 8, run 6 without it, has 3,221 hold buffers
+  against 1,829, and 2,888 of them on register inputs.
+- **The banks cannot lead.** Their clock pins are 100 to 200 um from any branch
+  above the leaves. Hung high (run 1) their wires loaded the root and delayed
+  every register by about 50 ps (mean 310.6 ps at SS against 274.7 ps), which
+  cost 26 ps of setup and broke our own check. Passed over (runs 2 and 4)
+  the nearest leaf's branch clocked them up to 79 ps late; with the buffer
+  beside the branch's driver (run 3) a BUFx12f drove the whole wire and
+  clocked them at 379 to 490 ps. Their inputs had only 24 hold buffers in 1.1,
+  so from run 5 on they hang as in 1.1 and the other six memory pins lead.
+- **The lead is bounded by our own check.** With leads of 70 and 50 ps the
+  branch nearest the target clocked some memories 20 ps before it, and the
+  memories then lay 127 to 130 ps from the latest register, over the 111 ps
+  that our check allows. Run 9's 40 ps, with a branch before the target
+  counted at three times its distance, passed.
+- **A larger slew aim does not shorten the tree here** (run 10): the tree
+  builder made 1,713 leaf buffers instead of 1,342, latency rose to 287 to
+  321 ps (estimate), and hold failed by 2 ps at FF.
+- **Run 11** judged each gate's two target nets with a 30 ps window, since
+  the global-route repair still padded ends that the tree stage had met by
+  10 to 20 ps (in run 9, 753 buffers at next_word into current_word, about
+  one an end, bare median +10.9 ps). The capture gate then went to the net
+  above its source more often, and that group fell to 538.
+- **The bound on B.** Run 11's registers spread over 106 ps at SS, 5 ps under
+  our own check's limit, because gates went to nets above their sources.
+  Bounded to the span of the registers' arrivals at the tree stage (run 12),
+  which is narrower than the final one, B kept fewer moves and the count rose
+  to 1,943. Run 13 bounds each register's clock to 45 ps about its clock's
+  mean at the tree stage, the spread of 1.1's final layout (38 ps before to
+  45 ps after), and gave 1,695 with hold at FF at +8.6 ps. It is the chosen
+  layout.
