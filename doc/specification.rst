@@ -341,7 +341,16 @@ clk_pkt      1250 ps   10 ns        35 ps                south, to the west-edge
 Hold uncertainty is 8 ps in both clocks. The clocks are asynchronous to each
 other. The memories' clock pins hang on the register tree, not on a separate
 macro tree, to keep the memories from being clocked far ahead of the
-flip-flops that they talk to.
+flip-flops that they talk to. The banks hang at about the registers' mean
+arrival. The byte buffer, the match buffer and the four class maps hang about
+40 ps (SS) ahead of it, since the memories ask 50 ps of hold at every corner
+and their inputs have setup to spare, and our own clock-tree check holds every
+memory clock pin within a tenth of the period of the registers. After the tree
+is built, a clock gate whose registers capture short hold paths from one
+other gate's registers (each context's next word into its current word, most
+of all) is hung beside that gate or a level above it, where the timer finds
+less hold shortfall and no new setup miss, and no register's clock moves more
+than 45 ps from its clock's mean (runs/hold_recovery.rst).
 
 =======================  ===============  ============================================================
 Crossing                 Direction        Scheme
@@ -600,7 +609,11 @@ low, and the layout swaps each flip-flop for its scan twin after the
 floorplan and stitches the chains by location after a first global placement.
 Once the clock tree is built, the chains are ordered again along it, leaf net
 by leaf net, so that neighbours in a chain share a clock buffer and scan shift
-needs few hold buffers. The chain order is in the layout's scan report.
+needs few hold buffers. The chains are cut from that order read as a ring,
+each cut within 20 flops of the equal count where the flops on either side
+are clocked nearest the registers' mean, so that the port registers of
+``scan_in`` and ``scan_out`` keep the port skew low. The chain order is in the
+layout's scan report.
 
 Clock gating covers every register group of four bits or more that loads
 under one enable. The per-context current and next word registers, about 78
