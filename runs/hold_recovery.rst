@@ -274,3 +274,60 @@ What the runs showed:
   mean at the tree stage, the spread of 1.1's final layout (38 ps before to
   45 ps after), and gave 1,695 with hold at FF at +8.6 ps. It is the chosen
   layout.
+
+The chosen layout
+-----------------
+
+The release build (a clean clone of the frozen commit ``90a0afd``, ``make
+release``) rebuilt run 13's layout: the same 1,695 hold buffers. Figures from
+``make hold-buffers`` and ``make hold-causes`` on that build's databases,
+against 1.1's release build:
+
+=====================  ============  ============  ============  ============
+Class                  1.1, tree     1.1, final    1.2, tree     1.2, final
+=====================  ============  ============  ============  ============
+scan                   105           142           106           138
+crossing               3             4             3             5
+functional, registers  1,180         2,623         584           1,323
+functional, memories   400           717           164           229
+all                    1,688         3,486         857           1,695
+share of placed cells  2.5%          5.0%          1.3%          2.5%
+=====================  ============  ============  ============  ============
+
+Hold repair found 562 ends under the margin at the tree stage (847 in 1.1)
+and 201 at global route (403), and inserted 857 and 791 buffers (1,688 and
+1,704), then 47 after the repeated slew repair (94).
+
+By cause (``make hold-causes``, FF): skew 995 buffers, derate 255, hold time
+174, port 271 (1.1: 797, 1,945, 481, 263). The largest groups now:
+
+===  =================================================  =====  ====  ====================  =====  ======  ===============
+#    Launch -> capture                                  Bufs   Ends  Common point (late)   Skew   Derate  Bare
+===  =================================================  =====  ====  ====================  =====  ======  ===============
+1    context ``next_word`` -> ``current_word``          622    618   leaf, 114.9           +6.0   5.8     -0.4 / +10.7
+2    ``s_axis_tdata`` -> ingress ``buffer_data``        236    64    none (port)           n/a    5.9     -21.2 / -19.8
+3    ingress ``buffer_data`` -> byte buffer wdata       145    64    clk_pkt level 2, 73.3 -19.0  3.5     -15.2 / -6.6
+4    lane ``stage3`` -> ``stage4``                      88     69    trunk, 43.4           +8.1   11.4    -3.0 / +6.9
+5    lane ``stage4`` -> ``stage5``                      82     37    trunk, 43.4           +9.5   12.1    -12.6 / +1.9
+6    context ``start_row`` -> ``state_row``             57     31    trunk, 43.4           +16.8  12.3    -8.3 / +13.3
+7    lane ``stage5`` -> ``stage6``                      50     36    level 5, 112.8        +12.1  5.4     -6.8 / +6.9
+===  =================================================  =====  ====  ====================  =====  ======  ===============
+
+Group 1 kept 622 of its 1,681 buffers: with both gates of a context on one
+net, the derate below the common point fell from 6.5 to 5.8 ps at the median
+and the common point moved from the trunk to a leaf, but the two gates' own
+trees still differ by 6 ps, and the median end is +10.7 ps bare against the
+10 ps margin, so about a third still take one buffer. Group 3 fell from 402 to
+145 with the byte buffer's write clock 35 ps ahead of the ``clk_pkt``
+registers' mean. The port groups (2, 13, 21) are unchanged at about 270: they
+follow from the interface's minimum input delay of 0 from the registers'
+mean, and a trial that hung the ingress gates a level up gained 1 to 4% of
+their shortfall in the scratch census.
+
+Port registers of ``clk_core`` at SS (``make hold-causes
+HOLD_CORNER=slow``, late arrivals with derate against their mean of
+291.9 ps): the latest is context 13's ``current_word[72]`` (``scan_in[13]``)
+and ``current_word[64]`` (``scan_out[4]``) at +15.5 ps, the earliest
+``u_buffer_ctrl.slot_mark[20][1]`` (``scan_in[0]``) at -18.1 ps, against
++39.1 ps (context 0's ``current_word[8]``) in 1.1. Sign-off's figure is in
+runs/signoff.rst.
