@@ -291,9 +291,14 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
      - The chains are ordered again along the built clock tree, leaf by leaf,
        before hold repair. On the frozen layout of ``909bccf`` hold buffers on
        scan connections fell to 165 and all hold buffers to 2,937, and hold
-       at FF is +8.1 ps in both modes.
-     - ``make hold-buffers``, ``check-scan-final``, ``scan-shift-final``,
-       sign-off's slack check (runs/hold_buffers.rst)
+       at FF is +8.1 ps in both modes. Release 1.1's new floorplan had 3,486,
+       most of them functional. Release 1.2 hangs the memories other than the
+       banks about 40 ps ahead of the registers and each clock gate beside the
+       gate that sources its short hold paths, which brought the frozen
+       layout of ``90a0afd`` to 1,695 with hold at FF at +8.0 ps.
+     - ``make hold-buffers``, ``hold-causes``, ``check-scan-final``,
+       ``scan-shift-final``, sign-off's slack check (runs/hold_buffers.rst,
+       runs/hold_recovery.rst)
    * - R21
      - Four mutants survive sign-off's draw: the reset synchronizer's first
        stage, the buffer controller's ``read_valid`` reset, one context's
