@@ -155,7 +155,9 @@ frequency or phase. Every path between them inside the slice goes through a
 synchronizer or is qualified by a pointer that has crossed, and the slice
 bounds these paths itself. Both clocks must run in scan shift, because chain
 15 shifts on ``clk_pkt``. Each clock's tree starts at its south pin, and the
-memories' clock pins hang on the register tree.
+memories' clock pins hang on the register tree; since release 1.2 the byte
+buffer, the match buffer and the class maps about 40 ps (SS) ahead of the
+registers' mean. Each clock pin still drives the same held trunk buffer.
 
 Port timing
 -----------
@@ -165,16 +167,16 @@ arrival of the clock at the slice's registers, not from the clock pin, so the
 chip must balance its own stream registers with the slice's insertion delay.
 The mean arrival, counted from an ideal edge at the clock pin, is as follows
 for both databases (``make views-check`` in the whole sign-off run of commit
-``48ca165``). The ECO database arrives later because its wires carry 12% more
-capacitance.
+``90a0afd``, release 1.2; about 3 ps later than in 1.1). The ECO database
+arrives later because its wires carry 12% more capacitance.
 
 ==============  ========  ========  ========  ========  ========  ========
 Clock           Frozen                        ECO
 --------------  ----------------------------  ----------------------------
 \               SS        TT        FF        SS        TT        FF
 ==============  ========  ========  ========  ========  ========  ========
-``clk_core``    250.9 ps  184.8 ps  147.7 ps  257.4 ps  189.4 ps  151.3 ps
-``clk_pkt``     158.7 ps  120.7 ps  99.1 ps   162.8 ps  123.9 ps  101.9 ps
+``clk_core``    253.6 ps  186.7 ps  149.1 ps  260.3 ps  191.3 ps  152.7 ps
+``clk_pkt``     159.7 ps  121.4 ps  99.7 ps   163.8 ps  124.5 ps  102.3 ps
 ==============  ========  ========  ========  ========  ========  ========
 
 =============================================  ============  =======  =======
@@ -232,7 +234,7 @@ The slice has full scan on 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 =========  ============  ===========================
 Chains     Clock         Length today (flip-flops)
 =========  ============  ===========================
-0 to 14    ``clk_core``  1,132 to 1,133
+0 to 14    ``clk_core``  1,094 to 1,161
 15         ``clk_pkt``   738
 =========  ============  ===========================
 
@@ -340,10 +342,11 @@ Sign-off status
 ---------------
 
 Both databases have SIGNOFF PASS, and the slice is signed off. The release
-runs of the sign-off command on the frozen commit ``48ca165`` passed every
-check for both the frozen and the ECO configuration, with the same locked
-limits and the kit's own abstracts for every macro, and every own check of the
-same build passed (the seventh whole run in the run records). Every slack
+runs of the sign-off command on the frozen commit ``90a0afd`` (release 1.2),
+made by ``make signoff`` with the release bars inside ``make release``, passed
+every check for both the frozen and the ECO configuration, with the same
+locked limits and the kit's own abstracts for every macro, and every own check
+of the same build passed (the eighth whole run in the run records). Every slack
 rests on the memories' typical-only timing views, and the drop on their
 Liberty power plus the limits' figure for each memory, so both are estimates.
 Items that the chip should know of:
@@ -351,9 +354,9 @@ Items that the chip should know of:
 =====================================  ================  ================
 Figure                                 Frozen            ECO
 =====================================  ================  ================
-setup, worst mode and corner           +152.8 ps         +151.7 ps
-hold, FF, both modes                   +7.4 ps           +5.5 ps
-static drop, VDD and VSS               1.55%, 1.30%      1.55%, 1.30%
+setup, worst mode and corner           +151.0 ps         +154.5 ps
+hold, FF, both modes                   +8.0 ps           +9.5 ps
+static drop, VDD and VSS               1.55%, 1.38%      1.55%, 1.40%
 power (TT, workload)                   78.4 mW           78.6 mW
 =====================================  ================  ================
 
@@ -368,6 +371,6 @@ power (TT, workload)                   78.4 mW           78.6 mW
   and sign-off's routing check finds no wire in any obstruction. Signal wires
   and straps on M5 to M7 cross the banks, whose obstruction covers M1 to M4
   only.
-- Hold slack at the fast corner is 7.4 ps on the frozen database and 5.5 ps on
+- Hold slack at the fast corner is 8.0 ps on the frozen database and 9.5 ps on
   the ECO database. The chip should keep a few ps of hold margin at the
   slice's ports when it times the slice from its views.

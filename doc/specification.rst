@@ -578,18 +578,18 @@ chip, bumps to feed points    1.0%                          7 mV
 transition banks              8 x 3.0 mW = 24.0 mW
 other memories                6 x 1.0 mW = 6.0 mW
 whole slice, sign-off         78.4 mW, 70.0 mW of it in     VDD 10.8 mV (1.55%),
-                              memories (Liberty power       VSS 9.1 mV (1.30%)
+                              memories (Liberty power       VSS 9.7 mV (1.38%)
                               plus the figures above)
 ============================  ============================  ====================
 
-The sign-off figures come from its seventh whole run, on the frozen layout of
-``48ca165`` (runs/, "Routing and the whole sign-off"). The ECO layout gives
-the same drop. Sign-off adds each memory's figure above to its own Liberty
+The sign-off figures come from its eighth whole run, on the frozen layout of
+``90a0afd`` (runs/, "Routing and the whole sign-off"). The ECO layout gives
+the same VDD drop and 1.40% on VSS. Sign-off adds each memory's figure above to its own Liberty
 power, so the memories count 70.0 mW instead of 30.0 mW, which makes the drop
 figure pessimistic. The worst VDD point is the match buffer on the west edge,
 which has a 4 um VDD strap on M9 of its own and M7 at twice the density, and
-the worst VSS point is a class map at the seam of the hub, so both rails stay
-within the slice's 2.0%.
+the worst VSS point is a ``clk_core`` tree buffer (level 4) at the seam of the
+hub (a class map in release 1.1), so both rails stay within the slice's 2.0%.
 
 The memories alone draw about 43 mA at 0.7 V, most of it in the bank row
 along the north of the west part, away from the hub, which is why the straps
@@ -800,8 +800,8 @@ the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
 also load their drivers more. We therefore close the frozen design with at
 least 40 ps of setup slack at the slow corner.
 
-The frozen database is the one that ``make`` builds from commit ``48ca165``
-(release 1.1; ``909bccf`` for release 1.0),
+The frozen database is the one that ``make`` builds from commit ``90a0afd``
+(release 1.2; ``48ca165`` for release 1.1, ``909bccf`` for release 1.0),
 whose RTL and layout scripts the ECO keeps as they are. The build still makes
 the frozen database, and the ECO then works as follows:
 

@@ -269,3 +269,40 @@ cells (``check-eco-cells``, 239,943 instances with fill and taps) and is
 proved equal to the frozen netlist with the scan chains (``check-eco-equiv``).
 Sign-off on the ECO layout gave +151.7 ps of setup and +5.5 ps of hold at FF
 (runs/signoff.rst, seventh whole run).
+
+The ECO on the frozen database of release 1.2
+---------------------------------------------
+
+The ECO ran again, with the same scripts and kit copy, on the frozen database
+of ``90a0afd``, whose tree stage now hangs memories ahead of the registers and
+moves clock gates (runs/hold_recovery.rst). ``make eco`` ran inside ``make
+release`` and ``make eco-report`` after it, in the eighth whole run's build.
+Sign-off's ``frozen`` check again found no change to ports, pins, pin order,
+outline or kept placement. From runs/eco_report.rst:
+
+========================  ==========
+Kind                      Instances
+========================  ==========
+swapped                   2,561
+resized                   948
+added                     374
+removed                   0
+========================  ==========
+
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+Mode   Corner  WNS before  WNS after  TNS before  TNS after  Hold before  Hold after
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+func   SS      +136.1      +149.1     0           0          +26.7        +26.6
+func   FF      +371.5      +378.0     0           0          +9.8         +10.3
+shift  SS      +654.3      +668.5     0           0          +26.7        +26.6
+shift  FF      +817.9      +825.1     0           0          +9.8         +10.3
+=====  ======  ==========  =========  ==========  =========  ===========  ==========
+
+With about half the hold buffers of 1.1, the swaps fell from 3,678 to 2,561:
+2,266 BUFx2 buffers taken one size up and 295 AOI or OAI gates split. The ECO
+netlist holds none of the 51 banned cells (``check-eco-cells``, 237,349
+instances with fill and taps) and is proved equal to the frozen netlist with
+the scan chains (``check-eco-equiv``). The ECO layout has 1,774 hold buffers,
+154 on scan connections, none of them BUFx2 (``make hold-buffers-eco``), and
+sign-off gave +154.5 ps of setup and +9.5 ps of hold at FF on it
+(runs/signoff.rst, eighth whole run).

@@ -49,15 +49,15 @@ parasitics cannot be read (``SPEF_FILE`` pointing nowhere: exit 1).
 Hold buffers by stage and class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============================  ==========  ===========  =========
-Class (``make hold-buffers``)    Tree stage  Global route Final
-===============================  ==========  ===========  =========
-scan                             105         142          142
-crossing                         3           4            4
-functional, registers            1,180       2,623        2,623
-functional, memories             400         717          717
-all                              1,688       3,486        3,486
-===============================  ==========  ===========  =========
+===============================  ==========  ============  =========
+Class (``make hold-buffers``)    Tree stage  Global route  Final
+===============================  ==========  ============  =========
+scan                             105         142           142
+crossing                         3           4             4
+functional, registers            1,180       2,623         2,623
+functional, memories             400         717           717
+all                              1,688       3,486         3,486
+===============================  ==========  ============  =========
 
 Hold repair at the tree stage found 847 ends under the 10 ps margin and
 inserted 1,688 buffers. At global route, on the routes' parasitics, it found
@@ -100,7 +100,7 @@ memories' clock pins in the flow's constraints.
 10   lane ``stage6`` -> ``stage7_offset``               38     36    135.8   165.2    level 5, 112.7        +11.4  4.5     40.2   6.0    +2.8 / +10.3     skew
 11   config ``word`` -> class map wd                    38     53    154.3   173.7    trunk, 43.6           +1.4   12.3    75.7   50.0   -28.9 / -7.7     derate
 12   lane ``stage3_row`` -> ``stage4_address``          37     10    150.7   197.9    trunk, 43.6           +28.4  13.3    59.5   6.6    -6.2 / +3.3      skew
-13   release FIFO ``rd_data`` -> match buffer raddr     34     6     102.7   124.3    clk_pkt level 2, 65.9 +8.0   5.2     50.7   50.0   -32.6 / -30.4    hold time
+13   release FIFO ``rd_data`` -> match buffer raddr     34     6     102.7   124.3    clk_pkt lvl 2, 65.9   +8.0   5.2     50.7   50.0   -32.6 / -30.4    hold time
 14   config ``field`` -> class map addr                 26     10    146.3   173.7    level 2, 79.7         +8.9   9.0     83.2   50.0   -23.4 / -2.9     derate
 15   config ``word`` -> bank wd                         24     50    154.9   184.3    trunk, 66.5           +12.1  10.3    146.0  50.0   +2.2 / +54.9     skew
 16   lane ``stage6`` -> ``stage7_context``              23     17    143.2   161.2    trunk, 43.6           +1.3   11.1    37.1   6.6    +2.4 / +10.2     derate
@@ -218,7 +218,7 @@ Run    Change against the run before                    Hold     Scan   Regs   M
 1      A with a 70 ps lead, banks too; B                1,859    160    1,541  153    +116.8   +8.8     fail: memories 172.0 ps apart
 2      branches that the memory's wire slows by over    2,218    165    1,458  590    +146.8   +6.3     fail: banks up to 78.8 ps late
        2 ps passed over; C
-3      the memory's buffer beside the branch's driver   stopped at the tree stage: banks at 379 to 490 ps (estimated)
+3      the memory's buffer beside the branch's driver   -        -      -      -      -        -        stopped at the tree stage: banks at 379 to 490 ps (estimated)
 4      banks without a lead                             2,124    176    1,472  471    +130.1   +8.4     fail: banks up to 73.2 ps late
 5      banks as in 1.1, others passed over at 5 ps      1,830    152    1,482  190    +146.4   +7.2     fail: memories 126.9 ps
 6      lead 50 ps                                       1,829    148    1,483  193    +146.1   +8.8     fail: memories 129.1 ps
@@ -306,7 +306,7 @@ By cause (``make hold-causes``, FF): skew 995 buffers, derate 255, hold time
 ===  =================================================  =====  ====  ====================  =====  ======  ===============
 1    context ``next_word`` -> ``current_word``          622    618   leaf, 114.9           +6.0   5.8     -0.4 / +10.7
 2    ``s_axis_tdata`` -> ingress ``buffer_data``        236    64    none (port)           n/a    5.9     -21.2 / -19.8
-3    ingress ``buffer_data`` -> byte buffer wdata       145    64    clk_pkt level 2, 73.3 -19.0  3.5     -15.2 / -6.6
+3    ingress ``buffer_data`` -> byte buffer wdata       145    64    clk_pkt lvl 2, 73.3   -19.0  3.5     -15.2 / -6.6
 4    lane ``stage3`` -> ``stage4``                      88     69    trunk, 43.4           +8.1   11.4    -3.0 / +6.9
 5    lane ``stage4`` -> ``stage5``                      82     37    trunk, 43.4           +9.5   12.1    -12.6 / +1.9
 6    context ``start_row`` -> ``state_row``             57     31    trunk, 43.4           +16.8  12.3    -8.3 / +13.3

@@ -69,32 +69,38 @@ Check                      Holds                               Result, commit ``
                            and without taps and fill                                               set to its bounding box: ``FAIL outline``
 ``model/test_model.py``    model, tables and generated files   PASS, 14 tests                      one offset changed in a copy of an
                                                                                                    expected-records file
-``make hold-buffers``      hold buffers of the routed layout   3,486 (142 on scan), ``48ca165``    a planted hold buffer on the core reset
+``make hold-buffers``      hold buffers of the routed layout   1,695 (138 on scan), ``90a0afd``    a planted hold buffer on the core reset
                            by class: scan, crossing, reset,                                        net counted as reset; one that drives
                            functional                                                              nothing: ``FAIL hold_buffers``
-``make views-check``       each view of both databases         PASS, both sets, ``48ca165``        a pin moved one track, an M6
+``make views-check``       each view of both databases         PASS, both sets, ``90a0afd``        a pin moved one track, an M6
                            against its layout: abstract,                                           obstruction removed, the fast model
                            port timing within 2 ps, netlist                                        against the slow layout, the frozen
                            parasitics, no banned cell (ECO)                                        netlist against the banned list: FAIL
-``check-eco-cells``        the ECO netlist holds none of the   PASS, 0 of 239,943, ``48ca165``     the frozen netlist: ``FAIL: 8713 of
+``check-eco-cells``        the ECO netlist holds none of the   PASS, 0 of 237,349, ``90a0afd``     the frozen netlist: ``FAIL: 8713 of
                            51 banned cells                                                         75715 instances are banned cells``
-``check-eco-equiv``        the ECO netlist equals the frozen   PASS, EQUIVALENT, ``48ca165``       a helper gate turned from OR2 to AND2,
+``check-eco-equiv``        the ECO netlist equals the frozen   PASS, EQUIVALENT, ``90a0afd``       a helper gate turned from OR2 to AND2,
                            one, scan chains included                                               and two SI pins swapped between
                                                                                                    chains: NOT-EQUIVALENT
 ``check-next-valid``       the context file's surviving        PASS, ``6b01a8a``                   the fault moved to ``move_on_idle``,
                            mutant is equivalent under the                                          and a lane's valid bit without its
                            walker's guarantees, which the                                          reset: counterexamples
                            same run proves
-``check-reset-sync``       the reset synchronizer's surviving  PASS, 31 s (after ``48ca165``)      the second stage stuck at 1, the rule
-                           mutant gives the same                                                   cut to two edges or left out:
+``check-reset-sync``       the reset synchronizer's surviving  PASS, in the release build of       the second stage stuck at 1, the rule
+                           mutant gives the same               ``90a0afd``                         cut to two edges or left out:
                            ``s_axis_tready`` under the                                             counterexamples (runs/bench.rst)
                            interface's reset rule
-``check-read-valid``       the buffer controller's surviving   PASS, 5 min (after ``48ca165``)     one-cycle core resets, ``next_valid``
-                           mutant changes no output under                                          also without its reset, the rule left
+``check-read-valid``       the buffer controller's surviving   PASS, in the release build of       one-cycle core resets, ``next_valid``
+                           mutant changes no output under      ``90a0afd``                         also without its reset, the rule left
                            the interface's reset rule                                              out: counterexamples (runs/bench.rst)
+``make hold-causes``       (a report) each hold buffer taken   1,695 buffers in 122 groups,        the placed database, which has none:
+                           to the path it pads: skew, derate,  ``90a0afd``                         ``FAIL hold_causes: the database holds
+                           data delay, hold time; the port                                         no hold buffers``; ``SPEF_FILE``
+                           registers' clock arrivals                                               pointing nowhere: FAIL, exit 1
+``make layout-slack``      (a report) worst setup and hold     +140.7 ps setup (SS), +8.6 ps hold  ``SPEF_FILE`` pointing nowhere:
+                           slack at SS and FF in both modes    (FF), trial layout of run 13        ``FAIL layout_slack``, exit 1
 ``-eco`` layout checks     scan, scan shift, clock tree,       PASS on the ECO database of         each reads the ECO database; with none
-                           SLVT and utilization, bank strip,   ``48ca165``: SLVT 3.5%, 54.4% of    built it fails (``ORD-0007``)
-                           hold buffers on the ECO database    the L, 3,586 hold buffers, 0 strip
+                           SLVT and utilization, bank strip,   ``90a0afd``: SLVT 2.3%, 54.1% of    built it fails (``ORD-0007``)
+                           hold buffers on the ECO database    the L, 1,774 hold buffers, 0 strip
                                                                shapes
 =========================  ==================================  ==================================  =========================================
 

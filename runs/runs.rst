@@ -33,6 +33,9 @@ Run                           Commit   Stage reached       WNS   TNS      Hold  
 `floorplan_upright`_          a98c7a3  GDS, part sign-off  +153  0        +7.4  9 tracks  0    0 strip shapes
 `signoff`_ (seventh), frozen  48ca165  sign-off PASS       +153  0        +7.4  0         0    11,962 um2 cells
 `signoff`_ (seventh), ECO     48ca165  sign-off PASS       +152  0        +5.5  0         0    12,038 um2 cells
+`hold_recovery`_ (run 13)     90a0afd  GDS                 +141  0        +8.6  -         -    1,695 hold buffers
+`signoff`_ (eighth), frozen   90a0afd  sign-off PASS       +151  0        +8.0  0         0    11,829 um2 cells
+`signoff`_ (eighth), ECO      90a0afd  sign-off PASS       +154  0        +9.5  0         0    11,870 um2 cells
 ============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -40,7 +43,8 @@ fanout 128 and 130. The floorplan run's overflow and DRC are those of global
 and detailed routing in a scratch run with the derived bank abstract. The upright
 floorplan's overflow is that of its first global routing report, which the
 router's later passes cleared, and its slacks are those of sign-off's slack
-check on that layout.
+check on that layout. The hold recovery run's slacks are those of ``make
+layout-slack`` on its trial layout, which the release build rebuilt exactly.
 
 .. _first_synthesis: first_synthesis.rst
 .. _floorplan_polygon: floorplan_polygon.rst
@@ -59,3 +63,4 @@ check on that layout.
 .. _eco: eco.rst
 .. _scratch_pair: scratch_pair.rst
 .. _floorplan_upright: floorplan_upright.rst
+.. _hold_recovery: hold_recovery.rst

@@ -401,3 +401,86 @@ on the frozen layout. We did not look further into why it rose from 22.3 ps.
 The two reset proofs that came after
 ``48ca165`` (``check-reset-sync``, ``check-read-valid``) were run on their own
 in another build of the same layout and passed (runs/bench.rst).
+
+Eighth whole run: release 1.2
+-----------------------------
+
+The eighth run is ``make release`` on a clean clone of ``90a0afd``, the frozen
+commit of release 1.2. Since the seventh, the tree stage hangs the memories
+other than the banks about 40 ps ahead of the registers, moves clock gates
+beside the sources of their short hold paths and cuts the scan chains nearest
+the mean arrival (runs/hold_recovery.rst). The RTL, constraints, floorplan
+and ECO scripts are those of 1.1. The release target now builds the frozen
+layout, the kit copy, the ECO layout and the views of both, runs a record run
+of ``design, bench, size, placement, routing, power, slack, sdc, constrained,
+exceptions`` for each configuration (with ``frozen`` for the ECO), and then
+``make signoff SIGNOFF_ARGS=--release``: the whole run of both configurations
+with the release bars, followed by the own checks of both databases. The
+whole target took 2 hours 27 minutes.
+
+The frozen configuration's run took 46 minutes::
+
+    PASS  routing      5 of 5 items passed, 2129 s
+    PASS  drc          3 of 3 items passed, 2693 s
+    PASS  mutants      2 of 2 items passed, 2724 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path again runs from a context's ``pos`` register to the
+scheduler's pick (context 2, +151.0 ps, SS), and the worst hold is the same
+scan link as in 1.1, ``settle_valid`` to a ``queue_tail`` register in the
+buffer controller (+8.0 ps, FF). The drop is worst for VDD at the match buffer
+(1.55%) and for VSS at a level-4 ``clk_core`` tree buffer beside the class maps (1.38%). The
+``clocks`` check puts the worst ``clk_core`` port register,
+``u_buffer_ctrl.slot_mark[20][1]`` at ``scan_in[0]``, 16.0 ps before the
+registers' mean. DRC ran 258 rules, LVS found no open among 68,230 nets, and
+gate-level simulation passed every run.
+
+The ECO configuration's run took 46 minutes::
+
+    PASS  ir           2 of 2 items passed, 2276 s
+    PASS  drc          3 of 3 items passed, 2680 s
+    PASS  mutants      2 of 2 items passed, 2729 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``frozen`` check found 0 changes to ports, pins, pin order, outline and
+kept placement. The worst setup path is context 3's ``pos`` to the scheduler's
+pick (+154.5 ps, SS) and the worst hold a scan link from the segment table
+into the buffer controller (+9.5 ps, FF). The own checks of the same build
+gave::
+
+    PASS  check-reset-sync
+    PASS  check-read-valid
+    PASS  check-clock-tree-final
+    PASS  hold-buffers
+    PASS  views-check
+    PASS  check-eco-cells
+    PASS  check-eco-equiv
+    PASS  hold-buffers-eco
+    own checks: 26 passed, 0 open, 0 failed
+
+=================================  ==================  ==================  ==================  ==================
+Figure                             Seventh, frozen     Seventh, ECO        Eighth, frozen      Eighth, ECO
+=================================  ==================  ==================  ==================  ==================
+setup, worst mode and corner       +152.8 ps           +151.7 ps           +151.0 ps           +154.5 ps
+hold, FF, both modes               +7.4 ps             +5.5 ps             +8.0 ps             +9.5 ps
+clock skew, port skew              65.3, 42.6 ps       71.2, 49.2 ps       79.7, 16.0 ps       77.8, 18.5 ps
+``clk_core`` mean arrival (SS)     266.8 ps            273.7 ps            269.3 ps            276.4 ps
+drop, VDD and VSS                  1.55%, 1.30%        1.55%, 1.30%        1.55%, 1.38%        1.55%, 1.40%
+power (TT, workload)               78.419 mW           78.610 mW           78.424 mW           78.605 mW
+clock network power                5.777 mW            5.912 mW            5.807 mW            5.943 mW
+wire length                        667,462 um          669,047 um          665,099 um          666,152 um
+wire capacitance (SS)              100.5 pF            112.7 pF            99.6 pF             111.7 pF
+standard-cell area                 11,962 um2          12,038 um2          11,829 um2          11,870 um2
+placed cells                       69,189              69,585              67,249              67,623
+hold buffers (scan)                3,486 (142)         3,586 (150)         1,695 (138)         1,774 (154)
+DRC markers, router violations     0, 0                0, 0                0, 0                0, 0
+mutants caught                     28/30, 19/20        28/30, 19/20        28/30, 19/20        28/30, 19/20
+=================================  ==================  ==================  ==================  ==================
+
+The clock skew and the mean arrival are sign-off's ``clocks`` figures
+(``clock_skew_ns``, ``clock_latency_ns``). Both rose, the aims of release 1.2
+for them and for the frozen layout's power are missed, and each stands in
+``signoff/pending`` with its figure and cause. The record runs of the same
+build renewed ``runs/signoff.csv``.

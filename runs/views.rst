@@ -164,3 +164,24 @@ Clock           Frozen                  ECO
 ``clk_core``    250.9   184.8   147.7   257.4   189.4   151.3
 ``clk_pkt``     158.7   120.7   99.1    162.8   123.9   101.9
 ==============  ======  ======  ======  ======  ======  ======
+
+Release 1.2
+-----------
+
+In the eighth whole run (``make release`` on ``90a0afd``) both sets of views
+were written from their own databases again, and ``make views-check`` passed
+on both: the abstracts agree with their layouts (189 pins, 40 obstructions on
+20 layers), all 364 port checks of each corner lie within 2.0 ps of the layout
+(at most 0.50 ps at SS on the frozen database), and every loaded driver has
+parasitics. The abstract, the pins and the clock pins' places are those of
+1.1. The mean arrival of ``clk_core`` at SS is 2.7 ps later than in 1.1 and
+that of ``clk_pkt`` 1.0 ps later:
+
+==============  ======  ======  ======  ======  ======  ======
+Clock           Frozen                  ECO
+--------------  ----------------------  ----------------------
+\               SS      TT      FF      SS      TT      FF
+==============  ======  ======  ======  ======  ======  ======
+``clk_core``    253.6   186.7   149.1   260.3   191.3   152.7
+``clk_pkt``     159.7   121.4   99.7    163.8   124.5   102.3
+==============  ======  ======  ======  ======  ======  ======

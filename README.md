@@ -13,7 +13,7 @@ The L-shaped outline leaves the northeast corner to the chip's rule-load DMA.
 The eight banks stand upright in one row across the north of the west part,
 in four face-to-face pairs with their read-data ends down, and the hub fills
 the strip below them and the part under the notch (picture: the frozen layout
-of release 1.1, commit `48ca165`).
+of release 1.2, commit `90a0afd`).
 
 ## Status
 
@@ -21,46 +21,48 @@ The slice comes as two routed databases of one design. The frozen database is
 for the kit as installed. The ECO database closes the same design under the
 kit update, which bans the smallest inverters and buffers and the four-input
 AOI and OAI gates and adds 12% to the wire capacitance of M2 to M7. `make`
-builds both from the frozen commit `48ca165`, whose RTL and layout scripts
+builds both from the frozen commit `90a0afd`, whose RTL and layout scripts
 the ECO keeps as they are.
 
-**Signed off.** `make release` on a clean clone of `48ca165` gave SIGNOFF
-PASS in the `--release` runs of both the frozen and the ECO configuration,
-with the same locked limits and the kit's own abstracts for every macro, and
-all 24 own checks of that build passed, `check-bank-strip` included (0 shapes
-in any bank's pin-edge strip). The two reset proofs that came after the frozen
-commit pass on their own (`make check-reset-sync check-read-valid`, 31 s and
-5 minutes). `signoff/pending` is empty.
+**Signed off.** `make release` on a clean clone of `90a0afd` ran `make
+signoff` with `--release`: SIGNOFF PASS in both the frozen and the ECO
+configuration, with the same locked limits and the kit's own abstracts for
+every macro, and all 26 own checks of that build passed, the two reset proofs
+among them. The bench is locked (`signoff run --only lock` in CI compares
+it). Three aims of release 1.2 are missed and stand in `signoff/pending`
+(clock skew, mean insertion, the frozen layout's power); they are the
+project's own rows and no sign-off check is open.
 
 ## Targets and results
 
-Figures come from the seventh whole run, `make release` on a clean clone of
-commit `48ca165` ([runs/signoff.rst](runs/signoff.rst)). Slacks rest on the
-memories' typical-only timing views, and the drop on their Liberty power plus
-the limits' figure for each memory, so both are estimates.
+Figures come from the eighth whole run, `make release` on a clean clone of
+commit `90a0afd`, which ran `make signoff` with `--release`
+([runs/signoff.rst](runs/signoff.rst)). Slacks rest on the memories'
+typical-only timing views, and the drop on their Liberty power plus the
+limits' figure for each memory, so both are estimates.
 
 | Target | Specification | Frozen database | ECO database | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS/TT/FF | >= 0 | +152.8 ps | +151.7 ps | sign-off `slack` |
-| Hold, both modes, SS/TT/FF | >= 0 | +7.4 ps (FF) | +5.5 ps (FF) | sign-off `slack` |
-| Clocks | built trees, port skew | skew 65.3 ps, port skew 42.6 ps | skew 71.2 ps, port skew 49.2 ps | sign-off `clocks`, `make check-clock-tree-final` |
+| Setup, both modes, SS/TT/FF | >= 0 | +151.0 ps | +154.5 ps | sign-off `slack` |
+| Hold, both modes, SS/TT/FF | >= 0 | +8.0 ps (FF) | +9.5 ps (FF) | sign-off `slack` |
+| Clocks | built trees, port skew | skew 79.7 ps, port skew 16.0 ps, `clk_core` mean arrival 269.3 ps (SS) | skew 77.8 ps, port skew 18.5 ps, mean arrival 276.4 ps | sign-off `clocks`, `make check-clock-tree-final` |
 | Slew, capacitance, fanout | kit and SDC limits | met | met | sign-off `electrical` |
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | same RTL | bench `+test=workload` |
 | Throughput at 2.5% of bytes accepting | >= 3.5 bytes/cycle | 3.921 at 2.51% (sign-off's seed); 3.376 to 3.943 over 200 seeds, every seed at or below 2.50% above 3.5 | same RTL | bench `+test=accept_rate`, [runs/accept_rate.rst](runs/accept_rate.rst) |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | same RTL | bench `+test=workload` |
 | Size | about 60,000 cells (planned after the first synthesis) | 59,507 cells, `CONTEXTS` = 32 | same synthesis | sign-off `size` |
-| SLVT share | <= 25% of cells | 3.4% of the routed layout's cells | 3.5% | `make check-vt-utilization`, `check-vt-utilization-eco` |
-| Utilization of the L | 53% at start | 54.3% routed (cells and macros) | 54.4% | `make check-vt-utilization`, `check-vt-utilization-eco` |
+| SLVT share | <= 25% of cells | 2.2% of the routed layout's cells | 2.3% | `make check-vt-utilization`, `check-vt-utilization-eco` |
+| Utilization of the L | 53% at start | 54.1% routed (cells and macros) | 54.1% | `make check-vt-utilization`, `check-vt-utilization-eco` |
 | Outline | L, box 1.2:1, notch 40% x 45%; die at most 93,711 um2 | 335.34 x 279.45 um (93,711 um2), notch from (201.2, 153.6) | same | sign-off `goals`, `make check-floorplan` |
 | Macro orientation | N, FN, S or FS only | 8 banks upright (FN and N pairs), every macro N or FN | same placement | `make check-floorplan` |
-| Scan | 16 chains, `clk_core` within 10% | 15 x 1,132-1,133 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | same chains, proved equal; shift simulation passes | `make check-scan-final scan-shift-final` and their `-eco` twins, `check-eco-equiv` |
-| Hold buffers | (hand-off quality) | 3,486, 142 on scan connections (2,937 and 165 in release 1.0) | 3,586, 150 on scan connections; none is BUFx2 | `make hold-buffers`, `hold-buffers-eco` |
-| Static IR drop | <= 3% a rail (2.0% for the slice) | VDD 1.55%, VSS 1.30% | VDD 1.55%, VSS 1.30% | sign-off `ir` |
-| Power | (for the drop) | 78.4 mW | 78.6 mW | sign-off `power` |
+| Scan | 16 chains, `clk_core` within 10% | 15 x 1,094-1,161 on `clk_core`, 738 on `clk_pkt`; shift simulation passes | same chains, proved equal; shift simulation passes | `make check-scan-final scan-shift-final` and their `-eco` twins, `check-eco-equiv` |
+| Hold buffers | (hand-off quality; release aim at most 1,750 / 1,850) | 1,695, 138 on scan connections (3,486 and 142 in release 1.1) | 1,774, 154 on scan connections; none is BUFx2 | `make hold-buffers`, `hold-buffers-eco` |
+| Static IR drop | <= 3% a rail (2.0% for the slice) | VDD 1.55%, VSS 1.38% | VDD 1.55%, VSS 1.40% | sign-off `ir` |
+| Power | (for the drop) | 78.4 mW (78.424) | 78.6 mW (78.605) | sign-off `power` |
 | DRC, LVS | clean | 0 markers; LVS passes | 0 markers; LVS passes | sign-off `drc`, `lvs` |
 | Function | bench, coverage, mutants, gate level, equivalence | all pass; 100% of 834 lines and 300 branches; mutants 28/30 and 19/20, the three survivors proved equivalent by own checks | all pass, same bench; 100% coverage; mutants 28/30 and 19/20; `[frozen]` 6 of 6 | sign-off, `make check-next-valid check-reset-sync check-read-valid` |
 | Clock gating | throughout (rule in the specification) | 94.0% of flops; every group of 4 bits or more with one enable gated | same | `make check-gating` |
-| Banned cells | none in the ECO netlist | 3,678 in use | 0 | `make check-eco-cells` |
+| Banned cells | none in the ECO netlist | 2,561 in use | 0 | `make check-eco-cells` |
 | ECO netlist equal to the frozen one, scan included | proved | | EQUIVALENT | `make check-eco-equiv` |
 | Routed metal in the banks' pin-edge strip (R12) | none beyond the kit's abstract | 0 | 0 | `make check-bank-strip`, `check-bank-strip-eco` |
 
@@ -82,17 +84,17 @@ and [runs/eco.rst](runs/eco.rst)):
 
 | Instances | Count |
 |---|---|
-| swapped (banned cell replaced, 3,382 buffers one size up and 296 AOI or OAI gates split) | 3,678 |
-| resized | 1,300 |
-| added (split helpers, hold and slew buffers) | 396 |
+| swapped (banned cell replaced, 2,266 buffers one size up and 295 AOI or OAI gates split) | 2,561 |
+| resized | 948 |
+| added (split helpers, hold and slew buffers) | 374 |
 | removed | 0 |
 
 | Mode, corner | WNS before / after | TNS before / after | Hold before / after |
 |---|---|---|---|
-| func, SS | +138.0 / +146.3 ps | 0 / 0 | +17.1 / +25.9 ps |
-| func, FF | +370.4 / +373.4 ps | 0 / 0 | +9.9 / +10.0 ps |
-| shift, SS | +570.1 / +603.8 ps | 0 / 0 | +17.1 / +25.9 ps |
-| shift, FF | +782.1 / +799.0 ps | 0 / 0 | +9.9 / +10.0 ps |
+| func, SS | +136.1 / +149.1 ps | 0 / 0 | +26.7 / +26.6 ps |
+| func, FF | +371.5 / +378.0 ps | 0 / 0 | +9.8 / +10.3 ps |
+| shift, SS | +654.3 / +668.5 ps | 0 / 0 | +26.7 / +26.6 ps |
+| shift, FF | +817.9 / +825.1 ps | 0 / 0 | +9.8 / +10.3 ps |
 
 "Before" is the frozen layout timed with the updated kit, "after" the ECO
 layout, both on our own extraction with the new rules. Sign-off's own figures
@@ -118,9 +120,19 @@ banned cells and is proved equal to the frozen netlist with the scan chains
   below 3.5 bytes a cycle, all with 2.51% to 2.70% of bytes accepting.
 - Match storms: when every byte accepts, the walk slows to about one
   context's rate (0.08 to 0.09 records a cycle).
-- Hold at the fast corner is +7.4 ps. Hold buffers rose from 2,937 in release
-  1.0 to 3,486 in 1.1, with the placement that the new floorplan gives
-  ([runs/floorplan_upright.rst](runs/floorplan_upright.rst)).
+- Three aims of release 1.2 are missed and stand in `signoff/pending`: the
+  `clk_core` register skew (79.7 ps against 65.3 ps in 1.1) and mean insertion
+  (269.3 ps against 266.8 ps) rose, since the clock-gate moves that took about
+  1,400 hold buffers away shift registers' clocks by up to 45 ps, and the
+  frozen layout's power is 0.005 mW over 1.1's, from the clock network.
+- Hold at the fast corner is +8.0 ps (frozen) and +9.5 ps (ECO), thin but no
+  worse than 1.1. Of the 1,695 hold buffers, 622 still pad each context's
+  `next_word` into `current_word` by about one an end, and about 270 pad the
+  stream inputs, whose minimum input delay of 0 from the registers' mean is
+  the interface's ([runs/hold_recovery.rst](runs/hold_recovery.rst)).
+- The hold-buffer count moves by about a fifth between runs of one flow, so
+  the margin to the aim (1,695 against 1,750) is inside that spread; the
+  release build reproduced its trial layout exactly.
 - Sign-off adds the limits' figure for each memory on top of its Liberty power,
   so the memories count 70 mW instead of 30 mW and the drop is pessimistic.
 
@@ -130,33 +142,60 @@ one flat level, so its sign-off timing is already flat timing.
 
 ## Releases
 
+### Release 1.2
+
+Release 1.2 is the commit that brings this section. Its frozen commit is
+`90a0afd`, on which the release run above was made: `make release` on a
+clean clone, which ran the record runs and then `make signoff` with
+`--release`. The RTL, constraints, floorplan and ECO scripts are those of
+release 1.1, and the bench is locked. After `90a0afd` only records, documents
+and `signoff/pending` changed. What changed since 1.1, and why
+([runs/hold_recovery.rst](runs/hold_recovery.rst)):
+
+- A diagnosis of 1.1's 3,486 hold buffers (`make hold-causes`, new) found that
+  half of them padded one path, each context's `next_word` into its
+  `current_word`, whose two clock gates split from each other at the trunk,
+  so that derate and the gates' own trees left the path a few ps under the
+  margin; that the memories' 50 ps hold time took 717 more; and that the
+  `clk_core` port skew came from a chain cut on the latest leaf.
+- In the tree stage, each clock gate whose registers capture short hold
+  paths is hung beside the gate that sources them, or a level above it,
+  where the timer finds less hold shortfall, no new setup miss and no
+  register clock more than 45 ps from its clock's mean
+  (`flow/clock_gates.tcl`).
+- The byte buffer, the match buffer and the class maps are clocked about
+  40 ps ahead of the registers' mean; the banks stay at the mean.
+- The scan chains are cut on a ring at the boundaries nearest the mean.
+- `make release` now ends in one `make signoff` with the release bars, so the
+  sign-off that the requirements define and the release run are one run, and
+  the two reset proofs run in it.
+
+Aims of the release, each measured on the release build of `90a0afd` against
+the release build of `48ca165`:
+
+| Figure | Release 1.1 (frozen / ECO) | Aim for 1.2 | Release 1.2 (frozen / ECO) | Run | Met |
+|---|---|---|---|---|---|
+| Hold buffers | 3,486 / 3,586 | at most 1,750 / 1,850 | 1,695 / 1,774 | `make hold-buffers`, `hold-buffers-eco` | yes |
+| Hold at FF | +7.4 / +5.5 ps | no worse | +8.0 / +9.5 ps | sign-off `slack` | yes |
+| Setup at SS | +152.8 / +151.7 ps | at least +120 ps | +151.0 / +154.5 ps | sign-off `slack` | yes |
+| `clk_core` register skew, SS | 65.3 / 71.2 ps (own check: 82.2 ps) | lower | 79.7 / 77.8 ps (own check: 96.2 ps) | sign-off `clocks`, `make check-clock-tree-final` | no, `signoff/pending` |
+| `clk_core` mean insertion, SS | 266.8 / 273.7 ps (own check: 274.7 ps) | lower | 269.3 / 276.4 ps (own check: 278.0 ps) | sign-off `clocks`, `make check-clock-tree-final` | no, `signoff/pending` |
+| `clk_core` port skew | 42.6 / 49.2 ps | cause written; below 30 ps | 16.0 / 18.5 ps; cause in runs/hold_recovery.rst | sign-off `clocks` | yes |
+| Standard-cell area | 11,962 / 12,038 um2 | lower | 11,829 / 11,870 um2 | sign-off figure `cell_area_um2` | yes |
+| Power | 78.419 / 78.610 mW | lower | 78.424 / 78.605 mW | sign-off `power` | no on the frozen layout (+0.005 mW), `signoff/pending` |
+| IR drop, VDD / VSS | 1.55% / 1.30% in both | within 2.0% | 1.55% / 1.38% and 1.55% / 1.40% | sign-off `ir` | yes |
+
+Sign-off's skew and mean arrival differ in method from our own clock-tree
+check, so both are given; each compares like with like.
+
 ### Release 1.1
 
-Release 1.1 is the commit that brings this section. Its RTL, constraints,
-layout scripts and ECO scripts are those of the frozen commit `48ca165`, on
-which the release runs above were made, and the RTL is still that of release
-1.0. After `48ca165` only records, documents, the interface's reset rule for
-a slowed `clk_core` and the two reset proofs (`check-reset-sync`,
-`check-read-valid`, run on their own) changed. What changed since 1.0, and
-why:
-
-- Every bank stands upright. Release 1.0 laid four banks on their side under
-  the notch, which put their M4 pins on a horizontal edge, where no legal
-  access keeps metal out of the kit's obstruction, and turned their gates
-  across the cells'. The eight banks now stand in one row west of the notch,
-  each channel has its own M5 supply pair, and the grid is checked at the
-  floorplan stage ([runs/floorplan_upright.rst](runs/floorplan_upright.rst)).
-- The router and both sign-off configurations use the kit's own bank
-  abstract, as a scratch pair showed they can
-  ([runs/scratch_pair.rst](runs/scratch_pair.rst)). The derived abstract is
-  gone, and `check-bank-strip` went from 374 findings to 0 (R12 closed).
-- `check-floorplan` holds every macro to N, FN, S or FS and the bank row to
-  the plan, and it fails on the 1.0 floorplan.
-- The ECO was run again on the new frozen database with the same scripts.
-- `make release` runs the record and `--release` runs of both configurations
-  in one build, and the layout checks run on both databases from make.
-- Both reset mutants that survive sign-off's draw are proved equivalent by
-  own checks.
+Release 1.1 is commit `1972bd7`, with the frozen commit `48ca165`. It stood
+every bank upright in one row west of the notch with the kit's own abstract
+(R12 closed), and added the release target and the reset proofs. To rebuild
+it, check out `1972bd7` in a clone of its own and run `make release` there, as
+its README says. Its figures are in that commit's README and in the seventh
+whole run of runs/signoff.rst.
 
 ### Release 1.0
 
@@ -179,17 +218,20 @@ record path and the buffer controller's pick, then the flow through global
 placement with its checks: the placed-design check, the floorplan and scan
 checks, `signoff run --early` on the placed DEF and the equivalence proofs.
 
-`make release` builds the frozen layout to GDS, the kit copy, the ECO layout
-and the views of both, then runs the sign-off command on each configuration
-(`signoff/sunshine_dfa.toml`, `signoff/sunshine_dfa_eco.toml`) twice, once
-with `--record` on the main figures and once with `--release`, and then the
-own checks of both databases. It takes about three hours. `make signoff` is
-the plain whole run of both configurations with the own checks, and
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff` is the sign-off: it builds the frozen layout to GDS, the kit
+copy, the ECO layout and the views of both, runs the sign-off command on each
+configuration (`signoff/sunshine_dfa.toml`, `signoff/sunshine_dfa_eco.toml`)
+and then the own checks of both databases. `make release` runs a `--record`
+run of the main figures for each configuration, which renews
+`runs/signoff.csv`, and then `make signoff SIGNOFF_ARGS=--release`, so that
+the release run is the sign-off run. It took 2 hours 27 minutes in the release build
+of 1.2.
 
 Other targets: `make synth`, `synth-units`, `floorplan`, `place`,
 `place-detail`, `cts`, `route`, `gds`, `eco`, `eco-report`, `views`,
-`views-check`, `layout-image`, `equiv`, `hold-buffers`, `scratch-pair`, and
+`views-check`, `layout-image`, `equiv`, `hold-buffers`, `scratch-pair`, the
+reports `hold-causes` (hold buffers by cause; `HOLD_CORNER=slow` for the port
+registers) and `layout-slack` (worst slack at SS and FF in both modes), and
 the own checks `check-size`, `check-gating`, `check-xprop`,
 `check-scan-exit`, `check-release-order`, `check-pick-order`,
 `check-next-valid`, `check-reset-sync`, `check-read-valid`,
