@@ -484,3 +484,10 @@ The clock skew and the mean arrival are sign-off's ``clocks`` figures
 for them and for the frozen layout's power are missed, and each stands in
 ``signoff/pending`` with its figure and cause. The record runs of the same
 build renewed ``runs/signoff.csv``.
+
+The same target on a clean clone of ``c4f9cb8``, the commit that brought
+these records (only records, documents, tools/README.rst and the project's own
+rows of ``signoff/pending`` differ from ``90a0afd``), built byte-identical
+frozen and ECO DEF files, left ``runs/signoff.csv`` unchanged in its record
+runs, gave SIGNOFF PASS in both configurations (29 and 30 checks) and
+all 26 own checks passing. It took 2 hours 40 minutes.

@@ -28,8 +28,10 @@ the ECO keeps as they are.
 signoff` with `--release`: SIGNOFF PASS in both the frozen and the ECO
 configuration, with the same locked limits and the kit's own abstracts for
 every macro, and all 26 own checks of that build passed, the two reset proofs
-among them. The bench is locked (`signoff run --only lock` in CI compares
-it). Three aims of release 1.2 are missed and stand in `signoff/pending`
+among them. `make release` on a clean clone of `c4f9cb8`, the commit that
+brought these records, repeated the run with byte-identical databases:
+SIGNOFF PASS in both configurations and all 26 own checks passing. The bench is locked
+(`signoff run --only lock` in CI compares it). Three aims of release 1.2 are missed and stand in `signoff/pending`
 (clock skew, mean insertion, the frozen layout's power); they are the
 project's own rows and no sign-off check is open.
 
