@@ -27,6 +27,19 @@ set_dont_use {
   DFF*_SL ICG*_SL CKINV*_SL
 }
 
+# The 1 GHz grade is built on the updated kit, whose banned cells come from the kit script's list.
+if {[info exists ::env(SYNTH_BANNED_FILE)]} {
+  set banned_file [open $::env(SYNTH_BANNED_FILE)]
+  set banned [split [string trim [read $banned_file]]]
+  close $banned_file
+  if {[llength $banned] == 0} {
+    puts "FAIL: no banned cell in $::env(SYNTH_BANNED_FILE)"
+    exit 1
+  }
+  set_dont_use $banned
+  puts "Banned cells kept out: [llength $banned]"
+}
+
 # Sources, with the memories as black boxes of their Liberty
 read_rtl -top sunshine_dfa {*}$rtl_files
 set_reset_inputs {rst_core_n rst_pkt_n}
