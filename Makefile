@@ -3,23 +3,32 @@
 
 include tools/tools.mk
 
-BUILD ?= build
+# Speed grade
+# make GRADE=1ghz builds the 1 GHz grade on the updated kit, with its own constraints, design description,
+# layout settings and sign-off configuration, in build/1ghz. Without GRADE the 900 MHz slice is built.
+GRADE ?=
+CONFIG_NAME := sunshine_dfa$(GRADE:%=_%)
+DESIGN_JSON := design$(GRADE:%=_%).json
+FLOW_CONFIG := flow/config$(GRADE:%=_%).mk
+BUILD ?= build$(GRADE:%=/%)
+GRADE_KIT := $(if $(GRADE),$(BUILD)/kit)
+GRADE_BANNED := $(if $(GRADE),$(GRADE_KIT)/banned_cells.txt)
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 DEF_DIR := $(FLOW_DIR)/def
 NETLIST_DIR := $(FLOW_DIR)/netlist
 RESULTS := $(FLOW_DIR)/results/asap7/sunshine_dfa/base
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/sunshine_dfa_func.sdc
-SHIFT_SDC := constraints/sunshine_dfa_shift.sdc
-FLOW_SDC := constraints/sunshine_dfa_flow.sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := constraints/$(CONFIG_NAME)_func.sdc
+SHIFT_SDC := constraints/$(CONFIG_NAME)_shift.sdc
+FLOW_SDC := constraints/$(CONFIG_NAME)_flow.sdc
 NETLIST := $(SYNTH_DIR)/sunshine_dfa.v
 PLACED := 3_3_place_gp
 
 # The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) \
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) $(if $(GRADE),GRADE_KIT=$(abspath $(GRADE_KIT))) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -35,9 +44,9 @@ all: place-detail equiv
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl design.json
+$(NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl $(DESIGN_JSON) $(GRADE_BANNED)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(if $(GRADE),SYNTH_BANNED_FILE=$(GRADE_BANNED)) $(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt
 
 # Cells by unit, from the same synthesis with the modules kept
@@ -45,13 +54,13 @@ UNITS_DIR := $(SYNTH_DIR)/units
 
 synth-units: $(UNITS_DIR)/unit_usage.txt
 
-$(UNITS_DIR)/unit_usage.txt: $(RTL) $(FUNC_SDC) tools/synth_units.tcl design.json
+$(UNITS_DIR)/unit_usage.txt: $(RTL) $(FUNC_SDC) tools/synth_units.tcl $(DESIGN_JSON)
 	mkdir -p $(UNITS_DIR)
 	$(SYNTH_UNITS_RUN) $(UNITS_DIR) $(FUNC_SDC) $(RTL) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 	grep -E '^=== |cells$$' $@
 
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
-LAYOUT_SCRIPTS := flow/config.mk $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS := flow/config.mk $(FLOW_CONFIG) $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
@@ -116,7 +125,7 @@ check-clock-tree: cts
 	done; exit $$status
 
 early: place
-	signoff run signoff/sunshine_dfa.toml --early $(DEF_DIR)/$(PLACED).def
+	signoff run signoff/$(CONFIG_NAME).toml --early $(DEF_DIR)/$(PLACED).def
 
 # Equivalence
 # The synthesized netlist is proved against the RTL, and each later netlist against the synthesized one,
@@ -143,7 +152,7 @@ CHECKS := $(BUILD)/checks
 check-size: $(NETLIST)
 	mkdir -p $(CHECKS)
 	cp $(NETLIST) $(CHECKS)/synth.v
-	python3 checks/size.py --netlist $(CHECKS)/synth.v --limits signoff/sunshine_dfa.limits.toml
+	python3 checks/size.py --netlist $(CHECKS)/synth.v --limits signoff/$(CONFIG_NAME).limits.toml
 
 check-gating: $(NETLIST)
 	mkdir -p $(CHECKS)
@@ -248,15 +257,46 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
 	  SCAN_REPORT=$(FINAL_SCAN_REPORT)
 
+# Own checks of the 1 GHz grade: no banned cell in its final netlist, the same check seen to fail on a copy with
+# one input-port buffer put back to BUFx2, and the final netlist proved against synthesis (scan_en at 0) and
+# against the stitched placement with scan_en free and scan_out compared
+GRADE_DIR := $(BUILD)/grade
+
+.PHONY: check-grade-cells check-grade-cells-seeded check-grade-equiv
+
+check-grade-cells: gds $(FINAL_NETLIST)
+	test -n "$(GRADE)"
+	python3 checks/eco_cells.py --banned $(GRADE_BANNED) $(FINAL_NETLIST)
+
+check-grade-cells-seeded: gds $(FINAL_NETLIST)
+	test -n "$(GRADE)"
+	mkdir -p $(GRADE_DIR)
+	python3 checks/seed_banned.py --netlist $(FINAL_NETLIST) --cell BUFx2_ASAP7_75t_L --was BUFx3_ASAP7_75t_L \
+	  --out $(GRADE_DIR)/seeded.v
+	python3 checks/eco_cells.py --banned $(GRADE_BANNED) $(GRADE_DIR)/seeded.v > $(GRADE_DIR)/seeded.log 2>&1 || true
+	cat $(GRADE_DIR)/seeded.log
+	grep -q '^BUFx2_ASAP7_75t_L: 1 (first port_buffer' $(GRADE_DIR)/seeded.log
+	grep -q '^FAIL: 1 of [0-9]* instances are banned cells' $(GRADE_DIR)/seeded.log
+
+check-grade-equiv: equiv gds $(FINAL_NETLIST) $(SCAN_NETLIST)
+	test -n "$(GRADE)"
+	$(EQUIV_RUN) netlist $(NETLIST) $(FINAL_NETLIST) $(GRADE_DIR)/equiv_final
+	$(EQUIV_RUN) scan $(SCAN_NETLIST) $(FINAL_NETLIST) $(GRADE_DIR)/equiv_scan
+
 # Accept-rate run of the testbench over seeds, with a probe of the walk rate
 SEEDS ?= 1-12
 
 accept-rate-seeds:
 	python3 runs/accept_rate/seeds.py --out $(BUILD)/accept_rate --simulator '$(SIM_BENCH)' --seeds $(SEEDS)
 
-# Sign-off: the layout from a clean checkout to GDS and views, the kit-update ECO, the sign-off command on
-# both layouts, then the own checks.
-# The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner.
+# Sign-off: the layouts from a clean checkout to GDS and views (the 900 MHz slice, its kit-update ECO and the
+# 1 GHz grade), the sign-off command on all three, then the own checks of each database.
+# The command exits 0 when every miss is listed in signoff/pending, and so does the own checks' runner. Each step
+# goes ahead when one before it fails, and the target fails at the end if any did.
+GRADE_OWN_CHECKS := check-placed check-floorplan check-size check-gating check-scan-final check-clock-tree-final \
+  check-vt-utilization check-bank-strip scan-shift-final hold-buffers check-grade-cells check-grade-cells-seeded \
+  check-grade-equiv views-check
+
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
   check-pick-order check-next-valid check-reset-sync check-read-valid check-scan-final check-clock-tree-final \
   check-vt-utilization check-bank-strip scan-shift-final hold-buffers views-check
@@ -264,36 +304,43 @@ OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop c
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. A release build is
 # make release.
 SIGNOFF_ARGS ?=
+GRADE_BUILD := $(BUILD)/1ghz
+SIGNOFF_STATUS := $(foreach run,signoff signoff_eco signoff_1ghz own_checks own_checks_1ghz,$(BUILD)/$(run).status)
 
-signoff: gds views eco
+grade:
+	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(GRADE_BUILD) gds views
+
+signoff: gds views eco grade
 	mkdir -p $(BUILD)
+	rm -f $(SIGNOFF_STATUS)
 	signoff run signoff/sunshine_dfa.toml -j 8 $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	signoff run signoff/sunshine_dfa_eco.toml -j 8 --out $(BUILD)/signoff_eco $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_eco.status
-	BUILD=$(BUILD) sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS)
-	test "$$(cat $(BUILD)/signoff.status)" = 0
-	test "$$(cat $(BUILD)/signoff_eco.status)" = 0
+	signoff run signoff/sunshine_dfa_1ghz.toml -j 8 --out $(BUILD)/signoff_1ghz $(SIGNOFF_ARGS); \
+	  echo $$? > $(BUILD)/signoff_1ghz.status
+	BUILD=$(BUILD) sh checks/own_checks.sh $(OWN_CHECKS) $(ECO_CHECKS); echo $$? > $(BUILD)/own_checks.status
+	GRADE=1ghz BUILD=$(GRADE_BUILD) sh checks/own_checks.sh $(GRADE_OWN_CHECKS); echo $$? > $(BUILD)/own_checks_1ghz.status
+	grep -H . $(SIGNOFF_STATUS) && ! grep -q -v -x 0 $(SIGNOFF_STATUS)
 
 # Release: each configuration's figures recorded, then one make signoff with the release bars, so that the
 # sign-off that the requirements define and the release run are one run
-# The command takes --record and --release only in separate runs. The record runs go ahead when one fails, and
-# the target fails at the end if any run or own check did.
+# The command takes --record and --release only in separate runs.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
 ECO_RECORD_CHECKS := $(RECORD_CHECKS),frozen
-RELEASE_RUNS := signoff_record signoff_eco_record signoff_target
+RELEASE_RUNS := signoff_record signoff_eco_record signoff_1ghz_record signoff_target
 RELEASE_STATUS := $(RELEASE_RUNS:%=$(BUILD)/%.status)
 
 signoff_run = signoff run signoff/$(1).toml -j 8 --out $(BUILD)/$(2) $(3); echo $$? > $(BUILD)/$(2).status
 
-.PHONY: release
+.PHONY: release grade
 
-release: gds views eco
+release: gds views eco grade
 	mkdir -p $(BUILD)
-	rm -f $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status
+	rm -f $(RELEASE_STATUS) $(SIGNOFF_STATUS)
 	$(call signoff_run,sunshine_dfa,signoff_record,--record --only $(RECORD_CHECKS))
 	$(call signoff_run,sunshine_dfa_eco,signoff_eco_record,--record --only $(ECO_RECORD_CHECKS))
+	$(call signoff_run,sunshine_dfa_1ghz,signoff_1ghz_record,--record --only $(ECO_RECORD_CHECKS))
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release; echo $$? > $(BUILD)/signoff_target.status
-	grep -H . $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status && \
-	  ! grep -q -v -x 0 $(RELEASE_STATUS) $(BUILD)/signoff.status $(BUILD)/signoff_eco.status
+	grep -H . $(RELEASE_STATUS) $(SIGNOFF_STATUS) && ! grep -q -v -x 0 $(RELEASE_STATUS) $(SIGNOFF_STATUS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

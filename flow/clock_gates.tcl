@@ -145,7 +145,7 @@ estimate_parasitics -placement
 # without this bound spread the clk_core registers from 82 to 100 ps at SS,
 # which our own clock-tree check (all within 111 ps) then failed against the
 # memories; in release 1.1 they lay 38 ps before to 45 ps after their mean.
-set gate_span_half 45.0
+set gate_span_half [expr {double($::env(CLOCK_GATE_SPAN))}]
 set ::gate_span [dict create]
 foreach clock [all_clocks] {
   set times [gate_arrivals [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {

@@ -63,6 +63,14 @@ export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = constraints/sunshine_dfa_flow.sdc
+# Input ports with more than one load get this buffer, held through the tree
+# and repairs.
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+# Memories other than the banks are clocked this much (ps, SS) before the
+# registers' mean, and moved clock gates keep their registers within this
+# much of it (flow/cts.tcl, flow/clock_gates.tcl).
+export MEMORY_CLOCK_LEAD = 40
+export CLOCK_GATE_SPAN = 45
 # Setup repair works on every path under 80 ps. At 10 ps its sizing pass after
 # global route was kept in some layouts and taken back in others, which moved
 # setup there between +65 and +131 ps.

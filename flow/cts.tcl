@@ -95,7 +95,7 @@ foreach port [dict keys $leaves] {
 # The banks keep no lead. Their inputs took only 24 hold buffers in 1.1, their
 # clock pins lie 100 to 200 um from any branch above the leaves, and a first
 # run that hung five of them on the root delayed the whole tree by about 50 ps.
-set memory_clock_lead 40.0
+set memory_clock_lead [expr {double($::env(MEMORY_CLOCK_LEAD))}]
 set tried 8
 set hung 0
 

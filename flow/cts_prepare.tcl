@@ -50,7 +50,7 @@ foreach bterm [$block getBTerms] {
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
   if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
       -location $location -buffer_name port_buffer -net_name port_buffer]
   } else {
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports $port] \

@@ -1,15 +1,16 @@
 # Hand-off views of the routed layouts, included by the top Makefile
 
 # Databases
-# The frozen database and the kit-update ECO's each get a folder of views.
+# The frozen database and the kit-update ECO's each get a folder of views, and
+# so does the 1 GHz grade in its own build folder (make GRADE=1ghz views).
 VIEWS_FROZEN_FROM ?= $(RESULTS)
 VIEWS_ECO_FROM ?= $(BUILD)/eco/results/asap7/sunshine_dfa/base
 VIEWS_ECO_KIT ?= $(if $(filter $(RESULTS),$(VIEWS_ECO_FROM)),,$(BUILD)/kit)
 
-VIEWS_SET ?= frozen
+VIEWS_SET ?= $(if $(GRADE),$(GRADE),frozen)
 VIEWS_DIR := $(BUILD)/views/$(VIEWS_SET)
 VIEWS_FROM = $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_FROM),$(VIEWS_FROZEN_FROM))
-VIEWS_KIT = $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_KIT))
+VIEWS_KIT = $(if $(filter eco,$(VIEWS_SET)),$(VIEWS_ECO_KIT),$(GRADE_KIT))
 VIEWS_ODB = $(VIEWS_FROM)/6_final.odb
 
 VIEWS_CORNERS := slow typical fast
@@ -22,9 +23,9 @@ VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_scan
 # The kit's extraction rules hold a single model, which serves every corner.
 VIEWS_RC_MODEL := 0
 
-# The ECO's views take the updated kit's platform copy, whose layer RC and
-# extraction rules carry the added capacitance, and its list of banned cells,
-# which the netlist must not use. The list is written with the copy.
+# The ECO's and the grade's views take the updated kit's platform copy, whose
+# layer RC and extraction rules carry the added capacitance, and its list of
+# banned cells, which the netlist must not use. The list is written with the copy.
 VIEWS_KIT_LIST = $(if $(VIEWS_KIT),$(VIEWS_KIT)/banned_cells.txt)
 VIEWS_KIT_ARGS = $(if $(VIEWS_KIT),PLATFORM_DIR=$(abspath $(VIEWS_KIT))/asap7 VIEWS_BANNED=$(VIEWS_KIT_LIST))
 
@@ -38,9 +39,14 @@ VIEWS_QUIET = > /dev/null || { tail -20 $(VIEWS_LOGS)/$(1).log; exit 1; }
 .PHONY: views views-check views-set views-check-set
 .SECONDARY: $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef)
 
+ifeq ($(GRADE),)
 views: gds eco
 	$(MAKE) --no-print-directory views-set VIEWS_SET=frozen
 	$(MAKE) --no-print-directory views-set VIEWS_SET=eco
+else
+views: gds
+	$(MAKE) --no-print-directory views-set VIEWS_SET=$(GRADE)
+endif
 
 views-set: $(VIEW_FILES)
 
@@ -74,16 +80,21 @@ $(VIEW_NAME)_%.lib: $(VIEWS_ODB) $(VIEW_NAME)_%.spef $(VIEWS_DIR)/model_func.sdc
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_liberty.tcl RUN_LOG_NAME_STEM=liberty_$* VIEWS_CORNER=$* \
 	  VIEWS_SPEF=$(VIEW_NAME)_$*.spef VIEWS_SDC=$(VIEWS_DIR)/model_func.sdc VIEWS_LIB=$@ $(call VIEWS_QUIET,liberty_$*)
 
-$(VIEW_NAME)_%.sdc: $(VIEWS_ODB) $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef) constraints/sunshine_dfa_%.sdc flow/views_sdc.tcl
+$(VIEW_NAME)_%.sdc: $(VIEWS_ODB) $(VIEWS_CORNERS:%=$(VIEW_NAME)_%.spef) constraints/$(CONFIG_NAME)_%.sdc flow/views_sdc.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* VIEWS_SPEF=$(VIEW_NAME)_CORNER.spef \
-	  VIEWS_SDC=constraints/sunshine_dfa_$*.sdc VIEWS_OUT=$@ $(call VIEWS_QUIET,sdc_$*)
+	  VIEWS_SDC=constraints/$(CONFIG_NAME)_$*.sdc VIEWS_OUT=$@ $(call VIEWS_QUIET,sdc_$*)
 
 # Read-back of every view against its database
 VIEWS_CHECKS := $(VIEWS_DIR)/check
 
+ifeq ($(GRADE),)
 views-check:
 	$(MAKE) --no-print-directory views-check-set VIEWS_SET=frozen
 	$(MAKE) --no-print-directory views-check-set VIEWS_SET=eco
+else
+views-check:
+	$(MAKE) --no-print-directory views-check-set VIEWS_SET=$(GRADE)
+endif
 
 views-check-set: $(VIEW_FILES) $(VIEWS_KIT_LIST)
 	@echo "views: $(VIEWS_SET) views of $(VIEWS_ODB)$(if $(VIEWS_KIT), with the kit copy $(VIEWS_KIT))"

@@ -1,0 +1,14 @@
+# Sunshine-DFA 1 GHz grade, layout flow after the clock tree (ps, fF)
+
+source constraints/sunshine_dfa_1ghz_func.sdc
+
+# Scan shift paths
+# scan_en is left free here, so that hold repair also sees the shift paths
+# from each QN to the next SI. The sign-off modes hold it at 0 or 1.
+unset_case_analysis [get_ports scan_en]
+
+# Memory inputs
+# The memories ask 50 ps of hold at every corner from a typical view only, so
+# the flow pads their inputs to 10 ps more than the clock's 8 ps uncertainty.
+set memories [get_cells -filter "ref_name =~ fake*"]
+set_clock_uncertainty -hold 18 [get_pins -of_objects $memories -filter "lib_pin_name =~ *clk"]
