@@ -285,9 +285,11 @@ check-grade-equiv: equiv gds $(FINAL_NETLIST) $(SCAN_NETLIST)
 
 # Accept-rate run of the testbench over seeds, with a probe of the walk rate
 SEEDS ?= 1-12
+ACCEPT_PERIOD_NS ?= 1.111
 
 accept-rate-seeds:
-	python3 runs/accept_rate/seeds.py --out $(BUILD)/accept_rate --simulator '$(SIM_BENCH)' --seeds $(SEEDS)
+	python3 runs/accept_rate/seeds.py --out $(BUILD)/accept_rate_$(ACCEPT_PERIOD_NS) --simulator '$(SIM_BENCH)' \
+	  --seeds $(SEEDS) --period-ns $(ACCEPT_PERIOD_NS)
 
 # Sign-off: the layouts from a clean checkout to GDS and views (the 900 MHz slice, its kit-update ECO and the
 # 1 GHz grade), the sign-off command on all three, then the own checks of each database.

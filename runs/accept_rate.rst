@@ -163,3 +163,115 @@ seed 1, whose clocks then ran at whole nanoseconds (2.165 bytes a cycle and
 
 Not checked: rates over windows longer than the testbench's, since the
 testbench was not changed, and rule groups other than group 2.
+
+At the 1,000/800 ratio
+----------------------
+
+The 1 GHz grade runs ``clk_core`` at 1.0 ns with ``clk_pkt`` still at
+1.25 ns. The byte supply then falls from 7.1 to 6.4 bytes a core cycle and the
+egress drain from 0.89 to 0.80 records a core cycle, so we ran the same 200
+seeds again at this ratio. No RTL or testbench was changed.
+
+- ``runs/accept_rate/seeds.py --seeds 1-200 --jobs 4 --period-ns 1.0`` on
+  ``073cf2e``, in the simulator of the tools' make include, which is what
+  ``make accept-rate-seeds SEEDS=1-200 ACCEPT_PERIOD_NS=1.0`` runs with three
+  jobs. The new ``--period-ns`` option hands the testbench ``+period_ns``. The probe counted
+  0.800 ``clk_pkt`` cycles a core cycle in every window.
+- The same without ``--period-ns`` (1.111 ns) for seeds 1 to 12 and 1 to 200.
+  Seeds 1 to 12 give 3.517 to 3.903 as before, and the 200 seeds give the
+  900/800 tables above to the last digit, so both ratios below come from one
+  commit.
+
+A seed takes about 1.3 s alone, build included, and the 200 seeds took 54 s on
+4 jobs. Over 200 seeds, with the 900/800 figures beside:
+
+=============  =====  =========  =========  =========  =========  =========  =========
+\                     Lowest rate             Mean rate             Below 3.5
+--------------------  --------------------  --------------------  --------------------
+Accept share   Seeds  1,000/800  900/800    1,000/800  900/800    1,000/800  900/800
+=============  =====  =========  =========  =========  =========  =========  =========
+2.35 to 2.40%  9      3.664      3.672      3.831      3.833      0          0
+2.41 to 2.50%  46     3.555      3.514      3.795      3.793      0          0
+2.51 to 2.60%  89     3.428      3.440      3.782      3.778      3          3
+2.61 to 2.70%  49     3.333      3.376      3.737      3.739      3          4
+2.71 to 2.77%  7      3.575      3.529      3.705      3.667      0          0
+all            200    3.333      3.376      3.774      3.770      6          7
+=============  =====  =========  =========  =========  =========  =========  =========
+
+=============  =====  =======  ==========  ========  =======  ==============
+Rate at        Seeds  Accept   Few ready   Conflict  Replay   Long heads,
+1,000/800                                                     % of window
+=============  =====  =======  ==========  ========  =======  ==============
+below 3.5      6      2.62%    0.092       0.097     0.340    34.2
+3.5 to 3.8     87     2.56%    0.061       0.058     0.141    20.8
+3.8 and above  107    2.54%    0.045       0.038     0.024    13.3
+=============  =====  =======  ==========  ========  =======  ==============
+
+The seeds below 3.5 bytes a core cycle at 1,000/800:
+
+====  ======  =========  =======  ======  =====================
+Seed  Accept  1,000/800  900/800  Replay  Flow holding the head
+====  ======  =========  =======  ======  =====================
+51    2.69%   3.333      3.376    0.407   25, six times
+168   2.66%   3.379      3.378    0.403   17, six times
+18    2.58%   3.428      3.440    0.317   5, five times
+87    2.54%   3.476      3.501    0.333   25, eight times
+178   2.70%   3.483      3.468    0.301   4, three times
+82    2.53%   3.487      3.627    0.277   21, three times
+====  ======  =========  =======  ======  =====================
+
+Seeds 34, 128 and 176, below 3.5 at 900/800, lie at 3.5 or above here.
+
+Three runs ended in ``BENCH FAIL`` (seeds 85, 161 and 183, at 3.657, 3.555 and
+3.895). Each failed only on the testbench's guard that the input was held
+back within 16 ``clk_pkt`` cycles before both ends of the rate window:
+
+::
+
+    18673 bytes of segments 64 to 575 in 5106.2 core cycles, input stalled 3 and 20 cycles before the ends
+    [48944.991 ns] BENCH ERROR s_axis_tready was not low within 16 cycles before both ends of the rate window
+
+Their rates are in the tables. Without them the lowest rate and the count
+below 3.5 stay the same and the mean is 3.775. The walker frees words sooner
+in time at 1 GHz, so the input runs longer between stalls. The largest gap
+before a window end was 20 cycles here and 16, exactly the guard, at 900/800.
+``seeds.py`` exits with an error on these runs, so the 200-seed run fails at
+this ratio. Sign-off's bench runs this test at the grade's 1.0 ns as well, and
+a run there can fail in the same way.
+
+The probe's columns and the testbench's record count over the whole run, at
+both ratios, lowest to highest over the 200 seeds with the mean in
+parentheses:
+
+===========================================  ======================  ======================
+Probe                                        1,000/800               900/800
+===========================================  ======================  ======================
+Input held back, % of ``clk_pkt`` cycles     32.6 to 42.8 (35.4)     39.3 to 48.0 (41.9)
+Byte buffer, free slots                      0.5                     0.5
+Contexts without a word                      2.06 to 4.23 (3.18)     2.01 to 4.30 (3.16)
+Lane slots lost to too few ready contexts    0.010 to 0.123 (0.053)  0.009 to 0.115 (0.052)
+Record-queue replays, match buffer not full  at most 0.003           at most 0.004
+Match buffer below 4 free, % of window       0 to 42.6 (13.8)        0 to 41.4 (14.1)
+Records a core cycle at the output, run      0.158 to 0.187 (0.176)  0.161 to 0.188 (0.176)
+===========================================  ======================  ======================
+
+The lower supply still exceeds what four lanes can walk. The byte buffer stays
+full in every seed. The input is held back in fewer ``clk_pkt`` cycles than at
+900/800, and almost always for want of a free slot. The contexts without a
+word and the slots lost for want of ready contexts are unchanged. The drain of
+0.80 records a core cycle is more than four times the 0.176 records a cycle
+that the run makes, and replays with slots free in the match buffer, which a
+slow drain would cause, stay at a few in a thousand cycles. Neither change
+therefore sets the rate at this ratio. The match buffer fills, as at 900/800,
+with the records of younger segments waiting behind one flow that holds the
+head. The rate again follows the replays (correlation -0.97). The slow seeds
+are held up by the same flows as at 900/800, except seed 82, whose flow 21
+held the head three times here and once at 900/800. The accept shares agree
+seed for seed, so each seed draws the same traffic at both ratios, and single
+rates move by -0.161 to +0.185 with the changed timing of words against the
+core clock. The mean moves by +0.003 and the two ratios' rates correlate at
+0.96.
+
+Not run at this ratio: Verilator, which sign-off uses, the queueing model,
+the sustained workload (``+test=workload``), netlists, windows longer than the
+testbench's and rule groups other than group 2.

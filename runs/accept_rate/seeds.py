@@ -17,6 +17,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--simulator", required=True, help="simulator command ending in --top, as SIM_BENCH gives it")
 parser.add_argument("--seeds", default="1-12", help="first-last")
 parser.add_argument("--jobs", type=int, default=3)
+parser.add_argument("--period-ns", type=float, default=1.111, help="clk_core period handed to the testbench as +period_ns")
 parser.add_argument("--details", type=int, default=3, help="how many of the slowest seeds get their long heads listed")
 args = parser.parse_args()
 
@@ -37,7 +38,8 @@ first, last = (int(value) for value in args.seeds.split("-"))
 
 def run(seed):
     log = out / f"seed{seed}.log"
-    command = shlex.split(args.simulator) + ["accept_rate_probe", "--seed", str(seed), "-f", str(file_list)]
+    command = shlex.split(args.simulator) + ["accept_rate_probe", "--seed", str(seed), "-f", str(file_list),
+                                             f"+period_ns={args.period_ns}"]
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
     return seed, result.returncode, log.read_text()
@@ -72,6 +74,7 @@ with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
             failed.append(seed)
         rows.append(row)
 
+print(f"clk_core period {args.period_ns} ns, seeds {args.seeds}")
 print(f"{'seed':>4} {'accept %':>8} {'rate':>6} {'walked':>6} {'few ready':>9} {'conflict':>8} {'replay':>6} "
       f"{'starved':>7} {'match full %':>12} {'long heads':>10} {'of window %':>11}")
 for row in rows:
