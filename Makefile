@@ -13,6 +13,9 @@ FLOW_CONFIG := flow/config$(GRADE:%=_%).mk
 BUILD ?= build$(GRADE:%=/%)
 GRADE_KIT := $(if $(GRADE),$(BUILD)/kit)
 GRADE_BANNED := $(if $(GRADE),$(GRADE_KIT)/banned_cells.txt)
+# The grade's build folder lies in the slice's, whose frozen layout gives the grade its pins.
+SLICE_BUILD := $(patsubst %/$(GRADE),%,$(BUILD))
+GRADE_PINS := $(if $(GRADE),$(SLICE_BUILD)/flow/def/6_final.def)
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 DEF_DIR := $(FLOW_DIR)/def
@@ -28,7 +31,7 @@ PLACED := 3_3_place_gp
 
 # The flow gets the netlist and SDC staged by this file, and -o keeps it from synthesizing again.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) $(if $(GRADE),GRADE_KIT=$(abspath $(GRADE_KIT))) \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(NETLIST) $(if $(GRADE),GRADE_KIT=$(abspath $(GRADE_KIT)) PIN_PLACEMENT_DEF=$(abspath $(GRADE_PINS))) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
@@ -62,7 +65,7 @@ $(UNITS_DIR)/unit_usage.txt: $(RTL) $(FUNC_SDC) tools/synth_units.tcl $(DESIGN_J
 # A new netlist, SDC, setting or layout script starts the layout again from the floorplan.
 LAYOUT_SCRIPTS := flow/config.mk $(FLOW_CONFIG) $(FLOW_SDC) $(filter-out flow/layout_image.tcl flow/scan_report.tcl flow/views_%,$(wildcard flow/*.tcl))
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS) $(GRADE_PINS)
 	rm -rf $(RESULTS) $(DEF_DIR) $(NETLIST_DIR)
 	mkdir -p $(RESULTS)
 	cp $< $@
@@ -70,6 +73,11 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(LAYOUT_SCRIPTS)
 $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(RESULTS)/1_2_yosys.v
 	rm -f $(RESULTS)/[123]_*.odb $(RESULTS)/[123]_*.sdc
 	cp $< $@
+
+ifneq ($(GRADE),)
+$(GRADE_PINS):
+	$(MAKE) --no-print-directory GRADE= BUILD=$(SLICE_BUILD) gds
+endif
 
 # Layout stages, each saved as a database and a DEF
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc

@@ -205,6 +205,10 @@ puts "Clock gates: [llength $gates] gates, [llength $candidates] whose registers
 set moved 0
 set kept 0
 set selection_window $::gate_hold_window
+# With CLOCK_GATE_SPAN_ALL set, the span also holds for the registers of every
+# gate moved before, since a later gate on the same branch slows them too.
+set moved_registers {}
+set span_all [expr {[info exists ::env(CLOCK_GATE_SPAN_ALL)] && $::env(CLOCK_GATE_SPAN_ALL)}]
 foreach candidate $candidates {
   lassign $candidate gate registers source_name from_source count
   # A gate is moved only where most of its short paths come from one source.
@@ -256,7 +260,7 @@ foreach candidate $candidates {
     $clock_pin connect $net
     estimate_parasitics -placement
     set figures [gate_figures $registers]
-    set times [gate_arrivals $registers]
+    set times [gate_arrivals [expr {$span_all ? [concat $registers $moved_registers] : $registers}]]
     if {[llength $times] && ([tcl::mathfunc::max {*}$times] > $latest ||
                              [tcl::mathfunc::min {*}$times] < $earliest)} {
       continue
@@ -277,6 +281,7 @@ foreach candidate $candidates {
   $clock_pin connect $best
   estimate_parasitics -placement
   incr moved
+  lappend moved_registers {*}$registers
   lassign $best_figures after_shortfall after_short after_setup
   puts [format "Clock gates: %s on %s, beside %s (%d of %d short paths from it): shortfall %.0f to %.0f ps, %d to %d paths, setup %.1f to %.1f ps" \
     [$gate getName] [$best getName] $source_name $from_source $count $before_shortfall $after_shortfall $before_short \

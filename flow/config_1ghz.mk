@@ -12,6 +12,14 @@ endif
 export PLATFORM_DIR = $(GRADE_KIT)/asap7
 override export DONT_USE_CELLS += $(shell cat $(GRADE_KIT)/banned_cells.txt)
 
+# Pins
+# Every signal pin takes its box in the 900 MHz frozen layout, so that the
+# grade drops into the slice's footprint (flow/pins_from_def.tcl).
+ifeq ($(wildcard $(PIN_PLACEMENT_DEF)),)
+  $(error PIN_PLACEMENT_DEF must name the 900 MHz frozen layout's DEF)
+endif
+export PIN_PLACEMENT_DEF
+
 # Constraints of the grade
 export SDC_FILE = constraints/sunshine_dfa_1ghz_func.sdc
 export TREE_SDC_FILE = constraints/sunshine_dfa_1ghz_flow.sdc
@@ -25,4 +33,8 @@ export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
 # latest register fit our own clock-tree check's 100 ps (the specification,
 # section on the 1 GHz grade).
 export MEMORY_CLOCK_LEAD = 25
-export CLOCK_GATE_SPAN = 40
+export CLOCK_GATE_SPAN = 35
+# A gate moved onto a branch must not push the gates moved there before out of
+# the span. Without this, four gates on one leaf took their registers 84 ps
+# past the mean once routed.
+export CLOCK_GATE_SPAN_ALL = 1

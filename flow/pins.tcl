@@ -1,6 +1,13 @@
 # Pin placement: streams on the west edge below the bank row, clocks, resets
 # and scan on the south edge
 
+# A speed grade in the slice's footprint takes every signal pin from the
+# 900 MHz layout instead.
+if {[info exists ::env(PIN_PLACEMENT_DEF)]} {
+  source [file join [file dirname [info script]] pins_from_def.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
