@@ -265,6 +265,18 @@ scan-shift-final: gds $(FINAL_NETLIST) $(FINAL_SCAN_REPORT)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_shift_final \
 	  SCAN_REPORT=$(FINAL_SCAN_REPORT)
 
+# Worst clk_core paths of one layout stage, split into cell, wire and the derate below their clocks' common point,
+# and the walker's stage paths (a report between layouts): make path-split STAGE=3_5_place_dp, 4_1_cts or 6_final
+STAGE ?= 6_final
+STAGE_TIMING = ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(FUNC_SDC) \
+  $(if $(filter 6_final,$(STAGE)),SPEF_FILE=$(RESULTS)/6_final.spef) $(if $(GRADE),PLATFORM_DIR=$(abspath $(GRADE_KIT))/asap7)
+
+.PHONY: path-split
+
+path-split:
+	$(STAGE_TIMING) PATHS=12 $(PNR_RUN) checks/path_split.tcl | grep -E '^( *[+-][0-9]|Path split|  slack|FAIL)'
+	$(STAGE_TIMING) $(PNR_RUN) checks/stage_paths.tcl | grep -E '^(Stage paths|stage|any|table|  from|  to|FAIL)'
+
 # Own checks of the 1 GHz grade: no banned cell in its final netlist, the same check seen to fail on a copy with
 # one input-port buffer put back to BUFx2, and the final netlist proved against synthesis (scan_en at 0) and
 # against the stitched placement with scan_en free and scan_out compared

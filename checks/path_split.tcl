@@ -88,10 +88,25 @@ puts [format "%7s %7s %7s %7s %7s %8s %8s %8s  %s" slack data cells wires derate
   "start, end (ps; launch and capture below the common point)"]
 foreach path $paths {
   set points [get_property $path points]
+  set first [get_property [lindex $points 0] pin]
+  set start_pin [get_full_name $first]
   set launch [get_property [lindex $points 0] arrival]
   set cells 0.0
   set wires 0.0
   set previous $launch
+  # A memory's path starts at its output: its clock pin gives the launch, and
+  # the access time counts as cell delay.
+  if {[get_property $first direction] eq "output"} {
+    set inst [$block findInst [string map {\\ {}} [regsub {/[^/]+$} $start_pin {}]]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        set start_pin "[regsub {/[^/]+$} $start_pin {}]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    set launch [get_property [get_pins $start_pin] arrival_max_rise]
+    set cells [expr {$previous - $launch}]
+  }
   foreach point [lrange $points 1 end] {
     set arrival [get_property $point arrival]
     set pin [get_property $point pin]
@@ -103,7 +118,6 @@ foreach path $paths {
     set previous $arrival
   }
   set data [expr {$previous - $launch}]
-  set start_pin [get_full_name [get_property [lindex $points 0] pin]]
   set end_pin [get_property $path endpoint_clock_pin]
   set launch_below $launch
   set capture_below 0.0

@@ -13,12 +13,17 @@ foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_6
   read_liberty $lib_dir/$macro.lib
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
 # Clocks are propagated once the tree is built; before it they stay ideal.
-if {[llength [get_cells -quiet clkbuf*]]} {
+set built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+if {$built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# PLATFORM_DIR names a kit copy whose layer RC the estimate takes instead.
+source [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
   set source "extracted"
