@@ -107,7 +107,7 @@ gds: route
 
 # Picture of the final layout, drawn by OpenROAD from the DEF, then cut to eight colours
 LAYOUT_DRAWING := $(FLOW_DIR)/layout.png
-LAYOUT_IMAGE := runs/layout.png
+LAYOUT_IMAGE := runs/layout$(GRADE:%=_%).png
 
 layout-image: gds
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=flow/layout_image.tcl \
