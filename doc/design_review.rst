@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets, with only the requirements and the plan at
 hand. Every finding below comes with the case that fails, and the plan was
 changed as the fix says. No requirement was eased. Findings R13 to R17 come
-from a second reading of the plan after the RTL existed. Each was run on the
+from a second reading of the plan after the RTL existed. Findings R25 to R29
+come from the review of the plan for the 1 GHz speed grade. Each was run on the
 design as it stood, and the design was changed only where the run failed. The runs named in the last
 column are testbench runs (``+test=NAME``), our own checks, and layout runs
 whose records are kept in runs/.
@@ -370,6 +371,65 @@ bank abstract and the release 1.0 records, and ran no flow.
        abstract, and the flow adds no blockage at the pins.
      - the scratch pair's record (runs/scratch_pair.rst), then the whole
        layout's sign-off (runs/signoff.rst)
+   * - R25
+     - The tree stage puts a BUFx2 on each input port with more than one load
+       and holds it. BUFx2 is banned by the kit update, a cell named outright
+       passes the do-not-use list, and in 1.2 only the ECO's swap removed
+       these buffers. The 1 GHz grade has no ECO, so it would ship them.
+     - serious
+     - The port-buffer cell is a layout setting, BUFx2 for the 900 MHz build
+       and BUFx3 for the grade. The banned cells are do-not-use in the
+       grade's synthesis and every layout stage, and the banned-cell check
+       runs on the grade's final netlist.
+     - ``make GRADE=1ghz check-grade-cells``, and ``check-grade-cells-seeded``,
+       which sees that check fail on a copy of the netlist with one port
+       buffer put back to BUFx2 (runs/speed_grade.rst)
+   * - R26
+     - Sign-off hands the bench the ``clk_core`` period of the design
+       description, 1.111 ns. The grade's bench figure would be measured at
+       the 900/800 ratio (7.1 bytes a core cycle of supply, 0.89 records a
+       cycle of drain, against 6.4 and 0.80 at 1,000/800), and its power
+       workload 11% off.
+     - serious
+     - The grade has its own design description with ``clk_core`` at 1.0 ns,
+       named in its sign-off configuration.
+     - the grade's sign-off ``bench`` and ``power`` items, and the 200
+       accept-rate seeds at 1,000/800 (runs/accept_rate.rst)
+   * - R27
+     - The flow constraints read the functional ones by path, and synthesis
+       and the checks take one functional file. A grade that only adds a
+       functional file is synthesized, built and judged at 1,111 ps, and its
+       reset and crossing bounds of 1,000 ps equal the period.
+     - serious
+     - ``make GRADE=1ghz`` selects the grade's functional, shift and flow
+       constraints, design description, settings and build folder for
+       synthesis, layout and checks. Its crossing and reset bounds are
+       900 ps, each with its reason.
+     - the period in the grade's synthesis log (``FLOW-040``, 1000 ps), in
+       its placed, tree and routed reports (``make GRADE=1ghz path-split``),
+       and the bounds in its constraints (sign-off ``exceptions``)
+   * - R28
+     - Our own clock-tree check holds every register and memory clock pin
+       within a tenth of the period, 100 ps at 1 GHz. Release 1.2's registers
+       spread 96.2 ps and its memories led by 40 ps with up to 20 ps of branch
+       error. On the grade's placement, 1.2's settings gave 115.3 ps.
+     - moderate
+     - The memory lead (25 ps) and the gate-move span (35 ps, held for every
+       gate moved before) are derived again in the specification and tried on
+       a scratch tree first.
+     - the grade's tree-stage and routed clock-tree checks and its hold-buffer
+       count (runs/speed_grade.rst, the release run)
+   * - R29
+     - With about +25 ps in hand and tens of ps between layouts of one flow,
+       an RTL change might be needed. Rebuilding both grades would change the
+       900 MHz frozen database, its ECO and the reference of the grade's own
+       ``frozen`` check.
+     - moderate
+     - An RTL change for the grade goes behind a parameter that only its
+       synthesis sets, with its own equivalence proof. None was needed: the
+       grade met timing with the released RTL.
+     - the 900 MHz DEF checksums of the release build against release 1.2's
+       (runs/signoff.rst)
    * - L6
      - The stage 4 and 6 wires have one leg each. Corner to corner, the wire
        to bank 0's enables is about 380 um and the return from the west-most

@@ -13,12 +13,15 @@ interface", and the internals in "Sunshine-DFA specification".
 Databases
 ---------
 
-The slice comes as two routed databases of one design. The frozen database was
-signed off against the kit as installed. The ECO database is made from it for
-the kit update, which bans the smallest drive of every inverter, buffer and
-clock-buffer family and every four-input AOI and OAI gate, and adds 12% to the
-wire capacitance of M2 to M7. A chip built with the updated kit must take the
-ECO database. The frozen one serves only a chip that keeps the old kit.
+The slice comes as three routed databases of one design in two speed grades.
+The frozen database was signed off at 900 MHz against the kit as installed.
+The ECO database is made from it for the kit update, which bans the smallest
+drive of every inverter, buffer and clock-buffer family and every four-input
+AOI and OAI gate, and adds 12% to the wire capacitance of M2 to M7. The 1 GHz
+grade is a layout of its own of the same RTL and floorplan, built on the
+updated kit from synthesis on, with ``clk_core`` at 1,000 ps. A chip built
+with the updated kit takes the ECO database at 900 MHz or the grade at 1 GHz.
+The frozen one serves only a chip that keeps the old kit.
 
 The ECO keeps the macros, pins, outline and power grid, so both databases have
 the same abstract, supply straps and pin places. It swaps and resizes cells and
@@ -26,17 +29,26 @@ reroutes the nets it touches, so the netlist, the parasitics, the timing models,
 the GDS and the traced scan chain report differ. Each set of views is written
 from its own database into a folder of its own (section Views below).
 
-==============================  ==========================  ==============================
-Item                            Frozen database             ECO database
-==============================  ==========================  ==============================
-kit                             as installed                updated (banned cells, +12% on
-                                                            M2 to M7)
-views                           ``build/views/frozen``      ``build/views/eco``
-outline, pins, power straps     same                        same
-netlist, SPEF, Liberty, GDS     own                         own, extracted with the
-                                                            updated rules
-scan chain report               own                         own
-==============================  ==========================  ==============================
+==============================  ========================  ============================  ============================
+Item                            Frozen database           ECO database                  1 GHz grade
+==============================  ========================  ============================  ============================
+``clk_core``                    900 MHz                   900 MHz                       1 GHz
+kit                             as installed              updated (banned cells, +12%   updated, from synthesis on
+                                                          on M2 to M7)
+views                           ``build/views/frozen``    ``build/views/eco``           ``build/1ghz/views/1ghz``
+outline, pins, power straps     same                      same                          same
+placement                       own                       frozen's, cells swapped       own
+netlist, SPEF, Liberty, GDS     own                       own, extracted with the       own, extracted with the
+                                                          updated rules                 updated rules
+scan chain report               own                       own                           own (chain lengths differ)
+==============================  ========================  ============================  ============================
+
+The grade copies every signal pin of the frozen layout box for box, so the
+three databases share the outline, the pin boxes and their order, the notch,
+the supply straps and the bumps, and one chip footprint takes any of them.
+The grade's sign-off compares ports, pins, pin order and outline with the
+frozen layout (``frozen`` check). Its timing models, SDC and scan chain
+report are its own and must never be mixed with the 900 MHz views.
 
 Outline
 -------
@@ -292,10 +304,12 @@ in few, large packets.
 Views
 -----
 
-``make views`` writes the hand-off views of each database into its own
-folder, ``build/views/frozen`` and ``build/views/eco``, each view in a session
-of its own. The ECO's parasitics, and so its timing models and SDC, are
-extracted with the updated kit's layer RC and extraction rules.
+``make views`` writes the hand-off views of each 900 MHz database into its own
+folder, ``build/views/frozen`` and ``build/views/eco``, and ``make GRADE=1ghz
+views`` those of the 1 GHz grade into ``build/1ghz/views/1ghz``, each view in a
+session of its own. The ECO's and the grade's parasitics, and so their timing
+models and SDC, are extracted with the updated kit's layer RC and extraction
+rules.
 
 =================================  ==================================================
 View                               What
@@ -326,7 +340,7 @@ any of these:
   left out, as above)
 - a driver with a load that has no parasitics in a SPEF, or model pins that
   differ from the netlist's ports
-- in the ECO set, any instance of a banned cell
+- in the ECO set and the grade's, any instance of a banned cell
 
 A LEF macro is a rectangle, so a chip placer treats the whole bounding box as
 taken unless the chip adds its own rule for the notch. The written SDC names one

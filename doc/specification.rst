@@ -820,3 +820,91 @@ the frozen database, and the ECO then works as follows:
 
 The ECO report gives the number of instances changed, and WNS, TNS and hold
 before and after.
+
+The 1 GHz speed grade
+---------------------
+
+The slice has a second speed grade, ``sunshine_dfa_1ghz``, with ``clk_core``
+at 1,000 ps in functional mode. Everything else is as for the 900 MHz slice:
+the RTL with 32 contexts and the seven-cycle loop, the floorplan, macro places
+and orientations, every pin's box and order, ``clk_pkt`` at 1,250 ps, scan
+shift at 10 ns, the uncertainties, port budgets, Vt mix, layers and drop. The
+grade drops into the 900 MHz slice's footprint, so a chip can take either.
+Four bytes a core cycle are 32 Gb/s at 1 GHz, and the sustained 3.5 bytes a
+cycle are 28 Gb/s.
+
+``make GRADE=1ghz`` selects the grade and everything in it that depends on the
+period or the kit, in a build folder of its own:
+
+=============================  ===============================================
+Item                           The grade's own
+=============================  ===============================================
+functional, shift, flow SDC    ``constraints/sunshine_dfa_1ghz_{func,shift,flow}.sdc``
+design description             ``design_1ghz.json`` (``clk_core`` 1.0 ns, which
+                               sign-off hands to the bench and the workload)
+layout settings                ``flow/config_1ghz.mk``, on top of ``flow/config.mk``
+kit                            the updated kit's copy, ``build/1ghz/kit``
+sign-off configuration         ``signoff/sunshine_dfa_1ghz.toml``
+build folder                   ``build/1ghz``
+=============================  ===============================================
+
+The grade is built on the updated kit from synthesis on, not by ECO, and has
+no ECO stage. The 51 banned cells are do-not-use in synthesis, placement, the
+tree and every repair, and the tree stage's input-port buffers, which the
+script names outright, are BUFx3 instead of BUFx2. The flow's layer RC and
+sign-off's extraction rules carry the 12% extra capacitance of M2 to M7.
+Every signal pin is copied box for box from the 900 MHz frozen layout
+(``flow/pins_from_def.tcl``), and sign-off's ``frozen`` check compares ports,
+pins, pin order and outline with that layout.
+
+The crossings' and the resets' maximum delays stay 100 ps under one
+``clk_core`` period, at 900 ps, because ``-ignore_clock_latency`` leaves out
+the difference of the two trees' insertion. No other exception is added.
+
+At 1,000 ps a stage keeps 945 ps after the 30 ps of uncertainty and the 25 ps
+held for skew and derate, 111 ps less than at 900 MHz. The planned slacks of
+the timing budget above each lose those 111 ps, and stage 1's pick keeps the
+least (122 ps planned). On the grade's routed layout, at SS:
+
+=======================================  ===========  ===========
+Path                                     Plan         Routed
+=======================================  ===========  ===========
+worst (a context's ``offset`` adder)                  +107.0 ps
+stage 1, a context to the pick           122 ps       +118.4 ps
+stage 4, lane to bank                    483 ps       +239.9 ps
+stage 5, bank read                       292 ps       +118.6 ps
+stage 6, return                          555 ps       +503.6 ps
+=======================================  ===========  ===========
+
+The planned figures rest on the memories' typical-only timing, and the routed
+ones on the same views, so both are estimates. The plan's slack counts against
+945 ps with 25 ps held for skew, and the routed slack is the timer's, with the
+real clock arrivals.
+
+Clock tree at 1 GHz
+~~~~~~~~~~~~~~~~~~~
+
+Our own clock-tree check holds every register and memory clock pin within a
+tenth of the period, which is 100 ps at 1 GHz. The window must hold the
+earliest register or memory, the lead of the memories, its branch error and
+the latest register:
+
+    (mean - earliest register) + (latest register - mean) <= 100 ps
+    lead + branch error + (latest register - mean) <= 100 ps
+
+On the grade's trees the earliest register lies about 45 ps before the mean,
+and a memory hung for a lead lands up to 20 ps from its target. The latest
+registers are those behind gates moved for hold, which the tree stage keeps
+within the span about the mean. With release 1.2's lead of 40 ps and span of
+45 ps the sums reach 40 + 20 + 45 = 105 ps and 45 + 45 = 90 ps, with no room
+for what the span does not bound, and a scratch tree with those settings
+failed the check at 115.3 ps (registers) and 118.7 ps (with the memories). The
+grade takes a lead of 25 ps and a span of 35 ps, which gives
+25 + 20 + 35 = 80 ps and 45 + 35 = 80 ps, and leaves 20 ps for the registers
+that no move bounds and for the change from the tree stage to the routed
+layout. The span also holds for every gate moved before, because a later gate
+hung on the same branch slows the ones already there. Without that rule four
+gates on one leaf ended 84 ps past the mean. The grade's routed tree spreads
+its registers over 83.2 ps at SS, with the memories inside that spread.
+The smaller lead costs the memories' inputs some hold buffers,
+and the banned BUFx2 leaves hold repair one size up (runs/speed_grade.rst).
