@@ -278,8 +278,8 @@ path-split:
 	$(STAGE_TIMING) $(PNR_RUN) checks/stage_paths.tcl | grep -E '^(Stage paths|stage|any|table|  from|  to|FAIL)'
 
 # Own checks of the 1 GHz grade: no banned cell in its final netlist, the same check seen to fail on a copy with
-# one input-port buffer put back to BUFx2, and the final netlist proved against synthesis (scan_en at 0) and
-# against the stitched placement with scan_en free and scan_out compared
+# one input-port buffer put back to BUFx2, and the final netlist proved against synthesis (scan_en at 0) and,
+# with scan_en free and scan_out compared, against the tree stage's netlist, where the chains take their last cuts
 GRADE_DIR := $(BUILD)/grade
 
 .PHONY: check-grade-cells check-grade-cells-seeded check-grade-equiv
@@ -298,10 +298,10 @@ check-grade-cells-seeded: gds $(FINAL_NETLIST)
 	grep -q '^BUFx2_ASAP7_75t_L: 1 (first port_buffer' $(GRADE_DIR)/seeded.log
 	grep -q '^FAIL: 1 of [0-9]* instances are banned cells' $(GRADE_DIR)/seeded.log
 
-check-grade-equiv: equiv gds $(FINAL_NETLIST) $(SCAN_NETLIST)
+check-grade-equiv: equiv gds $(FINAL_NETLIST) $(NETLIST_DIR)/4_1_cts.v
 	test -n "$(GRADE)"
 	$(EQUIV_RUN) netlist $(NETLIST) $(FINAL_NETLIST) $(GRADE_DIR)/equiv_final
-	$(EQUIV_RUN) scan $(SCAN_NETLIST) $(FINAL_NETLIST) $(GRADE_DIR)/equiv_scan
+	$(EQUIV_RUN) scan $(NETLIST_DIR)/4_1_cts.v $(FINAL_NETLIST) $(GRADE_DIR)/equiv_scan
 
 # Accept-rate run of the testbench over seeds, with a probe of the walk rate
 SEEDS ?= 1-12

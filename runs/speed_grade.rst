@@ -146,6 +146,22 @@ result's SEC-DED flag (+118.6 ps). The derate inside the worst path is
 39.3 ps on its data and 15.7 ps on its clocks below the common point, so the
 5% OCV costs it 55 ps of the 1,000.
 
+Own checks
+----------
+
+The grade's own checks ran on run 3's build (``make GRADE=1ghz`` with each
+target). One failed at first: the scan proof of ``check-grade-equiv``
+compared the final netlist with the stitched placement and found every
+``scan_out`` different::
+
+    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+    [info] [eqcheck] Found difference for PO: scan_out[0] (index 0)
+
+The tree stage cuts each chain's ring again nearest the mean arrival
+(``flow/scan_order.tcl``), so the placement's chains are not the final ones.
+The proof now takes the tree stage's netlist as its reference, and passes.
+This failure also shows the proof failing on a different chain order.
+
 What was not done
 -----------------
 
