@@ -59,7 +59,8 @@ that it calls orders them by the netlist, which is the grade's own. The fix
 copies every signal pin box for box from the 900 MHz frozen layout's DEF
 (``flow/pins_from_def.tcl``), which the grade's build makes first.
 
-Run 2: pins as in the 900 MHz layout. Setup +120.3 ps, hold +9.0 ps, 1,300
+Run 2 (``abc58c4`` with the pin copy of ``3168baf``): pins as in the 900 MHz
+layout. Setup +120.3 ps, hold +9.0 ps, 1,300
 hold buffers, but the clock-tree check failed, at the tree stage and routed::
 
     FAIL clk_core slow registers (16981): insertion delay 243.3 / 289.6 / 356.2 ps, skew 112.9 ps, limit 100.0 ps
@@ -82,7 +83,7 @@ The check failed as review finding R28 expected::
     FAIL clk_core slow registers (16981): insertion delay 247.0 / 296.8 / 362.3 ps, skew 115.3 ps, limit 100.0 ps
     FAIL clk_core slow macros (14 pins): insertion delay 243.6 / 289.7 / 321.3 ps, skew with the registers 118.7 ps, limit 100.0 ps
 
-Run 3 (the chosen layout): lead 25 ps, span 35 ps for every moved gate. 106
+Run 3 (``3168baf``, the chosen layout): lead 25 ps, span 35 ps for every moved gate. 106
 gates were moved and 46 tried and left. The tree-stage check passed at
 81.6 ps, and the routed one at 83.2 ps.
 
