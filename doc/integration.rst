@@ -5,8 +5,8 @@ Sunshine-DFA is one walker slice of the deep-packet-inspection coprocessor,
 which places 16 of them. A slice takes flow-tagged segments from the packet
 pipeline on one AXI4-Stream and returns match records on another, in the order
 in which the segments arrived. It is one flat ASAP7 block with 14 SRAM macros.
-The walk runs on ``clk_core`` at 900 MHz and both streams on ``clk_pkt`` at
-800 MHz. These notes give what the chip needs to place the slice, feed it and
+The walk runs on ``clk_core`` at 900 MHz, or at 1 GHz in the 1 GHz grade,
+and both streams on ``clk_pkt`` at 800 MHz. These notes give what the chip needs to place the slice, feed it and
 connect it. The ports and their behaviour are specified in "Sunshine-DFA
 interface", and the internals in "Sunshine-DFA specification".
 
@@ -155,12 +155,16 @@ bench's workload.
 Clocks
 ------
 
-============  =========  =======  ==================  =================  ==========
-Clock         Function   Period   Setup uncertainty   Hold uncertainty   Scan shift
-============  =========  =======  ==================  =================  ==========
-``clk_core``  900 MHz    1111 ps  30 ps               8 ps               100 MHz
-``clk_pkt``   800 MHz    1250 ps  35 ps               8 ps               100 MHz
-============  =========  =======  ==================  =================  ==========
+============  ================  ================  ==================  =================  ==========
+Clock         Function          Period            Setup uncertainty   Hold uncertainty   Scan shift
+============  ================  ================  ==================  =================  ==========
+``clk_core``  900 MHz (1 GHz)   1111 ps (1000)    30 ps               8 ps               100 MHz
+``clk_pkt``   800 MHz           1250 ps           35 ps               8 ps               100 MHz
+============  ================  ================  ==================  =================  ==========
+
+The figures in parentheses are the 1 GHz grade's. In that grade the slice
+bounds the paths between the clocks and from the resets at 900 ps instead of
+1,000 ps.
 
 The two clocks are asynchronous, and the chip need not relate them in
 frequency or phase. Every path between them inside the slice goes through a
@@ -180,16 +184,18 @@ chip must balance its own stream registers with the slice's insertion delay.
 The mean arrival, counted from an ideal edge at the clock pin, is as follows
 for both databases (``make views-check`` in the whole sign-off run of commit
 ``90a0afd``, release 1.2; about 3 ps later than in 1.1). The ECO database
-arrives later because its wires carry 12% more capacitance.
+arrives later because its wires carry 12% more capacitance. The 1 GHz grade
+has a tree of its own, and its figures come from the same check on its
+database in the release run of release 1.3.
 
-==============  ========  ========  ========  ========  ========  ========
-Clock           Frozen                        ECO
---------------  ----------------------------  ----------------------------
-\               SS        TT        FF        SS        TT        FF
-==============  ========  ========  ========  ========  ========  ========
-``clk_core``    253.6 ps  186.7 ps  149.1 ps  260.3 ps  191.3 ps  152.7 ps
-``clk_pkt``     159.7 ps  121.4 ps  99.7 ps   163.8 ps  124.5 ps  102.3 ps
-==============  ========  ========  ========  ========  ========  ========
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Clock           Frozen                        ECO                           1 GHz grade
+--------------  ----------------------------  ----------------------------  ----------------------------
+\               SS        TT        FF        SS        TT        FF        SS        TT        FF
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+``clk_core``    253.6 ps  186.7 ps  149.1 ps  260.3 ps  191.3 ps  152.7 ps  265.1 ps  194.4 ps  154.9 ps
+``clk_pkt``     159.7 ps  121.4 ps  99.7 ps   163.8 ps  124.5 ps  102.3 ps  118.6 ps  88.5 ps   71.4 ps
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 =============================================  ============  =======  =======
 Ports                                          Budget        Max      Min
@@ -355,24 +361,26 @@ keep using it.
 Sign-off status
 ---------------
 
-Both databases have SIGNOFF PASS, and the slice is signed off. The release
-runs of the sign-off command on the frozen commit ``90a0afd`` (release 1.2),
-made by ``make signoff`` with the release bars inside ``make release``, passed
-every check for both the frozen and the ECO configuration, with the same
-locked limits and the kit's own abstracts for every macro, and every own check
-of the same build passed (the eighth whole run in the run records). Every slack
-rests on the memories' typical-only timing views, and the drop on their
-Liberty power plus the limits' figure for each memory, so both are estimates.
-Items that the chip should know of:
+All three databases have SIGNOFF PASS, and the slice is signed off in both
+grades. The release runs of the sign-off command on the frozen commit
+``3b401f7`` (release 1.3), made by ``make signoff`` with the release bars
+inside ``make release``, passed every check for the frozen, the ECO and the
+1 GHz configuration, with the locked limits of each grade and the kit's own
+abstracts for every macro, and every own check of the same build passed (the
+ninth whole run in the run records). The 900 MHz databases are those of
+release 1.2, byte for byte. Every slack rests on the memories' typical-only
+timing views, and the drop on their Liberty power plus the limits' figure for
+each memory, so both are estimates. Items that the chip should know of:
 
-=====================================  ================  ================
-Figure                                 Frozen            ECO
-=====================================  ================  ================
-setup, worst mode and corner           +151.0 ps         +154.5 ps
-hold, FF, both modes                   +8.0 ps           +9.5 ps
-static drop, VDD and VSS               1.55%, 1.38%      1.55%, 1.40%
-power (TT, workload)                   78.4 mW           78.6 mW
-=====================================  ================  ================
+=====================================  ================  ================  ================
+Figure                                 Frozen            ECO               1 GHz grade
+=====================================  ================  ================  ================
+``clk_core`` period                    1,111 ps          1,111 ps          1,000 ps
+setup, worst mode and corner           +151.0 ps         +154.5 ps         +113.7 ps
+hold, FF, both modes                   +8.0 ps           +9.5 ps           +8.6 ps
+static drop, VDD and VSS               1.55%, 1.38%      1.55%, 1.40%      1.63%, 1.42%
+power (TT, workload)                   78.4 mW           78.6 mW           83.4 mW
+=====================================  ================  ================  ================
 
 - The slice's own static drop is within the 2.0% that the specification gives
   it, so 1.0% is left for the chip's grid above the feed points.
@@ -385,6 +393,7 @@ power (TT, workload)                   78.4 mW           78.6 mW
   and sign-off's routing check finds no wire in any obstruction. Signal wires
   and straps on M5 to M7 cross the banks, whose obstruction covers M1 to M4
   only.
-- Hold slack at the fast corner is 8.0 ps on the frozen database and 9.5 ps on
-  the ECO database. The chip should keep a few ps of hold margin at the
-  slice's ports when it times the slice from its views.
+- Hold slack at the fast corner is 8.0 ps on the frozen database, 9.5 ps on
+  the ECO database and 8.6 ps on the 1 GHz grade. The chip should keep a few
+  ps of hold margin at the slice's ports when it times the slice from its
+  views.

@@ -148,3 +148,24 @@ net of the pin beside it (runs/bank_strip.rst). ``check-gating`` passed with
 94.0%, ``check-vt-utilization`` with 4.7% SLVT and 54.3% of the L, and
 ``check-clock-tree-final`` with 83.5 ps of skew on ``clk_core`` at SS.
 ``check-next-valid`` was added after that run and passes on its own.
+
+The 1 GHz grade
+---------------
+
+The grade's own checks run with ``GRADE=1ghz`` on its own database: the
+placed-design, floorplan, size and gating checks, the routed scan check and
+shift simulation, the clock-tree check against a 100 ps window, the SLVT share
+and utilization, the bank strip, the hold-buffer count, the views check, and
+three that only the grade has. ``check-grade-cells`` finds none of the 51
+banned cells in the final netlist, and ``check-grade-cells-seeded`` puts the
+first input-port buffer (BUFx3) back to BUFx2 in a copy of that netlist and
+passes only when the banned-cell check then fails with exactly that cell::
+
+    BUFx2_ASAP7_75t_L: 1 (first port_buffer9760)
+    FAIL: 1 of 241995 instances are banned cells
+
+``check-grade-equiv`` proves the final netlist against synthesis with
+``scan_en`` at 0, and against the tree stage's netlist with ``scan_en`` free
+and ``scan_out`` compared. The scan proof first took the placement's netlist
+and failed on every ``scan_out``, because the tree stage cuts the chains again
+(runs/speed_grade.rst).

@@ -36,6 +36,12 @@ Run                           Commit   Stage reached       WNS   TNS      Hold  
 `hold_recovery`_ (run 13)     90a0afd  GDS                 +141  0        +8.6  -         -    1,695 hold buffers
 `signoff`_ (eighth), frozen   90a0afd  sign-off PASS       +151  0        +8.0  0         0    11,829 um2 cells
 `signoff`_ (eighth), ECO      90a0afd  sign-off PASS       +154  0        +9.5  0         0    11,870 um2 cells
+`speed_grade`_ (run 1)        abc58c4  GDS, part sign-off  +106  0        +8.8  -         -    1,267 hold buffers
+`speed_grade`_ (run 2)        abc58c4  GDS                 +120  0        +9.0  -         -    1,300 hold buffers
+`speed_grade`_ (run 3)        3168baf  GDS, sign-off       +114  0        +8.6  0         0    12,073 um2 cells
+`signoff`_ (ninth), frozen    3b401f7  sign-off PASS       +151  0        +8.0  0         0    11,829 um2 cells
+`signoff`_ (ninth), ECO       3b401f7  sign-off PASS       +154  0        +9.5  0         0    11,870 um2 cells
+`signoff`_ (ninth), 1 GHz     3b401f7  sign-off PASS       +114  0        +8.6  0         0    12,073 um2 cells
 ============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -44,7 +50,11 @@ and detailed routing in a scratch run with the derived bank abstract. The uprigh
 floorplan's overflow is that of its first global routing report, which the
 router's later passes cleared, and its slacks are those of sign-off's slack
 check on that layout. The hold recovery run's slacks are those of ``make
-layout-slack`` on its trial layout, which the release build rebuilt exactly.
+layout-slack`` on its trial layout, which the release build rebuilt exactly. The speed grade's rows are
+at 1,000 ps on the updated kit: run 1's slacks are sign-off's timing checks,
+run 2's are ``make layout-slack`` (with the pin copy of ``3168baf``), and
+run 3's are sign-off's whole run of that layout, whose only failing check was
+``record`` before the grade had rows in ``runs/signoff.csv``.
 
 .. _first_synthesis: first_synthesis.rst
 .. _floorplan_polygon: floorplan_polygon.rst
@@ -64,3 +74,4 @@ layout-slack`` on its trial layout, which the release build rebuilt exactly.
 .. _scratch_pair: scratch_pair.rst
 .. _floorplan_upright: floorplan_upright.rst
 .. _hold_recovery: hold_recovery.rst
+.. _speed_grade: speed_grade.rst

@@ -491,3 +491,68 @@ rows of ``signoff/pending`` differ from ``90a0afd``), built byte-identical
 frozen and ECO DEF files, left ``runs/signoff.csv`` unchanged in its record
 runs, gave SIGNOFF PASS in both configurations (29 and 30 checks) and
 all 26 own checks passing. It took 2 hours 40 minutes.
+
+Ninth whole run: release 1.3
+----------------------------
+
+The ninth run is ``make release`` on a clean clone of ``3b401f7``, the frozen
+commit of release 1.3, which adds the 1 GHz grade (runs/speed_grade.rst). The
+release target now builds the 900 MHz frozen layout, the kit copy, the ECO
+layout and the grade, with the views of all three, runs a record run of each
+configuration (``frozen`` included for the ECO and the grade), and then ``make
+signoff SIGNOFF_ARGS=--release``: the whole run of all three configurations
+with the release bars, followed by the own checks of the 900 MHz databases
+and then those of the grade. The whole target took 3 hours 57 minutes, the three record runs about 15 minutes each.
+
+The frozen and ECO DEF files are byte for byte those of release 1.2 (MD5
+``c54db41a87e1376d41785861e39aff8c`` and
+``559c56f1da7005784fc964e48f39e9c1``, as a clean clone of ``838d285`` gave),
+and the grade's equals that of its trial build (MD5
+``4a41f23d2748ef0457ea0d553f0a4a42``). The record runs left the 900 MHz rows
+of ``runs/signoff.csv`` unchanged and added the grade's.
+
+The frozen configuration's release run took 48 minutes and the ECO's 46::
+
+    PASS  drc          3 of 3 items passed, 2765 s
+    PASS  mutants      2 of 2 items passed, 2803 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures are those of the eighth run to the last digit: setup +151.0 and
++154.5 ps at SS, hold +8.0 and +9.5 ps at FF, ``clk_core`` skew 79.7 and
+77.8 ps, drop 1.55% for VDD in both, power 78.424 and 78.605 mW, and the ECO's
+``frozen`` check again found 0 changes to ports, pins, pin order, outline and
+kept placement.
+
+The grade's release run took 49 minutes::
+
+    PASS  drc          3 of 3 items passed, 2898 s
+    PASS  mutants      2 of 2 items passed, 2918 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sunshine_dfa_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the whole run on the trial build
+(runs/speed_grade.rst): setup +113.7 ps at SS, hold +8.6 ps at FF,
+``clk_core`` skew 67.6 ps, port skew 19.3 ps and mean arrival 282.0 ps at SS,
+drop 1.63% for VDD (at the match buffer) and 1.42% for VSS, power
+83.358 mW, 12,073 um2 of standard cells, the bench at 3.814 bytes a cycle and
+3.919 at 2.51% accepting at 1,000/800, mutants 28 of 30 and 19 of 20, DRC and
+LVS clean. Its ``frozen`` check found 0 changes to ports, pins, pin order and
+outline against the 900 MHz frozen layout.
+
+The own checks of the same build gave::
+
+    own checks: 26 passed, 0 open, 0 failed
+    PASS  check-grade-cells
+    PASS  check-grade-cells-seeded
+    PASS  check-grade-equiv
+    PASS  views-check
+    own checks: 14 passed, 0 open, 0 failed
+
+The first line covers the frozen and ECO databases, the second the grade's:
+its clock-tree check at 83.2 ps against 100 ps, 1,475 hold buffers (95 on scan
+connections), 5.2% SLVT, 54.4% of the L, chains of 1,082 to 1,174 flops and a
+shift simulation through all 16 chains. Every status file of the target held
+0, and ``make release`` ended with exit code 0.

@@ -35,6 +35,15 @@ Synthesis trades spare time for area, so at 1,111 ps it left 2 ps and at
 1,000 ps it chose faster logic for 1,146 more cells, 90 um2 and 1.6 points of
 SLVT. No path needed a change of RTL, so none was made.
 
+The grade's layout stages read its own constraints, so its reports give the
+period too: the global-route log of the flow, and the placed, tree and routed
+reports of ``make GRADE=1ghz path-split STAGE=3_5_place_dp``, ``4_1_cts`` and
+``6_final``::
+
+    [INFO FLW-0007] clock clk_core period 1000.000000
+    Path split: clk_core at 1000.000000 ps, slow corner, parasitics estimated from placement with .../1ghz/kit/asap7/setRC.tcl
+    Path split: clk_core at 1000.000000 ps, slow corner, parasitics extracted
+
 Runs
 ----
 
@@ -104,6 +113,43 @@ hold buffers                           1,267       1,300       1,475
 Run 3 pays 175 hold buffers for its tighter gate moves and gives up 13 ps of
 setup against run 2, which is within the spread that one flow shows between
 layouts. Hold stays at about 9 ps at FF in every run.
+
+Sign-off of the chosen layout
+-----------------------------
+
+Sign-off's whole run on run 3's build (``signoff run
+signoff/sunshine_dfa_1ghz.toml -j 8``, 53 minutes) passed every check but
+``record``, since ``runs/signoff.csv`` had no rows of the grade yet::
+
+    PASS  frozen       4 of 4 items passed, 268 s
+    PASS  bench        16 of 16 items passed, 646 s
+    PASS  slack        36 of 36 items passed, 651 s
+    PASS  ir           2 of 2 items passed, 2225 s
+    PASS  mutants      2 of 2 items passed, 3154 s
+    PASS  drc          3 of 3 items passed, 3200 s
+    SIGNOFF FAIL sunshine_dfa_1ghz (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+=================================  ==================  ==================
+Figure (sign-off)                  Release 1.2 frozen  1 GHz grade, run 3
+=================================  ==================  ==================
+period                             1,111 ps            1,000 ps
+setup, worst mode and corner       +151.0 ps           +113.7 ps
+hold, FF                           +8.0 ps             +8.6 ps
+``clk_core`` skew, port skew       79.7, 16.0 ps       67.6, 19.3 ps
+``clk_core`` mean arrival (SS)     269.3 ps            282.0 ps
+drop, VDD and VSS                  1.55%, 1.38%        1.63%, 1.42%
+power (TT, workload)               78.424 mW           83.358 mW
+clock network power                5.807 mW            6.589 mW
+standard-cell area                 11,829 um2          12,073 um2
+placed cells                       67,249              70,624
+wire length                        665,099 um          697,194 um
+bench, workload                    3.804 bytes/cycle   3.814 bytes/cycle
+=================================  ==================  ==================
+
+The power rises by 4.9 mW, 6.3%, of which the memories take 3.8 mW (73.8 mW
+at 1 GHz) and the clock network 0.8 mW. The worst drop stays at the match
+buffer for VDD and at a ``clk_core`` tree buffer for VSS, both within the
+slice's 2.0%.
 
 Worst paths by stage
 --------------------

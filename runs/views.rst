@@ -185,3 +185,32 @@ Clock           Frozen                  ECO
 ``clk_core``    253.6   186.7   149.1   260.3   191.3   152.7
 ``clk_pkt``     159.7   121.4   99.7    163.8   124.5   102.3
 ==============  ======  ======  ======  ======  ======  ======
+
+Release 1.3
+-----------
+
+In the ninth whole run (``make release`` on ``3b401f7``) the frozen and ECO
+views were written again from databases that equal release 1.2's, and the 1 GHz
+grade's views were written from its own database into
+``build/1ghz/views/1ghz``, with the updated kit's layer RC, extraction rules
+and banned list. ``make GRADE=1ghz views-check`` passed: the abstract agrees
+with the layout (189 pins with 202 shapes, 40 obstructions on 20 layers, the
+die of the 900 MHz slice), all 364 port checks of each corner lie within
+2.0 ps of the layout (at most 0.82 ps, at SS on ``s_axis_tkeep[1]``), every
+loaded driver of the 70,638 instances has parasitics, and the netlist holds
+none of the 51 banned cells. The grade's mean clock arrivals, from an ideal
+edge at the pin:
+
+==============  ======  ======  ======
+Clock           1 GHz grade
+--------------  ----------------------
+\               SS      TT      FF
+==============  ======  ======  ======
+``clk_core``    265.1   194.4   154.9
+``clk_pkt``     118.6   88.5    71.4
+==============  ======  ======  ======
+
+Its ``clk_core`` arrives 11.5 ps later than the frozen database's at SS and
+its ``clk_pkt`` 41.1 ps earlier. Both trees were built anew on the grade's own
+placement, and we did not look further into the ``clk_pkt`` difference. The
+views of the two grades differ in every timing figure and must not be mixed.
