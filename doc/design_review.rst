@@ -405,7 +405,7 @@ bank abstract and the release 1.0 records, and ran no flow.
        constraints, design description, settings and build folder for
        synthesis, layout and checks. Its crossing and reset bounds are
        900 ps, each with its reason.
-     - the period in the grade's synthesis log (``FLOW-040``, 1000 ps), in
+     - the period in the grade's synthesis log (1000 ps), in
        its placed, tree and routed reports (``make GRADE=1ghz path-split``),
        and the bounds in its constraints (sign-off ``exceptions``)
    * - R28

@@ -16,10 +16,9 @@ Synthesis at 1,000 ps
 ---------------------
 
 Synthesis reads the grade's functional constraints and keeps the 51 banned
-cells out. Its log gives the period::
-
-    Banned cells kept out: 51
-    Note: [FLOW-040] 60771 cells, 17719 of them registers, area 38510.7; the clock of 1000 ps is met with 15 ps to spare, by an estimate of the layout
+cells out. Its log counts the banned cells and gives the period of 1000 ps,
+with 15 ps to spare by its estimate of the layout (the lines are quoted in
+tools/README.rst).
 
 ================================  =======================  =======================
 Synthesis                         900 MHz (1,111 ps)       1 GHz grade
@@ -199,10 +198,8 @@ Own checks
 The grade's own checks ran on run 3's build (``make GRADE=1ghz`` with each
 target). One failed at first: the scan proof of ``check-grade-equiv``
 compared the final netlist with the stitched placement and found every
-``scan_out`` different::
-
-    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-    [info] [eqcheck] Found difference for PO: scan_out[0] (index 0)
+``scan_out`` different: its verdict was not equivalent, with a difference at
+``scan_out[0]`` to ``scan_out[15]``.
 
 The tree stage cuts each chain's ring again nearest the mean arrival
 (``flow/scan_order.tcl``), so the placement's chains are not the final ones.
