@@ -14,7 +14,7 @@ module sunshine_address_crossbar (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 4; k++) begin
-        hit[b][k] = issue_valid[k] && issue_bank[k] == 3'(b);
+        hit[b][k] = issue_valid[k] && issue_bank[k] == 3'(unsigned'(b));
       end
     end
   end

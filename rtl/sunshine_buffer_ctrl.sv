@@ -95,11 +95,11 @@ module sunshine_buffer_ctrl #(
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      context_select[c] = held.context_id == 6'(c);
+      context_select[c] = held.context_id == 6'(unsigned'(c));
     end
   end
 
-  assign in_range = held.context_id < 6'(CONTEXTS);
+  assign in_range = held.context_id < 6'(unsigned'(CONTEXTS));
   assign start_tid = !in_range;
   assign start_unconfigured = in_range && !(|(configured & context_select));
   assign has_bytes = held.count != 4'd0;
@@ -237,7 +237,7 @@ module sunshine_buffer_ctrl #(
 
   always_ff @(posedge priority_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      priority_mask[c] <= !rst && PICK_W'(c) > grant_index;
+      priority_mask[c] <= !rst && PICK_W'(unsigned'(c)) > grant_index;
     end
   end
 
@@ -369,7 +369,7 @@ module sunshine_buffer_ctrl #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (pending_link && pending_after == 7'(s)) begin
+      if (pending_link && pending_after == 7'(unsigned'(s))) begin
         slot_next[s] <= pending_slot;
       end
     end

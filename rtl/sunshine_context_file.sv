@@ -85,13 +85,13 @@ module sunshine_context_file #(
     logic next_clk;
 
     // Port decode
-    assign command = context_valid && context_id == 6'(c);
-    assign load = load_valid && load_context == 6'(c);
+    assign command = context_valid && context_id == 6'(unsigned'(c));
+    assign load = load_valid && load_context == 6'(unsigned'(c));
 
     always_comb begin
       returned_row = '0;
       for (int k = 0; k < 4; k++) begin
-        write_hit[k] = write_valid[k] && write_context[k] == 6'(c);
+        write_hit[k] = write_valid[k] && write_context[k] == 6'(unsigned'(c));
         returned_row = returned_row | (write_row[k] & {15{write_hit[k]}});
       end
     end

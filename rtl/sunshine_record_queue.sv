@@ -98,7 +98,7 @@ module sunshine_record_queue (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (landing_valid[lane] && landing_entry[lane] == 2'(entry)) begin
+        if (landing_valid[lane] && landing_entry[lane] == 2'(unsigned'(entry))) begin
           entry_data[entry] <= landing_data[lane];
         end
       end
@@ -128,7 +128,7 @@ module sunshine_record_queue (
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (landing_valid[lane] && landing_entry[lane] == 2'(entry)) begin
+          if (landing_valid[lane] && landing_entry[lane] == 2'(unsigned'(entry))) begin
             entry_valid[entry] <= 1'b1;
           end
         end
@@ -172,7 +172,7 @@ module sunshine_record_queue (
       base = free_next[2:0] - held + {2'd0, drain};
     end
     for (int k = 0; k < 4; k++) begin
-      base_room[k] = base > 3'(k);
+      base_room[k] = base > 3'(unsigned'(k));
     end
     room_next = '0;
     accepted = '0;

@@ -63,7 +63,7 @@ module sunshine_reorder #(
     info_flags <= head_flags;
     info_done <= head_done;
     for (int c = 0; c < CONTEXTS; c++) begin
-      info_select[c] <= head_context == 6'(c);
+      info_select[c] <= head_context == 6'(unsigned'(c));
     end
   end
 
@@ -128,7 +128,7 @@ module sunshine_reorder #(
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       pop[c] = send_match && info_select[c];
-      append[c] = link_valid && link_context == 6'(c);
+      append[c] = link_valid && link_context == 6'(unsigned'(c));
     end
   end
 
@@ -245,7 +245,7 @@ module sunshine_reorder #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < RECORD_SLOTS; s++) begin
-      if (pending_link && pending_after == 6'(s)) begin
+      if (pending_link && pending_after == 6'(unsigned'(s))) begin
         slot_next[s] <= pending_slot;
         slot_next_segment[s] <= pending_segment;
       end

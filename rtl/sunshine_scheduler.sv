@@ -34,6 +34,7 @@ module sunshine_scheduler #(
   logic [7:0][CONTEXTS-1:0] winner;
   logic [7:0] bank_any;
   logic [2:0] pointer;
+  logic [7:0][2:0] distance;
   logic [7:0][2:0] rank;
   logic [7:0] bank_grant;
   logic [3:0][7:0] lane_grant;
@@ -69,12 +70,16 @@ module sunshine_scheduler #(
     assign next_mask[b] = masked_any ? masked_below : request_below;
   end
 
-  // Rank of each requesting bank from the rotating pointer
+  // Rank of each requesting bank from the rotating pointer: the number of requesting banks fewer places
+  // after the pointer, the places counted modulo 8 as unsigned numbers
   always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      distance[b] = 3'(unsigned'(b)) - pointer;
+    end
     for (int b = 0; b < 8; b++) begin
       rank[b] = 3'd0;
       for (int j = 0; j < 8; j++) begin
-        if (bank_any[j] && 3'(j - int'(pointer)) < 3'(b - int'(pointer))) begin
+        if (bank_any[j] && distance[j] < distance[b]) begin
           rank[b] = rank[b] + 3'd1;
         end
       end
@@ -88,7 +93,7 @@ module sunshine_scheduler #(
     for (int b = 0; b < 8; b++) begin
       bank_grant[b] = bank_any[b] && !rank[b][2] && !hold;
       for (int k = 0; k < 4; k++) begin
-        lane_grant[k][b] = bank_grant[b] && rank[b][1:0] == 2'(k);
+        lane_grant[k][b] = bank_grant[b] && rank[b][1:0] == 2'(unsigned'(k));
       end
       if (bank_any[b] && rank[b][2]) begin
         overflow = 1'b1;

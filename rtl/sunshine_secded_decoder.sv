@@ -23,7 +23,7 @@ module sunshine_secded_decoder (
   always_comb begin
     check_error = 1'b0;
     for (int j = 0; j < 7; j++) begin
-      if (syndrome == 7'(1 << j)) begin
+      if (syndrome == 7'(unsigned'(1 << j))) begin
         check_error = 1'b1;
       end
     end

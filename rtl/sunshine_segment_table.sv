@@ -110,13 +110,13 @@ module sunshine_segment_table (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      open_hit[i] = open_valid && open_pointer == 7'(i);
-      set_mask[i] = mark_valid && mark_mask && mark_segment == 7'(i);
-      set_done[i] = mark_valid && mark_done && mark_segment == 7'(i);
+      open_hit[i] = open_valid && open_pointer == 7'(unsigned'(i));
+      set_mask[i] = mark_valid && mark_mask && mark_segment == 7'(unsigned'(i));
+      set_done[i] = mark_valid && mark_done && mark_segment == 7'(unsigned'(i));
       set_corrected[i] = 1'b0;
       set_uncorrectable[i] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_valid[lane] && lane_segment[lane] == 7'(i)) begin
+        if (lane_valid[lane] && lane_segment[lane] == 7'(unsigned'(i))) begin
           set_done[i] = set_done[i] | lane_done[lane];
           set_corrected[i] = set_corrected[i] | lane_corrected[lane];
           set_uncorrectable[i] = set_uncorrectable[i] | lane_uncorrectable[lane];

@@ -197,7 +197,7 @@ module sunshine_walker #(
       .read(bank_read[b]),
       .read_address(bank_read_address[b]),
       .read_half(bank_half[b]),
-      .write(bank_write && bank_select == 3'(b)),
+      .write(bank_write && bank_select == 3'(unsigned'(b))),
       .write_address(bank_address),
       .write_data(bank_data),
       .result_entry(result_entry[b]),
