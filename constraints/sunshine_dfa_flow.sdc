@@ -7,6 +7,13 @@ source constraints/sunshine_dfa_func.sdc
 # from each QN to the next SI. The sign-off modes hold it at 0 or 1.
 unset_case_analysis [get_ports scan_en]
 
+# scan_en from its port in both domains, from 0 for hold as in shift mode; setup within the functional cycle
+# asks more than shift mode's 4.0 ns budget in its 10 ns cycle
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$pkt_edge -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$pkt_edge -min 0 -add_delay [get_ports scan_en]
+
 # Memory inputs
 # The memories ask 50 ps of hold at every corner from a typical view only, so
 # the flow pads their inputs to 10 ps more than the clock's 8 ps uncertainty.

@@ -16,9 +16,6 @@ set typical_only [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32 */fakeregf
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
-# Every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -39,6 +36,14 @@ set_input_delay {*}$pkt_edge -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$pkt_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$pkt_edge -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$pkt_edge -min 0 [get_ports {scan_out[15]}]
+
+# scan_en, held high by the tester through the shift and switched between shift and capture: timed from its
+# port with the scan budget, in both domains, since it reaches the SE pin of every scan flip-flop, the test
+# enable of every clock gate and the chip and write enables of the memories
+set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$pkt_edge -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pkt_edge -min 0 -add_delay [get_ports scan_en]
 
 # Streams, held by the tester during shift
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tid[*] s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
