@@ -7,8 +7,8 @@ import re
 import sys
 import tomllib
 
-# Planned after the first synthesis, at CONTEXTS = 32
-PLANNED = 60000
+# Planned size of the slice at CONTEXTS = 32
+PLANNED = 48000
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)

@@ -5,8 +5,8 @@ Sunshine-DFA is one walker slice of our deep-packet-inspection coprocessor,
 which carries 16 identical slices for 400G inspection. A slice takes
 flow-tagged segments from the packet pipeline, walks each flow's DFA one byte
 per transition, and returns match records in the order in which the segments
-arrived. It is one flat block in ASAP7 with about 60,000 cells and 14 SRAM
-macros. The walk runs on ``clk_core`` at 900 MHz, and both streams run on
+arrived. It is one flat block in ASAP7, planned at about 48,000 cells, with 14
+SRAM macros. The walk runs on ``clk_core`` at 900 MHz, and both streams run on
 ``clk_pkt`` at 800 MHz. What is seen at the ports is specified in
 "Sunshine-DFA interface", and this document does not repeat it.
 
@@ -84,9 +84,9 @@ rule groups              4            one 8-bit class field each in the class ma
 The depths of the buffers, tables and FIFOs are given with their reasons in
 the section on depths below.
 
-The plan first estimated about 48,000 cells. The first synthesis gave about
-60,000 at ``CONTEXTS`` = 32, the smallest value allowed, and that is now the
-planned size. Most of the difference is state held in flip-flops: 17,719
+The planned size is about 48,000 cells at ``CONTEXTS`` = 32, the smallest
+value allowed. Synthesis gives about 60,000, 24% over, and this stands as a
+miss. Most of the difference is state held in flip-flops: 17,719
 registers, of which the context file holds 7,200 (two 78-bit words and the
 walk state of each context), and the slot lists of the buffer controller, the
 segment table and the reorder stage another 6,900. Neither padding nor a

@@ -56,7 +56,7 @@ Liberty power plus the limits' figure for each memory, so both are estimates.
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.804 | same RTL | 3.814 at 1,000/800 | bench `+test=workload` |
 | Throughput at 2.5% of bytes accepting | >= 3.5 bytes/cycle | 3.921 at 2.51% (sign-off's seed); 3.376 to 3.943 over 200 seeds | same RTL | 3.919 at 2.51%; 3.333 lowest over 200 seeds at 1,000/800 | bench `+test=accept_rate`, [runs/accept_rate.rst](runs/accept_rate.rst) |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | same RTL | 7.00 | bench `+test=workload` |
-| Size | about 60,000 cells (planned after the first synthesis) | 59,507 cells, `CONTEXTS` = 32 | same synthesis | 60,757 cells | sign-off `size` |
+| Size | about 48,000 cells at `CONTEXTS` = 32 | **missed**: 59,507 cells, 24% over, for the flip-flop state of the context file and the slot lists (specification, Sizes) | same synthesis | 60,757 cells (27% over) | sign-off `size`, `make check-size` |
 | SLVT share | <= 25% of cells | 2.2% of the routed layout's cells | 2.3% | 5.2% | `make check-vt-utilization` (and its `-eco` twin, and with `GRADE=1ghz`) |
 | Utilization of the L | 53% at start | 54.1% routed (cells and macros) | 54.1% | 54.4% | the same |
 | Outline | L, box 1.2:1, notch 40% x 45%; die at most 93,711 um2 | 335.34 x 279.45 um (93,711 um2), notch from (201.2, 153.6) | same | same, ports, pins and order unchanged (`frozen` 4 of 4) | sign-off `goals`, `frozen`, `make check-floorplan` |
@@ -112,6 +112,10 @@ banned cells and is proved equal to the frozen netlist with the scan chains
 
 ## Open items and weaknesses
 
+- The slice is 24% over the statement of work's size of about 48,000 cells
+  (59,507 cells at `CONTEXTS` = 32), for the state held in flip-flops by the
+  context file and the slot lists. This miss stands in `signoff/pending`
+  (`check-size`); the limits' ceiling of 96,000 cells is met.
 - The `[frozen]` table of the ECO does not keep logic: each split AOI or OAI
   gate changes the gate structure of its register cones, and the equivalence
   proofs stand in for that comparison.
