@@ -167,7 +167,9 @@ bounds the paths between the clocks and from the resets at 900 ps instead of
 1,000 ps.
 
 The two clocks are asynchronous, and the chip need not relate them in
-frequency or phase. Every path between them inside the slice goes through a
+frequency or phase. Either clock may run slower than its rated frequency, or
+stop between cycles outside a reset, and the block goes on when it runs
+again. Every path between them inside the slice goes through a
 synchronizer or is qualified by a pointer that has crossed, and the slice
 bounds these paths itself. Both clocks must run in scan shift, because chain
 15 shifts on ``clk_pkt``. Each clock's tree starts at its south pin, and the
@@ -237,11 +239,16 @@ Reset           Effect
                 framing, so a packet that was cut is closed cleanly on each side.
 ==============  ==================================================================
 
-``s_axis_tready`` rises no later than 40 ``clk_pkt`` cycles after the later of
-the two resets is released. The chip may offer a beat in the first cycle after
-release, and it is taken once ``s_axis_tready`` is high. After either reset
-every flow context is unconfigured, while the class maps and banks keep their
-contents. The chip therefore resends the context commands, but not the tables.
+At the specified frequencies, ``s_axis_tready`` rises no later than 40
+``clk_pkt`` cycles after the later of the two resets is released, and with
+either clock slower no later than 16 ``clk_pkt`` cycles plus 16 ``clk_core``
+cycles. The chip may offer a beat in the first cycle after release, and it is
+taken once ``s_axis_tready`` is high. After either reset every flow context is
+unconfigured, while the class maps and banks keep the words already written.
+Configuration commands that the slice has taken but not yet applied are
+dropped. After a reset the chip writes again every table word of a
+configuration packet after which it received no segment's end record, and
+then sends the context commands.
 Section "Resets" of the interface gives the exact behaviour of each reset.
 
 Scan
@@ -283,9 +290,10 @@ Condition                      Value
 =============================  ====================================
 active flows                   32, of one rule group
 flow order                     round robin
-segment length                 8 to 64 bytes
-accept rate                    at most 2.5% of walked bytes
-measured on the RTL            3.804 bytes a cycle, 3.921 at 2.5%
+segment length                 8 to 64 bytes, in full beats (eight bytes a beat
+                               but the last of each segment)
+accept rate                    at most 2.0% of walked bytes
+measured on the RTL            3.804 bytes a cycle, 3.921 at 2.51% (one seed)
 =============================  ====================================
 
 Outside this traffic the rate falls far below. The queueing model gives 2.73

@@ -72,8 +72,8 @@ first two walk no byte and give no match record.
 Case                                                    Bytes walked         End record flag
 ======================================================  ===================  ===============
 ``s_axis_tid`` at or above ``CONTEXTS``                 none                 ``tid``
-context not configured when the segment's first beat    none                 ``unconfigured``
-is taken
+context not configured by the commands ahead of the     none                 ``unconfigured``
+segment in the stream
 a beat whose ``s_axis_tkeep`` is not contiguous from    the beats before it  ``mask``
 byte 0 (for example ``8'b0000_0101``)
 ======================================================  ===================  ===============
@@ -233,16 +233,22 @@ reset must stay low for at least four ``clk_pkt`` cycles while both clocks run.
 At the specified frequencies that holds at least four ``clk_core`` cycles too.
 A chip that runs ``clk_core`` slower must keep the reset low for four cycles of
 each clock.
-Both clocks must run while a reset is released. Each reset is synchronized
-into both clock domains, so it acts within four cycles of each clock after the
-port goes low, and "asserted" below means from then on. A beat taken or
-presented in those cycles counts as before the reset.
+Both clocks must run while a reset is released. Either clock may run slower
+than its rated frequency, or stop between cycles outside a reset, and the
+block goes on when it runs again. Each reset is synchronized into both clock
+domains, so it acts within four cycles of each clock after the port goes low,
+and "asserted" below means from then on. Counting rising edges from the fall,
+a transfer at the first four edges counts as before the reset, and from the
+fifth edge ``s_axis_tready`` (and, for ``rst_pkt_n``, ``m_axis_tvalid``) is low.
 
 ============  ==========================================================================
 Reset         Effect
 ============  ==========================================================================
 rst_pkt_n     Resets the whole block. ``s_axis_tready`` and ``m_axis_tvalid`` are low
               while it is asserted and until the block is ready again.
+              Configuration commands not yet applied are dropped too.
+              The source must not continue an input packet that this reset cut,
+              since the block would take its remaining beats as a new packet.
 rst_core_n    Resets the walker and both sides of every clock crossing. Every segment
               and record inside the block is dropped. ``s_axis_tready`` is low while it
               is asserted and until the walker is ready again.
@@ -251,6 +257,7 @@ rst_core_n    Resets the walker and both sides of every clock crossing. Every se
               If the output packet was cut (its last beat taken was a match record),
               the next beat is an end record with the flow and segment number of that
               match record and only the ``aborted`` flag.
+              Configuration commands not yet applied are dropped too.
 ============  ==========================================================================
 
 After either reset every context is unconfigured and segment numbers restart
@@ -258,9 +265,11 @@ at 0. The class maps and transition banks keep their contents through both
 resets in functional mode. A segment sent after a reset to a context that
 is not yet configured again gets an end record with the ``unconfigured`` flag.
 
-``s_axis_tready`` rises no later than 40 ``clk_pkt`` cycles after the later of
-the two resets is released, and the block takes a beat offered in the first
-cycle after release like any other.
+At the specified frequencies, ``s_axis_tready`` rises no later than 40
+``clk_pkt`` cycles after the later of the two resets is released. With either
+clock slower, it rises no later than 16 ``clk_pkt`` cycles plus 16
+``clk_core`` cycles after that release. The block takes a beat offered in the
+first cycle after release like any other.
 
 Throughput
 ----------
@@ -268,9 +277,12 @@ Throughput
 The walker takes up to four bytes a core cycle. One context walks at most one
 byte every seven core cycles, so a single flow runs at 1/7 byte a cycle, and at
 least 28 flows must be ready for the peak. With 32 flows of one rule group in
-round-robin order, segments of 8 to 64 bytes, random payload and the rule
-compiler's bank spread, the sustained rate is at least 3.5 bytes a cycle while
-the accept rate stays within the figure that the specification gives.
+round-robin order, segments of 8 to 64 bytes in full beats (eight bytes a beat
+but the last of each segment), random payload and the rule compiler's bank
+spread, the sustained rate is at least 3.5 bytes a cycle while the accept rate
+stays within the figure that the specification gives. The sustained rate is
+measured as the bytes taken over a window in which the input is held back,
+leaving out the start and the drain.
 
 Fair share
 ~~~~~~~~~~
@@ -279,11 +291,13 @@ The walker takes the flows in turn. The byte buffer hands out one word a core
 cycle, and a flow that has a word waiting gets it before any other flow gets a
 second one, so traffic on other flows never holds a flow back for long. A flow
 whose state lies in a bank that no other flow uses, and whose match records
-find room, walks a byte at least every 48 core cycles while it has bytes in the
-block. The bound covers 31 words for other flows, the word load and the
-seven-cycle loop. For example, when the oldest segment accepts on every byte
+find room, walks a byte at least every ``CONTEXTS`` + 16 core cycles (48 with
+32 contexts, 64 with 48) while it has bytes in the block. The bound covers
+``CONTEXTS`` - 1 words for other flows, the word load and the seven-cycle loop.
+For example, with 32 contexts, when the oldest segment accepts on every byte
 and 30 other flows send one-byte beats, its match records leave at most 48 core
-cycles apart.
+cycles apart, measured at ``m_axis``, give or take two ``clk_pkt`` cycles for
+the crossing.
 
 Scan
 ----

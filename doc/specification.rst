@@ -727,14 +727,13 @@ start-row copies, 64-slot byte buffer                     3.40
 ========================================================  ===========
 
 The model keeps 3.5 bytes a cycle up to 2.38% to 2.84% of walked bytes
-accepting, depending on the seed (2.66% with seed 1). We state the figure as
-2.5%. With 32 flows of one rule group in round-robin order,
-segments of 8 to 64 bytes and random payload, the slice sustains at least 3.5
-bytes a core cycle while at most 2.5% of walked bytes accept. Above that, the
-records of younger segments fill the match buffer while the oldest segment is
-walked, and replays take issue slots. Random flow order or long segments block
-the stream head and fall far below, and the integration notes state the traffic
-assumption.
+accepting, depending on the seed (2.66% with seed 1). With 32 flows of one rule
+group in round-robin order, segments of 8 to 64 bytes in full beats and random
+payload, the slice sustains at least 3.5 bytes a core cycle while at most 2.0%
+of walked bytes accept. Above that, the records of younger segments fill the
+match buffer while the oldest segment is walked, and replays take issue slots.
+Random flow order or long segments block the stream head and fall far below,
+and the integration notes state the traffic assumption.
 
 A match storm, in which every byte accepts, keeps all records in order,
 but the walk then slows to about one context's rate (0.09 bytes a cycle).
@@ -750,12 +749,15 @@ the same over 200 seeds, 2.35% to 2.77% accept   3.376 to 3.943, mean 3.770
 ===============================================  ==================
 
 The accept-rate run draws its accepting bytes at random, and its rate depends
-on the seed. Every one of the 55 seeds that came out at or below 2.5%
-accepting held 3.5 bytes a cycle (the lowest 3.514), and the 7 seeds below
-3.5 accepted 2.51% to 2.70%. In each slow seed one flow draws a run of long
-segments and holds the head of the segment table, its younger records fill
-the match buffer, and the other lanes replay (run record "Spread of the
-accept-rate run over seeds").
+on the seed. Between 2.0% and 2.5% it also depends on the table. With
+Aho-Corasick tables of two-class patterns, the start row copied into all eight
+banks and the traffic above, tables drawn for 2.48% fell below 3.5 bytes a
+cycle in 5 or 6 of 48 (the lowest 3.313), at 2.2% the lowest of 32 tables gave
+3.533, and at 2.0% the lowest gave 3.606. In each slow case one flow holds the
+head of the segment table, the records of younger segments fill the match
+buffer, and the other lanes replay (run record "Spread of the accept-rate run
+over seeds").
+
 Kit-update ECO
 --------------
 

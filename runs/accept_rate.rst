@@ -275,3 +275,33 @@ core clock. The mean moves by +0.003 and the two ratios' rates correlate at
 Not run at this ratio: Verilator, which sign-off uses, the queueing model,
 the sustained workload (``+test=workload``), netlists, windows longer than the
 testbench's and rule groups other than group 2.
+
+Aho-Corasick tables between 2.0% and 2.5%
+-----------------------------------------
+
+The random accepting bytes of ``+test=accept_rate`` are not the only traffic
+that the stated accept rate must cover. A trial on the RTL of release 1.3 (``3b401f7``) used
+Aho-Corasick tables of two-class patterns, with the start row copied into all
+eight banks (each copy's return-to-start transitions going to the next bank's
+copy) and the other states spread over the banks, and context ``c`` starting
+in bank ``c`` mod 8. The traffic was 32 flows of rule group 0 in round-robin
+order, 4,000 segments of 8 to 64 bytes in full beats, random payload,
+``m_axis_tready`` high, at 900/800 MHz, with the rate taken over the middle
+80% of the segments. Every record was correct.
+
+=============================  =======  ============  ============
+Tables drawn for               Tables   Lowest rate   Below 3.5
+=============================  =======  ============  ============
+2.48% (one table, 24 phases)   1        3.30 to 3.48  23 of 24 runs
+2.48%                          48       3.313         5 or 6
+2.2%                           32       3.533         0
+2.0%                           --       3.606         0
+=============================  =======  ============  ============
+
+The one table at 2.43% of walked bytes accepting gave 3.27 to 3.44 with
+``CONTEXTS`` = 48. The tables below 3.5 accepted 2.28% to 2.50%. The limit is
+the 64-record match buffer, and the queueing model keeps 3.5 only up to 2.38%
+for some seeds, so the specification and the integration notes now state the
+bound as 2.0%, the highest rate that every table of the trial held. The trial's
+table generator and traffic script are not in the repository, so ``make`` does
+not reproduce these figures, and the bench's own run stays at about 2.5%.
