@@ -45,6 +45,11 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$pkt_edge -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$pkt_edge -min 0 -add_delay [get_ports scan_en]
 
+# Each domain's registers take scan_en against their own clock. Its edge timed against the other clock is
+# not a path, and without these the crossing bounds below would take it up.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pkt]
+set_false_path -from [get_clocks clk_pkt] -through [get_ports scan_en] -to [get_clocks clk_core]
+
 # Streams, held by the tester during shift
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tid[*] s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
 set_input_delay {*}$pkt_edge -max 4000 $stream_in
