@@ -115,7 +115,7 @@ banned cells and is proved equal to the frozen netlist with the scan chains
 - The slice is 24% over the statement of work's size of about 48,000 cells
   (59,507 cells at `CONTEXTS` = 32), for the state held in flip-flops by the
   context file and the slot lists. This miss stands in `signoff/pending`
-  (`check-size`); the limits' ceiling of 96,000 cells is met.
+  (`size-target`); the limits' ceiling of 96,000 cells is met.
 - The `[frozen]` table of the ECO does not keep logic: each split AOI or OAI
   gate changes the gate structure of its register cones, and the equivalence
   proofs stand in for that comparison.
