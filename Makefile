@@ -40,7 +40,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 CTS_STAGES := 4_1_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers hold-causes layout-slack accept-rate-seeds signoff clean-flow
+.PHONY: all synth synth-units floorplan place place-detail cts route gds layout-image check-clock-tree equiv equiv-placed check-placed check-floorplan check-scan check-size check-gating check-xprop check-scan-exit check-release-order check-pick-order bench-48 check-next-valid check-reset-sync check-read-valid scan-shift early ci ci-bench ci-flow check-clock-tree-final check-bank-strip check-scan-final scan-shift-final check-vt-utilization hold-buffers hold-causes layout-slack accept-rate-seeds signoff clean-flow
 
 all: place-detail equiv
 
@@ -182,6 +182,23 @@ check-release-order:
 check-pick-order:
 	python3 checks/pick_order/run.py --out $(BUILD)/pick_order/rtl --simulator '$(SIM_NETLIST) sunshine_pick_order_tb'
 
+# Own check: the testbench's bank-share and bank-storm runs on a slice built for 48 contexts, the largest
+# count accepted, which the sign-off bench does not build
+BENCH_48_DIR := $(BUILD)/bench_48
+BENCH_48_TESTS := bank_share bank_storm
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+bench-48:
+	mkdir -p $(BENCH_48_DIR)
+	printf '%s\n' -Itb tb/cells/ICGx2_ASAP7_75t_L.sv $(RTL) tb/sunshine_tb_contexts48.svh $(BENCH_FILES) \
+	  > $(BENCH_48_DIR)/files.f
+	status=0; for test in $(BENCH_48_TESTS); do \
+	  $(SIM_BENCH) sunshine_dfa_tb --seed 1 -f $(BENCH_48_DIR)/files.f +test=$$test > $(BENCH_48_DIR)/$$test.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(bank |BENCH )' $(BENCH_48_DIR)/$$test.log; \
+	  grep -q '^BENCH PASS' $(BENCH_48_DIR)/$$test.log || status=1; \
+	done; exit $$status
+
 # Own check: the context-file mutant that sign-off's draw leaves alive, proved equivalent under the walker's
 # guarantees, which the same run proves
 check-next-valid:
@@ -210,7 +227,7 @@ scan-shift: place $(SCAN_NETLIST)
 
 # Continuous integration: the bench, coverage and mutants, the scan-exit, record-path and pick simulations, then the
 # flow through global placement and its checks
-ci: ci-bench check-scan-exit check-release-order check-pick-order ci-flow
+ci: ci-bench check-scan-exit check-release-order check-pick-order bench-48 ci-flow
 
 ci-bench:
 	signoff run signoff/sunshine_dfa.toml --only lock,design,bench,coverage,mutants
@@ -320,7 +337,7 @@ GRADE_OWN_CHECKS := check-placed check-floorplan check-size check-gating check-s
   check-grade-equiv views-check
 
 OWN_CHECKS := check-placed check-floorplan check-size check-gating check-xprop check-scan-exit check-release-order \
-  check-pick-order check-next-valid check-reset-sync check-read-valid check-scan-final check-clock-tree-final \
+  check-pick-order bench-48 check-next-valid check-reset-sync check-read-valid check-scan-final check-clock-tree-final \
   check-vt-utilization check-bank-strip scan-shift-final hold-buffers views-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures. A release build is

@@ -4,6 +4,14 @@
 
 module sunshine_dfa_tb;
 
+  // The sign-off bench runs the design with its own parameters. A build for another context count defines
+  // BENCH_CONTEXTS in a file ahead of this one.
+`ifdef BENCH_CONTEXTS
+  localparam int CONTEXTS = `BENCH_CONTEXTS;
+`else
+  localparam int CONTEXTS = 32;
+`endif
+
   localparam real PKT_PERIOD = 1.25;
   localparam int READY_LIMIT = 40;
   localparam int RESET_LATENCY = 4;
@@ -36,7 +44,13 @@ module sunshine_dfa_tb;
   logic [15:0] scan_in = 16'd0;
   logic [15:0] scan_out;
 
+`ifdef BENCH_CONTEXTS
+  sunshine_dfa #(
+    .CONTEXTS(CONTEXTS)
+  ) dut (
+`else
   sunshine_dfa dut (
+`endif
     .clk_core(clk_core),
     .clk_pkt(clk_pkt),
     .rst_core_n(rst_core_n),
@@ -58,7 +72,7 @@ module sunshine_dfa_tb;
   );
 
   // Bench state
-  sunshine_tb_reference reference = new();
+  sunshine_tb_reference reference = new(CONTEXTS);
   sunshine_tb_table_builder tables = new();
   string test_name = "workload";
   bit verbose = 1'b0;
@@ -878,12 +892,14 @@ module sunshine_dfa_tb;
       "review": test_review();
       "fair_share": test_fair_share();
       "reset_edges": test_reset_edges();
+      "bank_share": test_bank_share();
+      "bank_storm": test_bank_storm();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
 
-  // The longest run takes about 100 us
+  // The longest run takes about 150 us
   initial begin
     #(300000.0);
     fail("watchdog: the run did not end within 300 us of simulated time");

@@ -151,6 +151,9 @@ class sunshine_tb_reference;
   bit [14:0] state[64];
   bit [31:0] offset[64];
 
+  // Context ids from here up to CONTEXTS_MAX exist only in a larger build
+  int contexts;
+
   bit [6:0] segment_number;
   int errors;
   string first_error;
@@ -164,7 +167,8 @@ class sunshine_tb_reference;
   longint segments;
   longint discarded[6];
 
-  function new();
+  function new(int context_count = CONTEXTS_MIN);
+    contexts = context_count;
     for (int bank = 0; bank < 8; bank++) begin
       for (int address = 0; address < 2048; address++) begin
         bank_word[bank][address] = 39'd0;
@@ -235,7 +239,7 @@ class sunshine_tb_reference;
         if (context_id >= CONTEXTS_MAX) begin
           return;
         end
-        if (context_id >= CONTEXTS_MIN) begin
+        if (context_id >= contexts) begin
           bench_error($sformatf("context command for %0d, which exists only for some CONTEXTS", context_id));
           return;
         end
@@ -317,7 +321,7 @@ class sunshine_tb_reference;
     segments++;
     if (tid >= CONTEXTS_MAX) begin
       packet_flags[FLAG_TID - 16] = 1'b1;
-    end else if (tid >= CONTEXTS_MIN) begin
+    end else if (tid >= contexts) begin
       bench_error($sformatf("segment for tid %0d, which exists only for some CONTEXTS", tid));
     end else if (!configured[tid]) begin
       packet_flags[FLAG_UNCONFIGURED - 16] = 1'b1;

@@ -1040,6 +1040,10 @@
     fair_share_case();
     step("Fair share at the wrap: flow 1 walks in turn while flow 0 and 18 others ask for one-byte words");
     fair_share_wrap_case();
+    step("Bank share: a flow alone in its bank beside four busy banks, for every choice of the four");
+    bank_share_case();
+    step("Bank storm: the oldest flow alone in its bank while younger all-accepting flows fill the match buffer");
+    bank_storm_case();
     $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
   endtask
 
@@ -1168,4 +1172,179 @@
     send(config_packet(commands));
     fair_share_case();
     fair_share_wrap_case();
+  endtask
+
+  // The lone flow accepts on every byte and sends the oldest segment, so its match records leave as it walks.
+  // Each of the four busy banks holds a quarter of the other flows, at least seven, so it asks for a read in
+  // every cycle while those flows have bytes.
+  localparam int SHARE_LONE_BYTES = 24;
+  localparam int SHARE_BUSY_BYTES = 8;
+  localparam int SHARE_ROUNDS = 4;
+
+  // The free bank farthest from every busy bank, the lowest one on a tie
+  function automatic int farthest_free_bank(bit [7:0] busy_banks);
+    int best = -1;
+    int best_distance = -1;
+    int distance;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (busy_banks[bank]) begin
+        continue;
+      end
+      distance = 8;
+      for (int other = 0; other < 8; other++) begin
+        if (busy_banks[other]) begin
+          distance = ((bank - other + 8) % 8 < distance) ? (bank - other + 8) % 8 : distance;
+          distance = ((other - bank + 8) % 8 < distance) ? (other - bank + 8) % 8 : distance;
+        end
+      end
+      if (distance > best_distance) begin
+        best = bank;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string bank_list(bit [7:0] banks);
+    string text = "";
+    for (int bank = 0; bank < 8; bank++) begin
+      if (banks[bank]) begin
+        text = {text, (text == "") ? "" : ",", $sformatf("%0d", bank)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Every choice of four busy banks, with the lone flow in a free bank
+  task automatic bank_share_case();
+    bit [63:0] commands[$];
+    bit [7:0] busy_banks;
+    int busy[$];
+    int per_bank = (CONTEXTS - 4) / 4;
+    int lone = CONTEXTS - 1;
+    int lone_bank;
+    int choices = 0;
+    real limit_ns = (CONTEXTS + 16) * core_period + 2.0 * PKT_PERIOD;
+    real gap_cycles;
+    real worst_cycles = 0.0;
+    for (int set = 0; set < 256; set++) begin
+      busy_banks = 8'(set);
+      if ($countones(busy_banks) != 4) begin
+        continue;
+      end
+      busy.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        if (busy_banks[bank]) begin
+          busy.push_back(bank);
+        end
+      end
+      lone_bank = farthest_free_bank(busy_banks);
+
+      commands.delete();
+      commands.push_back(layer_context(lone, LAYER_ALL, lone_bank));
+      for (int flow = 0; flow < 4 * per_bank; flow++) begin
+        commands.push_back(layer_context(flow, LAYER_BUSY, busy[flow % 4]));
+      end
+      send(config_packet(commands));
+      wait_idle(20000, "contexts for the bank share");
+
+      watch_flow = lone;
+      watch_records = 0;
+      watch_gap = 0.0;
+      send(layer_segment(lone, 1'b0, SHARE_LONE_BYTES));
+      for (int round = 0; round < SHARE_ROUNDS; round++) begin
+        for (int flow = 0; flow < 4 * per_bank; flow++) begin
+          send(byte_beats(flow, SHARE_BUSY_BYTES / 8, 0, 3));
+        end
+      end
+      wait_idle(40000, $sformatf("bank share beside banks %s", bank_list(busy_banks)));
+      watch_flow = -1;
+
+      gap_cycles = core_cycles(0.0, watch_gap);
+      worst_cycles = (gap_cycles > worst_cycles) ? gap_cycles : worst_cycles;
+      if (verbose) begin
+        $display("bank share: flow %0d in bank %0d beside banks %s, longest gap %0.1f core cycles", lone, lone_bank,
+                 bank_list(busy_banks), gap_cycles);
+      end
+      if (watch_records != SHARE_LONE_BYTES) begin
+        fail($sformatf("flow %0d in bank %0d gave %0d match records, not %0d", lone, lone_bank, watch_records,
+                       SHARE_LONE_BYTES));
+      end
+      if (watch_gap > limit_ns) begin
+        fail($sformatf("flow %0d in bank %0d beside busy banks %s: match records %0.1f core cycles apart at m_axis, over %0d core cycles and two clk_pkt cycles",
+                       lone, lone_bank, bank_list(busy_banks), gap_cycles, CONTEXTS + 16));
+      end
+      choices++;
+    end
+    $display("bank share: %0d choices of four busy banks, longest gap of the lone flow %0.1f core cycles, limit %0.1f",
+             choices, worst_cycles, core_cycles(0.0, limit_ns));
+  endtask
+
+  // Flows that accept on every byte keep banks 0 to 3 busy and fill the match buffer with the records of
+  // younger segments. The oldest segment belongs to the one accepting flow of banks 4 to 7, which must go on
+  // in the buffer place kept for it.
+  localparam int STORM_OLDEST_BYTES = 320;
+  localparam int STORM_LONE_BYTES = 64;
+  localparam int STORM_BUSY_BYTES = 16;
+  localparam int STORM_ROUNDS = 4;
+
+  task automatic bank_storm_case();
+    bit [63:0] commands[$];
+    sunshine_tb_packet packet;
+    int first_lone = CONTEXTS - 4;
+    int oldest = CONTEXTS - 3;
+    longint stalls_before;
+    commands.delete();
+    for (int flow = 0; flow < first_lone; flow++) begin
+      commands.push_back(layer_context(flow, LAYER_ALL, flow % 4));
+    end
+    for (int bank = 4; bank < 8; bank++) begin
+      commands.push_back(layer_context(first_lone + bank - 4, (bank == 5) ? LAYER_ALL : LAYER_BUSY, bank));
+    end
+    send(config_packet(commands));
+    wait_idle(20000, "contexts for the bank storm");
+
+    watch_flow = oldest;
+    watch_records = 0;
+    watch_gap = 0.0;
+    stalls_before = input_stall_cycles;
+    send(layer_segment(oldest, 1'b1, STORM_OLDEST_BYTES));
+    for (int bank = 4; bank < 8; bank++) begin
+      if (bank != 5) begin
+        packet = byte_beats(first_lone + bank - 4, STORM_LONE_BYTES / 8, 0, 3);
+        packet.user = 2'b01;
+        send(packet);
+      end
+    end
+    for (int round = 0; round < STORM_ROUNDS; round++) begin
+      for (int flow = 0; flow < first_lone; flow++) begin
+        send(layer_segment(flow, 1'b0, STORM_BUSY_BYTES));
+      end
+    end
+    wait_idle(100000, "bank storm");
+    watch_flow = -1;
+    $display("bank storm: %0d records of flow %0d, longest gap %0.1f core cycles, input stalled %0d cycles",
+             watch_records, oldest, core_cycles(0.0, watch_gap), input_stall_cycles - stalls_before);
+    if (input_stall_cycles == stalls_before) begin
+      fail("s_axis_tready never fell during the bank storm");
+    end
+    if (watch_records != STORM_OLDEST_BYTES) begin
+      fail($sformatf("flow %0d gave %0d match records, not %0d", oldest, watch_records, STORM_OLDEST_BYTES));
+    end
+  endtask
+
+  task automatic test_bank_share();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+    bank_share_case();
+  endtask
+
+  task automatic test_bank_storm();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+    bank_storm_case();
   endtask
