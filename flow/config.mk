@@ -85,6 +85,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Detailed routing
+# Endpoints that the extracted wires leave under 5 ps of hold get a buffer at
+# the pin, and their nets are routed again (flow/route_hold.tcl).
+export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 5
+export ROUTE_HOLD_CELL = BUFx4_ASAP7_75t_L
+
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl
