@@ -45,10 +45,11 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$pkt_edge -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$pkt_edge -min 0 -add_delay [get_ports scan_en]
 
-# Each domain's registers take scan_en against their own clock. Its edge timed against the other clock is
-# not a path, and without these the crossing bounds below would take it up.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pkt]
-set_false_path -from [get_clocks clk_pkt] -through [get_ports scan_en] -to [get_clocks clk_core]
+# The tester changes scan_en once for each shift or capture, and both domains shift at 10 ns. Timed from the
+# other domain's clock, it must still arrive within one shift cycle, so that bound replaces the crossing
+# bound below, which holds the functional crossings to one clk_core cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pkt] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_pkt] -through [get_ports scan_en] -to [get_clocks clk_core] 10000
 
 # Streams, held by the tester during shift
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tid[*] s_axis_tuser[*] s_axis_tvalid m_axis_tready}]

@@ -14,9 +14,9 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$pkt_edge -max 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$pkt_edge -min 0 -add_delay [get_ports scan_en]
 
-# Each domain's registers take scan_en against their own clock, as in shift mode.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pkt]
-set_false_path -from [get_clocks clk_pkt] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Timed from the other domain's clock, scan_en has one shift cycle, as in shift mode.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_pkt] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_pkt] -through [get_ports scan_en] -to [get_clocks clk_core] 10000
 
 # Memory inputs
 # The memories ask 50 ps of hold at every corner from a typical view only, so
