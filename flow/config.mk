@@ -86,10 +86,11 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Detailed routing
-# Endpoints that the extracted wires leave under 5 ps of hold get a buffer at
-# the pin, and their nets are routed again (flow/route_hold.tcl).
+# Endpoints that the extracted wires leave under 8 ps of hold get a buffer at
+# the pin, and their nets are routed again (flow/route_hold.tcl). The fill and
+# the final extraction moved one endpoint's hold by 4 ps after this stage.
 export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
-export ROUTE_HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 8
 export ROUTE_HOLD_CELL = BUFx4_ASAP7_75t_L
 
 # Final report
