@@ -204,12 +204,15 @@ Ports                                          Budget        Max      Min
 =============================================  ============  =======  =======
 ``s_axis_*`` inputs, ``m_axis_tready``         input delay   560 ps   0 ps
 ``m_axis_*`` outputs, ``s_axis_tready``        output delay  500 ps   0 ps
+``scan_en`` in scan shift                      input delay   4.0 ns   0 ns
 ``scan_in``, ``scan_out`` in scan shift        both          4.0 ns   0 ns
 =============================================  ============  =======  =======
 
 The slice is timed with each input driven by a BUFx4 (LVT) and each output
 loaded with 10 fF. The scan ports are timed against ``clk_core`` for chains 0
-to 14 and ``clk_pkt`` for chain 15.
+to 14 and ``clk_pkt`` for chain 15. ``scan_en`` is timed against both clocks,
+each at the registers, clock gates and memories of its own domain, with setup
+at SS and hold at FF. In functional mode it is held low and not timed.
 
 The timing models give every port's setup and hold slack within 2 ps of the
 slice's own timing at each corner, provided the chip times them as we do. The
