@@ -11,12 +11,16 @@ set ::route_hold_margin [expr {$::env(ROUTE_HOLD_MARGIN) * 1e-12}]
 set ::route_hold_cell [lindex [get_lib_cells */$::env(ROUTE_HOLD_CELL)] 0]
 set ::route_hold_block [ord::get_db_block]
 
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the routed clock wires are extracted.
 proc route_hold_extract {stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::route_hold_dir/$stem.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::route_hold_dir/$stem.spef
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(TREE_SDC_FILE)
 }
 
 proc route_hold_short_pins {} {
