@@ -12,7 +12,10 @@ set ::route_hold_cell [lindex [get_lib_cells */$::env(ROUTE_HOLD_CELL)] 0]
 set ::route_hold_block [ord::get_db_block]
 
 # The port budgets count from the registers' mean clock arrival, so the
-# constraints are read again once the routed clock wires are extracted.
+# constraints are read again once the routed clock wires are extracted. With
+# both corners loaded the reference register is the one nearest the mean at
+# both, while sign-off takes one corner at a time, and a port path into a late
+# register can read about 5 ps less there than here.
 proc route_hold_extract {stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::route_hold_dir/$stem.spef
@@ -21,6 +24,7 @@ proc route_hold_extract {stem} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(TREE_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 proc route_hold_short_pins {} {
