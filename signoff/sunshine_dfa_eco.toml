@@ -71,6 +71,12 @@ modes = ["func"]
 reason = "both raw resets are asynchronous at the pins and enter each domain only through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n"]
+modes = ["shift"]
+reason = "shift mode no longer holds scan_en, and with it low between shifts the raw resets reach each domain through the same two-flop synchronizers as in functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_desc_fifo.write_gray", "u_desc_fifo.read_gray", "u_free_fifo.write_gray", "u_free_fifo.read_gray", "u_release_fifo.write_gray", "u_release_fifo.read_gray"]
 gated_by = ["u_reset.core_rst", "u_reset.pkt_link_rst"]
