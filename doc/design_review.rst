@@ -296,7 +296,9 @@ Findings R18 to R22 come from a reading of the signed-off block as a hand-off.
        most of them functional. Release 1.2 hangs the memories other than the
        banks about 40 ps ahead of the registers and each clock gate beside the
        gate that sources its short hold paths, which brought the frozen
-       layout of ``90a0afd`` to 1,695 with hold at FF at +8.0 ps.
+       layout of ``90a0afd`` to 1,695 with hold at FF at +8.0 ps. The
+       layouts of the mended RTL of release 1.4 (``9392658``) have 1,279
+       (frozen) and 3,040 (1 GHz grade), with hold at FF at +8.8 and +8.7 ps.
      - ``make hold-buffers``, ``hold-causes``, ``check-scan-final``,
        ``scan-shift-final``, sign-off's slack check (runs/hold_buffers.rst,
        runs/hold_recovery.rst)

@@ -184,19 +184,18 @@ The stream ports are timed on ``clk_pkt``. A budget counts from the mean
 arrival of the clock at the slice's registers, not from the clock pin, so the
 chip must balance its own stream registers with the slice's insertion delay.
 The mean arrival, counted from an ideal edge at the clock pin, is as follows
-for both databases (``make views-check`` in the whole sign-off run of commit
-``90a0afd``, release 1.2; about 3 ps later than in 1.1). The ECO database
-arrives later because its wires carry 12% more capacitance. The 1 GHz grade
-has a tree of its own, and its figures come from the same check on its
-database in the release run of release 1.3.
+for the three databases (``make views-check`` in the release run of release
+1.4, on the layouts of commit ``9392658``). The ECO database arrives later
+because its wires carry 12% more capacitance. The 1 GHz grade has a tree of
+its own.
 
 ==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
 Clock           Frozen                        ECO                           1 GHz grade
 --------------  ----------------------------  ----------------------------  ----------------------------
 \               SS        TT        FF        SS        TT        FF        SS        TT        FF
 ==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
-``clk_core``    253.6 ps  186.7 ps  149.1 ps  260.3 ps  191.3 ps  152.7 ps  265.1 ps  194.4 ps  154.9 ps
-``clk_pkt``     159.7 ps  121.4 ps  99.7 ps   163.8 ps  124.5 ps  102.3 ps  118.6 ps  88.5 ps   71.4 ps
+``clk_core``    281.9 ps  209.4 ps  168.8 ps  288.7 ps  214.3 ps  172.7 ps  275.2 ps  201.9 ps  160.7 ps
+``clk_pkt``     119.6 ps  89.1 ps   71.9 ps   121.8 ps  90.8 ps   73.2 ps   140.1 ps  103.6 ps  83.3 ps
 ==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 =============================================  ============  =======  =======
@@ -220,8 +219,10 @@ models' setup and hold arcs already hold the slice's derates (5% on cells and
 wires, 10% on the memories), but their clock-to-output arcs do not, so the chip
 must derate the slice's cell delays by 5% early and late like any other cell.
 The resets are the exception. Inside the slice they are bounded from the pin to
-each first synchronizer stage by 1000 ps, without clock latency, with 941 ps
-of slack at SS. The models can only show them as setup and hold arcs against
+each first synchronizer stage by 1000 ps (900 ps in the 1 GHz grade), without
+clock latency, with 819 ps of slack at SS on the frozen layout and 732 ps on
+the grade's (``make views-check``). The models can only show them as setup
+and hold arcs against
 the clock tree, which read about 130 ps too much slack, so the chip should
 time its reset wiring by its own bound and not by those arcs.
 
@@ -373,13 +374,13 @@ Sign-off status
 ---------------
 
 All three databases have SIGNOFF PASS, and the slice is signed off in both
-grades. The release runs of the sign-off command on the frozen commit
-``3b401f7`` (release 1.3), made by ``make signoff`` with the release bars
-inside ``make release``, passed every check for the frozen, the ECO and the
-1 GHz configuration, with the locked limits of each grade and the kit's own
-abstracts for every macro, and every own check of the same build passed (the
-ninth whole run in the run records). The 900 MHz databases are those of
-release 1.2, byte for byte. Every slack rests on the memories' typical-only
+grades. The release runs of the sign-off command on the layouts of the frozen
+commit ``9392658`` (release 1.4), made by ``make signoff`` with the release
+bars, passed every check for the frozen, the ECO and the 1 GHz configuration,
+with the locked limits of each grade and the kit's own abstracts for every
+macro (the tenth whole run in the run records). Of the own checks of the same
+build, all passed but our own clock-tree window, which a memory clock pin on
+each database misses by 1.2 to 11.8 ps (below). Every slack rests on the memories' typical-only
 timing views, and the drop on their Liberty power plus the limits' figure for
 each memory, so both are estimates. Items that the chip should know of:
 
@@ -387,10 +388,10 @@ each memory, so both are estimates. Items that the chip should know of:
 Figure                                 Frozen            ECO               1 GHz grade
 =====================================  ================  ================  ================
 ``clk_core`` period                    1,111 ps          1,111 ps          1,000 ps
-setup, worst mode and corner           +151.0 ps         +154.5 ps         +113.7 ps
-hold, FF, both modes                   +8.0 ps           +9.5 ps           +8.6 ps
-static drop, VDD and VSS               1.55%, 1.38%      1.55%, 1.40%      1.63%, 1.42%
-power (TT, workload)                   78.4 mW           78.6 mW           83.4 mW
+setup, worst mode and corner           +146.2 ps         +152.0 ps         +138.4 ps
+hold, FF, both modes                   +8.8 ps           +9.1 ps           +8.7 ps
+static drop, VDD and VSS               1.55%, 1.32%      1.55%, 1.33%      1.63%, 1.43%
+power (TT, workload)                   78.3 mW           78.5 mW           83.2 mW
 =====================================  ================  ================  ================
 
 - The slice's own static drop is within the 2.0% that the specification gives
@@ -404,7 +405,12 @@ power (TT, workload)                   78.4 mW           78.6 mW           83.4 
   and sign-off's routing check finds no wire in any obstruction. Signal wires
   and straps on M5 to M7 cross the banks, whose obstruction covers M1 to M4
   only.
-- Hold slack at the fast corner is 8.0 ps on the frozen database, 9.5 ps on
-  the ECO database and 8.6 ps on the 1 GHz grade. The chip should keep a few
+- Hold slack at the fast corner is 8.8 ps on the frozen database, 9.1 ps on
+  the ECO database and 8.7 ps on the 1 GHz grade. The chip should keep a few
   ps of hold margin at the slice's ports when it times the slice from its
   views.
+- One memory clock pin on each database arrives earlier than our own
+  clock-tree window of a tenth of the period allows: the byte buffer's
+  ``clk_core`` pin 70 ps before the registers' mean at SS on the 900 MHz
+  databases, and lane 2's class map 68 ps before it in the grade. Sign-off's
+  setup and hold checks include these memories' paths and pass.

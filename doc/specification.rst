@@ -344,8 +344,11 @@ macro tree, to keep the memories from being clocked far ahead of the
 flip-flops that they talk to. The banks hang at about the registers' mean
 arrival. The byte buffer, the match buffer and the four class maps hang about
 40 ps (SS) ahead of it, since the memories ask 50 ps of hold at every corner
-and their inputs have setup to spare, and our own clock-tree check holds every
-memory clock pin within a tenth of the period of the registers. After the tree
+and their inputs have setup to spare, and our own clock-tree check asks every
+memory clock pin to lie within a tenth of the period of the registers. The
+layouts of this release miss that window on ``clk_core`` at SS by one memory
+each, which the tree stage could hang no nearer than 52 ps (58 ps in the
+grade) before the mean (README, open items). After the tree
 is built, a clock gate whose registers capture short hold paths from one
 other gate's registers (each context's next word into its current word, most
 of all) is hung beside that gate or a level above it, where the timer finds
@@ -577,19 +580,19 @@ slice, feed points to rails   2.0%                          14 mV
 chip, bumps to feed points    1.0%                          7 mV
 transition banks              8 x 3.0 mW = 24.0 mW
 other memories                6 x 1.0 mW = 6.0 mW
-whole slice, sign-off         78.4 mW, 70.0 mW of it in     VDD 10.8 mV (1.55%),
-                              memories (Liberty power       VSS 9.7 mV (1.38%)
+whole slice, sign-off         78.3 mW, 70.0 mW of it in     VDD 10.9 mV (1.55%),
+                              memories (Liberty power       VSS 9.3 mV (1.32%)
                               plus the figures above)
 ============================  ============================  ====================
 
-The sign-off figures come from its eighth whole run, on the frozen layout of
-``90a0afd`` (runs/, "Routing and the whole sign-off"). The ECO layout gives
-the same VDD drop and 1.40% on VSS. Sign-off adds each memory's figure above to its own Liberty
+The sign-off figures come from its tenth whole run, on the frozen layout of
+``9392658`` (runs/, "Routing and the whole sign-off"). The ECO layout gives
+1.55% on VDD and 1.33% on VSS. Sign-off adds each memory's figure above to its own Liberty
 power, so the memories count 70.0 mW instead of 30.0 mW, which makes the drop
 figure pessimistic. The worst VDD point is the match buffer on the west edge,
 which has a 4 um VDD strap on M9 of its own and M7 at twice the density, and
-the worst VSS point is a ``clk_core`` tree buffer (level 4) at the seam of the
-hub (a class map in release 1.1), so both rails stay within the slice's 2.0%.
+the worst VSS point is the root buffer of the ``clk_core`` tree in the hub, so
+both rails stay within the slice's 2.0%.
 
 The memories alone draw about 43 mA at 0.7 V, most of it in the bank row
 along the north of the west part, away from the hub, which is why the straps
@@ -802,8 +805,9 @@ the 630 ps of logic drives local wire, which gives 23 ps. The replacement cells
 also load their drivers more. We therefore close the frozen design with at
 least 40 ps of setup slack at the slow corner.
 
-The frozen database is the one that ``make`` builds from commit ``90a0afd``
-(release 1.2; ``48ca165`` for release 1.1, ``909bccf`` for release 1.0),
+The frozen database is the one that ``make`` builds from commit ``9392658``
+(release 1.4; ``90a0afd`` for releases 1.2 and 1.3, ``48ca165`` for release
+1.1, ``909bccf`` for release 1.0),
 whose RTL and layout scripts the ECO keeps as they are. The build still makes
 the frozen database, and the ECO then works as follows:
 
@@ -866,16 +870,16 @@ the difference of the two trees' insertion. No other exception is added.
 At 1,000 ps a stage keeps 945 ps after the 30 ps of uncertainty and the 25 ps
 held for skew and derate, 111 ps less than at 900 MHz. The planned slacks of
 the timing budget above each lose those 111 ps, and stage 1's pick keeps the
-least (122 ps planned). On the grade's routed layout, at SS:
+least (122 ps planned). On the grade's routed layout, at SS (``make
+GRADE=1ghz path-split`` on the build of ``9392658``):
 
 =======================================  ===========  ===========
 Path                                     Plan         Routed
 =======================================  ===========  ===========
-worst (a context's ``offset`` adder)                  +107.0 ps
-stage 1, a context to the pick           122 ps       +118.4 ps
-stage 4, lane to bank                    483 ps       +239.9 ps
-stage 5, bank read                       292 ps       +118.6 ps
-stage 6, return                          555 ps       +503.6 ps
+stage 1, a context to the pick (worst)   122 ps       +127.4 ps
+stage 4, lane to bank                    483 ps       +223.5 ps
+stage 5, bank read                       292 ps       +152.0 ps
+stage 6, return                          555 ps       +332.5 ps
 =======================================  ===========  ===========
 
 The planned figures rest on the memories' typical-only timing, and the routed
@@ -895,7 +899,8 @@ the latest register:
     lead + branch error + (latest register - mean) <= 100 ps
 
 On the grade's trees the earliest register lies about 45 ps before the mean,
-and a memory hung for a lead lands up to 20 ps from its target. The latest
+and a memory hung for a lead has landed up to 20 ps from its target, on the
+trees of release 1.3. The latest
 registers are those behind gates moved for hold, which the tree stage keeps
 within the span about the mean. With release 1.2's lead of 40 ps and span of
 45 ps the sums reach 40 + 20 + 45 = 105 ps and 45 + 45 = 90 ps, with no room
@@ -907,6 +912,9 @@ that no move bounds and for the change from the tree stage to the routed
 layout. The span also holds for every gate moved before, because a later gate
 hung on the same branch slows the ones already there. Without that rule four
 gates on one leaf ended 84 ps past the mean. The grade's routed tree spreads
-its registers over 83.2 ps at SS, with the memories inside that spread.
+its registers over 89.7 ps at SS. Lane 2's class map, which the tree stage hung
+58 ps before the mean (33 ps past its lead) for want of a nearer branch, reads
+68 ps before it once routed, so the window with the memories is 111.8 ps, a
+miss.
 The smaller lead costs the memories' inputs some hold buffers,
 and the banned BUFx2 leaves hold repair one size up (runs/speed_grade.rst).

@@ -305,3 +305,34 @@ for some seeds, so the specification and the integration notes now state the
 bound as 2.0%, the highest rate that every table of the trial held. The trial's
 table generator and traffic script are not in the repository, so ``make`` does
 not reproduce these figures, and the bench's own run stays at about 2.5%.
+
+Seeds after the stage-1 rank mend
+---------------------------------
+
+``make accept-rate-seeds SEEDS=1-200`` and the same with
+``ACCEPT_PERIOD_NS=1.0`` on ``9392658``, whose RTL carries the mend of stage
+1's bank rank (run record "Stage 1's bank rank, and scan_en in shift mode").
+The traffic of each seed is unchanged, and the accept shares are those above.
+
+=============  =====  =========  =========  =========  =========  =========  =========
+\                     Lowest rate             Mean rate             Below 3.5
+--------------------  --------------------  --------------------  --------------------
+Accept share   Seeds  1,000/800  900/800    1,000/800  900/800    1,000/800  900/800
+=============  =====  =========  =========  =========  =========  =========  =========
+2.35 to 2.40%  9      3.543      3.641      3.816      3.834      0          0
+2.41 to 2.50%  46     3.538      3.573      3.803      3.796      0          0
+2.51 to 2.60%  89     3.401      3.445      3.786      3.789      3          2
+2.61 to 2.70%  49     3.276      3.395      3.739      3.742      4          4
+2.71 to 2.77%  7      3.566      3.549      3.673      3.684      0          0
+all            200    3.276      3.395      3.776      3.778      7          6
+=============  =====  =========  =========  =========  =========  =========  =========
+
+The seeds below 3.5 are 18, 51, 54, 87, 128 and 168 at 900/800, and 18, 51,
+87, 128, 168, 176 and 178 at 1,000/800. The three slowest at 900/800 (51, 168
+and 128) are each held up by one flow at the head of the segment table, as
+before. The testbench's
+guard on the rate window now trips on seed 69 at 900/800 (the input ran 28
+``clk_pkt`` cycles before the window's end without a stall) and on seeds 31,
+99, 141 and 164 at 1,000/800 (17 to 21 cycles), at rates of 3.677, 3.789,
+3.840, 3.921 and 3.774. ``seeds.py`` therefore exits with an error at both
+ratios. Sign-off's own seed passes at both.

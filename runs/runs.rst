@@ -42,6 +42,10 @@ Run                           Commit   Stage reached       WNS   TNS      Hold  
 `signoff`_ (ninth), frozen    3b401f7  sign-off PASS       +151  0        +8.0  0         0    11,829 um2 cells
 `signoff`_ (ninth), ECO       3b401f7  sign-off PASS       +154  0        +9.5  0         0    11,870 um2 cells
 `signoff`_ (ninth), 1 GHz     3b401f7  sign-off PASS       +114  0        +8.6  0         0    12,073 um2 cells
+`bank_rank`_ (trial)          9392658  part sign-off       +146  0        +8.8  0         -    59,816 synthesized cells
+`signoff`_ (tenth), frozen    b8ec320  sign-off PASS       +146  0        +8.8  0         0    11,838 um2 cells
+`signoff`_ (tenth), ECO       b8ec320  sign-off PASS       +152  0        +9.1  0         0    11,872 um2 cells
+`signoff`_ (tenth), 1 GHz     b8ec320  sign-off PASS       +138  0        +8.7  0         0    12,216 um2 cells
 ============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of
@@ -54,7 +58,9 @@ layout-slack`` on its trial layout, which the release build rebuilt exactly. The
 at 1,000 ps on the updated kit: run 1's slacks are sign-off's timing checks,
 run 2's are ``make layout-slack`` (with the pin copy of ``3168baf``), and
 run 3's are sign-off's whole run of that layout, whose only failing check was
-``record`` before the grade had rows in ``runs/signoff.csv``.
+``record`` before the grade had rows in ``runs/signoff.csv``. The bank-rank trial's
+slacks are sign-off's slack check alone on the frozen layout of its trial
+build, which the release build rebuilt exactly.
 
 .. _first_synthesis: first_synthesis.rst
 .. _floorplan_polygon: floorplan_polygon.rst
@@ -75,3 +81,4 @@ run 3's are sign-off's whole run of that layout, whose only failing check was
 .. _floorplan_upright: floorplan_upright.rst
 .. _hold_recovery: hold_recovery.rst
 .. _speed_grade: speed_grade.rst
+.. _bank_rank: bank_rank.rst

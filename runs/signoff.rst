@@ -556,3 +556,95 @@ its clock-tree check at 83.2 ps against 100 ps, 1,475 hold buffers (95 on scan
 connections), 5.2% SLVT, 54.4% of the L, chains of 1,082 to 1,174 flops and a
 shift simulation through all 16 chains. Every status file of the target held
 0, and ``make release`` ended with exit code 0.
+
+Tenth whole run: release 1.4
+----------------------------
+
+Release 1.4 mends stage 1's bank rank and times ``scan_en`` in shift mode,
+and all three databases are new layouts (run record "Stage 1's bank rank, and
+scan_en in shift mode"). ``make release`` on a clean clone of the frozen
+commit ``9392658`` built them and ran the three record runs, all with exit
+code 0, which renewed ``runs/signoff.csv``. Its whole run then failed
+``crossings`` on the frozen layout with four reset crossings in shift mode
+that no entry listed, and was stopped; the sign-off configurations gained a
+reset entry for shift mode (``fdc9d2e``).
+
+The whole run that counts is ``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of ``b8ec320`` (``9392658`` with that entry and the recorded
+figures), on a machine of 15 cores. It built the three databases again, to
+the same DEF files (MD5 ``f3c5b8bf186b3531c0448f09fdbeb735``,
+``e9bafae813aa1d9574eb47c7fe840a7d`` and
+``d1285792278a4b038ee58c9f334d31aa``), and ran the sign-off command on each
+configuration and then the own checks, in about 2 hours 30 minutes from the
+clone. The three sign-off runs took 28 to 29 minutes each::
+
+    SIGNOFF PASS sunshine_dfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sunshine_dfa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sunshine_dfa_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=============================  ==============  ==============  ==============
+Figure                         Frozen          ECO             1 GHz grade
+=============================  ==============  ==============  ==============
+setup, worst (SS)              +146.2 ps       +152.0 ps       +138.4 ps
+hold, worst (FF)               +8.8 ps         +9.1 ps         +8.7 ps
+``clk_core`` skew              70.4 ps         77.3 ps         73.9 ps
+port skew, shift (functional)  40.6 (19.0) ps  43.8 (19.4) ps  46.0 (21.2) ps
+``clk_core`` mean arrival, SS  299.2 ps        306.6 ps        292.2 ps
+drop, VDD and VSS              1.55%, 1.32%    1.55%, 1.33%    1.63%, 1.43%
+power (TT, workload)           78.338 mW       78.484 mW       83.178 mW
+standard-cell area             11,838 um2      11,872 um2      12,216 um2
+placed cells                   67,527          67,834          72,418
+synthesized cells (``size``)   59,816          59,816          60,755
+bench, bytes a cycle           3.818           3.818           3.830
+bench at 2.51% accepting       3.930           3.930           3.928
+mutants caught                 28/30, 19/20    28/30, 19/20    28/30, 19/20
+coverage, lines and branches   836, 300 (all)  836, 300 (all)  836, 300 (all)
+DRC markers, LVS               0, pass         0, pass         0, pass
+=============================  ==============  ==============  ==============
+
+The port skew in shift mode now counts ``scan_en``'s registers against the
+scan ports' limit of 500 ps; the functional figure is that of the stream
+ports. The ECO's ``frozen`` check found 0 changes to ports, pins, pin order,
+outline and kept placement, and the grade's 0 changes to ports, pins, pin
+order and outline against the new 900 MHz frozen layout. The three
+survivors of the mutant draw are those of release 1.3.
+
+The own checks of the same build gave::
+
+    FAIL  check-clock-tree-final (log build/own_check-clock-tree-final.log)
+    FAIL  check-clock-tree-final-eco (log build/own_check-clock-tree-final-eco.log)
+    own checks: 25 passed, 0 open, 2 failed
+    FAIL  check-clock-tree-final (log build/1ghz/own_check-clock-tree-final.log)
+    own checks: 13 passed, 0 open, 1 failed
+
+so the target ended with exit code 2, with every sign-off status 0 and both
+own-check statuses 1. The clock-tree check found every register within its
+window but one memory clock pin outside it, on ``clk_core`` at SS::
+
+    FAIL clk_core slow macros (14 pins): insertion delay 237.9 / 292.8 / 338.5 ps, skew with the registers 112.3 ps, limit 111.1 ps
+    FAIL clk_core slow macros (14 pins): insertion delay 244.9 / 302.3 / 351.8 ps, skew with the registers 114.0 ps, limit 111.1 ps
+    FAIL clk_core slow macros (14 pins): insertion delay 233.9 / 304.2 / 329.8 ps, skew with the registers 111.8 ps, limit 100.0 ps
+
+(frozen, ECO, grade). The earliest pin is the byte buffer's read clock on the
+900 MHz databases and lane 2's class map in the grade. The tree stage hung
+them 52 and 58 ps before the registers' mean for leads of 40 and 25 ps, since
+no branch nearer the target was free, and the routed layouts read them 70 and
+68 ps before it. The misses are listed in ``signoff/pending``
+(``check-clock-tree-final``, ``check-clock-tree-final-eco``); the runner
+then reports them as open, as a run of those targets alone on the same build
+showed::
+
+    OPEN  check-clock-tree-final (listed in signoff/pending; log build/own_check-clock-tree-final.log)
+    OPEN  check-clock-tree-final-eco (listed in signoff/pending; log build/own_check-clock-tree-final-eco.log)
+    own checks: 0 passed, 2 open, 0 failed
+    OPEN  check-clock-tree-final (listed in signoff/pending; log build/1ghz/own_check-clock-tree-final.log)
+    own checks: 0 passed, 1 open, 0 failed
+
+The other own checks passed: 1,279, 1,332 and 3,040 hold buffers (191, 202
+and 262 on scan connections), SLVT at 4.3%, 3.1% and 10.9% of the cells,
+54.1%, 54.1% and 54.6% of the L, chains of 1,093 to 1,168 flops (1,092 to
+1,171 in the grade) with a shift simulation through all 16, 94.0% of the
+flops gated, no banned cell in the ECO and grade netlists, both equivalence
+proofs, the bank strip empty, and ``bench-48``. The grade's 3,040 hold
+buffers are over release 1.3's aim of 1,850, and the frozen layout's power
+is now below release 1.1's; ``signoff/pending`` carries both changes.
