@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Size figure of the synthesized netlist against the plan and the ceiling of the limits."""
+"""Size figure of the synthesized netlist against the planned size in the limits."""
 
 import argparse
 import collections
 import re
 import sys
 import tomllib
-
-# Planned size of the slice at CONTEXTS = 32
-PLANNED = 48000
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -23,7 +20,7 @@ def fail(text):
 
 try:
     with open(args.limits, "rb") as handle:
-        ceiling = int(tomllib.load(handle)["cells"])
+        planned = int(tomllib.load(handle)["cells"])
     with open(args.netlist) as handle:
         text = handle.read()
 except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
@@ -98,8 +95,8 @@ if unknown:
           + ", ".join(f"{master} ({count})" for master, count in unknown.most_common(5)))
     failures += 1
 figure = counts["logic"]
-ratio = figure / PLANNED
-verdict = "PASS" if figure <= ceiling else "FAIL"
-print(f"{verdict} size: {figure} cells, {ratio:.2f} times the planned {PLANNED}, ceiling {ceiling}")
+ratio = figure / planned
+verdict = "PASS" if figure <= planned else "FAIL"
+print(f"{verdict} size: {figure} cells, {ratio:.2f} times the planned {planned}")
 failures += verdict == "FAIL"
 sys.exit(1 if failures else 0)

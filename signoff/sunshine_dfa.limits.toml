@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000
+cells = 48000                      # planned size, as the statement of work
 
 [limits]
 ir_drop_pct = 3.0
