@@ -31,8 +31,9 @@ Check                      Holds                               Result, commit ``
 ``make check-xprop``       no control output unknown after     PASS after ``e2ac602``              the netlist before that commit:
                            either reset, data known when                                           ``m_axis_tlast`` unknown for 52 samples;
                            valid                                                                   ``m_axis_tdata[3]`` driver cut: FAIL
-``make check-size``        cells without buffers and ties      PASS, 59,573 (1.24 x 48,000)        a limits copy with a 50,000 ceiling
-                           against the plan and ceiling
+``make check-size``        cells without buffers and ties      FAIL, 59,631 (1.24 x 48,000),       the design itself fails; a limits copy
+                           against the planned size of the     listed in ``signoff/pending``       that plans 60,000 cells passes it
+                           limits                              (``dbb37f2``)
 ``make check-gating``      every register group of four bits   PASS, 94.0% (``ff6f734``), none     the netlist of ``179af30``: nine groups
                            or more that holds on one net       undecided                           missed, exit 1 (runs/clock_gating.rst);
                            behind a clock gate (the                                                before ``81d7f34``: the scheduler's masks

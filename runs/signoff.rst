@@ -648,3 +648,40 @@ flops gated, no banned cell in the ECO and grade netlists, both equivalence
 proofs, the bank strip empty, and ``bench-48``. The grade's 3,040 hold
 buffers are over release 1.3's aim of 1,850, and the frozen layout's power
 is now below release 1.1's; ``signoff/pending`` carries both changes.
+
+Lock and size with the planned size in the limits
+-------------------------------------------------
+
+The locked limits of both grades now give ``cells = 48000``, the statement of
+work's planned size, where they gave a ceiling of 96,000. Sign-off's size
+check reads that figure as the planned size and allows 1.5 times it, so with
+the old figure it allowed 144,000 cells. Until the project's copies matched
+the lock, its lock check failed::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 2 of 7 locked files are missing or changed: signoff/sunshine_dfa.limits.toml, signoff/sunshine_dfa_1ghz.limits.toml
+
+With both files copied in and ``checks/size.py`` changed to read the figure
+as the planned size (``dbb37f2``), ``signoff run --only lock,size`` on a
+synthesis of that commit gave, for the frozen, the ECO and the 1 GHz
+configuration::
+
+    PASS  size         2 of 2 items passed, 19 s
+            pass cells: 59707 cells (at most 72000), buffers and ties aside; 48000 planned
+    SIGNOFF PARTIAL sunshine_dfa (not signed off): 2 passed; not run: ...
+    SIGNOFF PARTIAL sunshine_dfa_eco (not signed off): 2 passed; not run: ...
+            pass cells: 60588 cells (at most 72000), buffers and ties aside; 48000 planned
+    SIGNOFF PARTIAL sunshine_dfa_1ghz (not signed off): 2 passed; not run: ...
+
+The lock check passed in each, and the synthesized counts are those of the
+tenth run (59,816 and 60,755 cells), so no figure of sign-off changes. Our
+own size check now fails in both grades and is listed in ``signoff/pending``
+as ``check-size``::
+
+    FAIL size: 59631 cells, 1.24 times the planned 48000
+    FAIL size: 60534 cells, 1.26 times the planned 48000
+
+A limits copy that plans 60,000 cells passes the 900 MHz netlist (``PASS
+size: 59631 cells, 0.99 times the planned 60000``). No layout was run, and the
+other own checks were not run again, since none reads the limits. Of the 41
+own checks of the tenth run's build, 36 now pass and five are open.
