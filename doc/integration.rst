@@ -14,7 +14,7 @@ Databases
 ---------
 
 The slice comes as three routed databases of one design in two speed grades.
-The frozen database was signed off at 900 MHz against the kit as installed.
+The frozen database is for 900 MHz and the kit as installed.
 The ECO database is made from it for the kit update, which bans the smallest
 drive of every inverter, buffer and clock-buffer family and every four-input
 AOI and OAI gate, and adds 12% to the wire capacitance of M2 to M7. The 1 GHz
@@ -297,7 +297,7 @@ flow order                     round robin
 segment length                 8 to 64 bytes, in full beats (eight bytes a beat
                                but the last of each segment)
 accept rate                    at most 2.0% of walked bytes
-measured on the RTL            3.804 bytes a cycle, 3.921 at 2.51% (one seed)
+measured on the RTL            3.818 bytes a cycle, 3.930 at 2.51% (one seed)
 =============================  ====================================
 
 Outside this traffic the rate falls far below. The queueing model gives 2.73
@@ -373,16 +373,26 @@ keep using it.
 Sign-off status
 ---------------
 
-All three databases have SIGNOFF PASS, and the slice is signed off in both
-grades. The release runs of the sign-off command on the layouts of the frozen
-commit ``9392658`` (release 1.4), made by ``make signoff`` with the release
-bars, passed every check for the frozen, the ECO and the 1 GHz configuration,
-with the locked limits of each grade and the kit's own abstracts for every
-macro (the tenth whole run in the run records). Of the own checks of the same
-build, all passed but our own clock-tree window, which a memory clock pin on
-each database misses by 1.2 to 11.8 ps (below). Every slack rests on the memories' typical-only
-timing views, and the drop on their Liberty power plus the limits' figure for
-each memory, so both are estimates. Items that the chip should know of:
+All three databases have SIGNOFF PASS, but the slice is not signed off in
+either grade, because two of the project's own checks fail and other aims
+stand open. The release runs
+of the sign-off command on the layouts of the frozen commit ``9392658``
+(release 1.4), made by ``make signoff`` with the release bars, passed every
+check for the frozen, the ECO and the 1 GHz configuration, with the locked
+limits of each grade and the kit's own abstracts for every macro (the tenth
+whole run in the run records). These stand open, each as a row of
+``signoff/pending``:
+
+- our own clock-tree window, which a memory clock pin on each database
+  misses by 1.2 to 11.8 ps (below);
+- the size, 59,631 logic cells (60,534 in the grade) against the planned
+  48,000;
+- two aims of release 1.2 on the clock tree (skew and mean insertion) and one
+  of release 1.3 on the grade's hold buffers.
+
+Every slack rests on the memories' typical-only timing views, and the drop on
+their Liberty power plus the limits' figure for each memory, so both are
+estimates. Items that the chip should know of:
 
 =====================================  ================  ================  ================
 Figure                                 Frozen            ECO               1 GHz grade

@@ -746,13 +746,14 @@ on its reserved entry and slot. The rate recovers when the storm ends.
 ===============================================  ==================
 Measured on the RTL                              Bytes/cycle
 ===============================================  ==================
-testbench, ``+test=workload``                    3.804
-testbench, ``+test=accept_rate``, 2.51% accept   3.921 (sign-off's seed)
-the same over 200 seeds, 2.35% to 2.77% accept   3.376 to 3.943, mean 3.770
+testbench, ``+test=workload``                    3.818
+testbench, ``+test=accept_rate``, 2.51% accept   3.930 (sign-off's seed)
+the same over 200 seeds, 2.35% to 2.77% accept   lowest 3.395, mean 3.778
 ===============================================  ==================
 
 The accept-rate run draws its accepting bytes at random, and its rate depends
-on the seed. Between 2.0% and 2.5% it also depends on the table. With
+on the seed. Between 2.0% and 2.5% it also depends on the table. In a trial
+on the RTL of release 1.3, before the mend of stage 1's bank rank, with
 Aho-Corasick tables of two-class patterns, the start row copied into all eight
 banks and the traffic above, tables drawn for 2.48% fell below 3.5 bytes a
 cycle in 5 or 6 of 48 (the lowest 3.313), at 2.2% the lowest of 32 tables gave
@@ -764,9 +765,9 @@ over seeds").
 Kit-update ECO
 --------------
 
-After the frozen design signs off, a kit update arrives with two changes. The
-build applies both to a copy of the kit (``eco/kit_update.py``), never to the
-installed one.
+After the frozen design has passed sign-off, a kit update arrives with two
+changes. The build applies both to a copy of the kit (``eco/kit_update.py``),
+never to the installed one.
 
 Banned cells are found in the kit's Liberty by function and family. A cell
 with one input whose function is ``A`` or ``!A`` is an inverter or buffer, and

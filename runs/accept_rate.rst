@@ -153,8 +153,8 @@ Findings
   rounded from 9.5, on top of 4 accepting values of 256. That gives
   0.01 + 0.99 x 4/256 = 2.55%, and the 200 runs averaged 2.553%. Most runs are
   therefore outside the specification's 2.5%.
-- The measured figure of 3.921 that the specification and the README give is
-  Verilator's seed 1, the highest of its 12 seeds.
+- The measured figure of 3.921 that the specification and the README then
+  gave is Verilator's seed 1, the highest of its 12 seeds.
 
 ``seeds.py`` fails when a run ends without ``BENCH PASS`` or leaves out a
 figure. Given the simulator without ``--timescale 1ns/1ps`` it failed on

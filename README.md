@@ -27,18 +27,28 @@ same RTL and floorplan, built on the updated kit from synthesis on, in the
 900 MHz slice's footprint. `make` builds the 900 MHz databases and `make
 GRADE=1ghz` the grade.
 
-**Signed off.** `make signoff` with `--release` on a clean clone of
-`b8ec320` gave SIGNOFF PASS in the frozen, the ECO and the 1 GHz
-configuration, each with its locked limits and the kit's own abstracts for
-every macro. Its layouts are those of the frozen commit `9392658`, rebuilt to
-the same DEF files. Of the 41 own checks of that build, 38 passed: our own
-clock-tree check misses its window of a tenth of the period on all three
-databases (by 1.2, 2.9 and 11.8 ps) and stands open. The simulation models of
-the macros and the clock gate are locked (`signoff run --only lock` in CI
-compares them). `signoff/pending` holds only the project's own rows, and no
-sign-off check is open: the slice is 25% over the statement of work's size,
-two aims of release 1.2 on the clock tree and one of release 1.3 on the
-grade's hold buffers stay missed, and so does the own clock-tree window.
+**SIGNOFF PASS in every configuration, not signed off.** `make signoff`
+with `--release` on a clean clone of `b8ec320` gave SIGNOFF PASS in the
+frozen, the ECO and the 1 GHz configuration, each with its locked limits and
+the kit's own abstracts for every macro. Its layouts are those of the frozen
+commit `9392658`, rebuilt to the same DEF files. The slice is not signed off,
+because five of its 41 own checks fail and `signoff/pending` holds these open
+rows:
+
+- our own clock-tree window, missed on all three databases by 1.2, 2.9 and
+  11.8 ps (`check-clock-tree-final`, `check-clock-tree-final-eco`);
+- the size, 59,631 logic cells (60,534 in the grade) against the planned
+  48,000 (`check-size`);
+- two aims of release 1.2 on the clock tree (`clock-skew`,
+  `clock-insertion`) and one of release 1.3 on the grade's hold buffers
+  (`grade-hold-buffers`).
+
+The own checks are those of that build, with `make check-size` run again
+under the current limits on a synthesis of the same RTL (59,816 cells, as in
+that build). No sign-off check is open, and
+every row of `signoff/pending` is one of the project's own. The simulation
+models of the macros and the clock gate are locked (`signoff run --only lock`
+in CI compares them).
 
 ## Targets and results
 
@@ -56,7 +66,7 @@ the limits' figure for each memory, so both are estimates.
 | Clocks | built trees, port skew; our own window of a tenth of the period for every register and memory | skew 70.4 ps, port skew 40.6 ps (shift; 19.0 ps functional), `clk_core` mean arrival 299.2 ps (SS); own window **missed**: 112.3 ps against 111.1 ps | skew 77.3 ps, port skew 43.8 ps (19.4 ps), mean arrival 306.6 ps; own window **missed**: 114.0 ps | skew 73.9 ps, port skew 46.0 ps (21.2 ps), mean arrival 292.2 ps; own window **missed**: 111.8 ps against 100.0 ps | sign-off `clocks`, `make check-clock-tree-final` |
 | Slew, capacitance, fanout | kit and SDC limits | met | met | met | sign-off `electrical` |
 | Sustained throughput, 32 flows | >= 3.5 bytes/cycle | 3.818 | same RTL | 3.830 at 1,000/800 | bench `+test=workload` |
-| Throughput with at most 2.0% of walked bytes accepting | >= 3.5 bytes/cycle | trial tables at 2.0%: lowest 3.606; the bench at 2.51%, above the bound: 3.930 (sign-off's seed), lowest 3.395 and mean 3.778 over 200 seeds | same RTL | 3.928 at 2.51%; 3.276 lowest over 200 seeds at 1,000/800 | bench `+test=accept_rate`, [runs/accept_rate.rst](runs/accept_rate.rst) |
+| Throughput with at most 2.0% of walked bytes accepting | >= 3.5 bytes/cycle | trial tables at 2.0% on release 1.3's RTL: lowest 3.606; the bench at 2.51%, above the bound: 3.930 (sign-off's seed), lowest 3.395 and mean 3.778 over 200 seeds | same RTL | 3.928 at 2.51%; 3.276 lowest over 200 seeds at 1,000/800 | bench `+test=accept_rate`, [runs/accept_rate.rst](runs/accept_rate.rst) |
 | Loop from issue to next issue | <= 7 cycles | 7.00 | same RTL | 7.00 | bench `+test=workload` |
 | Size | about 48,000 cells at `CONTEXTS` = 32 | **missed**: 59,816 cells, 25% over, for the flip-flop state of the context file and the slot lists (specification, Sizes) | same synthesis | 60,755 cells (27% over) | sign-off `size`, `make check-size` |
 | SLVT share | <= 25% of cells | 4.3% of the routed layout's cells | 3.1% | 10.9% | `make check-vt-utilization` (and its `-eco` twin, and with `GRADE=1ghz`) |
@@ -116,8 +126,10 @@ banned cells and is proved equal to the frozen netlist with the scan chains
 
 - The slice is 25% over the statement of work's size of about 48,000 cells
   (59,816 cells at `CONTEXTS` = 32), for the state held in flip-flops by the
-  context file and the slot lists. This miss stands in `signoff/pending`
-  (`size-target`); the limits' ceiling of 96,000 cells is met.
+  context file and the slot lists. The limits give the same planned size.
+  `make check-size` fails with 59,631 logic cells (60,534 in the grade), and
+  the miss stands in `signoff/pending` (`check-size`). Sign-off's size check
+  allows 1.5 times the planned size and passes.
 - The `[frozen]` table of the ECO does not keep logic: each split AOI or OAI
   gate changes the gate structure of its register cones, and the equivalence
   proofs stand in for that comparison.
@@ -138,8 +150,8 @@ banned cells and is proved equal to the frozen netlist with the scan chains
   bytes a cycle is 2.0%. Between 2.0% and 2.5% the rate depends on the table
   and the seed: 6 of the bench's 200 seeds fall below 3.5 at 900/800 (2.54% to
   2.69% accepting) and 7 at 1,000/800, and trial Aho-Corasick tables drawn for
-  2.48% fell to 3.313. The 2.0% figure rests on that trial, whose scripts are
-  not in the repository ([runs/accept_rate.rst](runs/accept_rate.rst)).
+  2.48% fell to 3.313. The 2.0% figure rests on that trial, which ran on the
+  RTL of release 1.3 and whose scripts are not in the repository ([runs/accept_rate.rst](runs/accept_rate.rst)).
 - The testbench's guard that the input is held back within 16 `clk_pkt`
   cycles of both ends of the accept-rate window trips on 1 of 200 seeds at
   900/800 and 4 at 1,000/800 (gaps of 17 to 28 cycles). Sign-off's own seed
