@@ -182,10 +182,10 @@ check-release-order:
 check-pick-order:
 	python3 checks/pick_order/run.py --out $(BUILD)/pick_order/rtl --simulator '$(SIM_NETLIST) sunshine_pick_order_tb'
 
-# Own check: the testbench's bank-share and bank-storm runs on a slice built for 48 contexts, the largest
-# count accepted, which the sign-off bench does not build
+# Own check: the testbench's bank-share, bank-storm and four-of-eight runs on a slice built for 48 contexts,
+# the largest count accepted, which the sign-off bench does not build
 BENCH_48_DIR := $(BUILD)/bench_48
-BENCH_48_TESTS := bank_share bank_storm
+BENCH_48_TESTS := bank_share bank_storm four_of_eight
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 bench-48:
@@ -195,7 +195,7 @@ bench-48:
 	status=0; for test in $(BENCH_48_TESTS); do \
 	  $(SIM_BENCH) sunshine_dfa_tb --seed 1 -f $(BENCH_48_DIR)/files.f +test=$$test > $(BENCH_48_DIR)/$$test.log 2>&1 \
 	    || status=1; \
-	  grep -E '^(bank |BENCH )' $(BENCH_48_DIR)/$$test.log; \
+	  grep -E '^(bank |four of eight|BENCH )' $(BENCH_48_DIR)/$$test.log; \
 	  grep -q '^BENCH PASS' $(BENCH_48_DIR)/$$test.log || status=1; \
 	done; exit $$status
 

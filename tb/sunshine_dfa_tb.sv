@@ -894,6 +894,7 @@ module sunshine_dfa_tb;
       "reset_edges": test_reset_edges();
       "bank_share": test_bank_share();
       "bank_storm": test_bank_storm();
+      "four_of_eight": test_four_of_eight();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

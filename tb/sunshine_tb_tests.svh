@@ -1044,6 +1044,8 @@
     bank_share_case();
     step("Bank storm: the oldest flow alone in its bank while younger all-accepting flows fill the match buffer");
     bank_storm_case();
+    step("Four of eight: every flow in one bank, the flows dealt over one to eight banks, the rate at s_axis");
+    four_of_eight_case();
     $display("review: %0d segments, %0d matches", reference.segments, reference.match_count);
   endtask
 
@@ -1333,12 +1335,109 @@
     end
   endtask
 
+  // Four of eight: every flow keeps its walk in one bank, and the flows are dealt in turn over k banks, for k
+  // from 1 to 8. Stage 1 grants up to four ready contexts whose reads fall in distinct banks, one a lane, and
+  // a context issues once in seven cycles (specification, Pipeline and Throughput). While every flow holds
+  // bytes the walk must therefore reach min(k, 4) bytes a core cycle, or less where a bank holds fewer than
+  // seven flows, since a bank of n flows gives at most n / 7 a cycle. A pick that grants one bank fewer
+  // reaches at most three quarters of that wherever four or more banks ask.
+  //
+  // The rate is read at s_axis once the byte buffer is full: the window opens when the first LANES_SKIP
+  // rounds of beats have been taken and closes as the last beat is taken, s_axis_tready must have been low
+  // within WINDOW_GUARD clk_pkt cycles before each end, and the window's bytes over its core cycles must reach
+  // LANES_SHARE of the figure above. With the buffer full at both ends, the bytes taken in the window are the
+  // bytes walked in it, to within the buffer's slots that are free at one end and not the other.
+  localparam int LANES_BYTES = 32;
+  localparam int LANES_SKIP = 3;
+  localparam real LANES_SHARE = 0.9;
+
+  // Bytes a core cycle that the loop and the four lanes allow for the flows dealt over count banks
+  function automatic real lanes_bound(int count);
+    real total = 0.0;
+    int flows;
+    for (int n = 0; n < count; n++) begin
+      flows = CONTEXTS / count + ((n < CONTEXTS % count) ? 1 : 0);
+      total += (flows >= 7) ? 1.0 : flows / 7.0;
+    end
+    return (total > 4.0) ? 4.0 : total;
+  endfunction
+
+  task automatic four_of_eight_case();
+    bit [63:0] commands[$];
+    int first;
+    int rounds;
+    longint beats_before;
+    longint beats_round = CONTEXTS * LANES_BYTES / 8;
+    longint window_beats;
+    realtime start_time;
+    real start_gap;
+    real stop_gap;
+    real cycles;
+    real rate;
+    real bound;
+    real lowest = 4.0;
+    string banks;
+    for (int count = 1; count <= 8; count++) begin
+      first = (3 * count) % 8;
+      banks = "";
+      for (int n = 0; n < count; n++) begin
+        banks = {banks, (n == 0) ? "" : ",", $sformatf("%0d", (first + n) % 8)};
+      end
+      commands.delete();
+      for (int flow = 0; flow < CONTEXTS; flow++) begin
+        commands.push_back(layer_context(flow, LAYER_BUSY, (first + flow % count) % 8));
+      end
+      send(config_packet(commands));
+      wait_idle(20000, "contexts for four of eight");
+
+      // About a thousand core cycles of window at the expected rate
+      bound = lanes_bound(count);
+      rounds = LANES_SKIP + $rtoi(bound + 0.999);
+      beats_before = beats_taken;
+      for (int round = 0; round < rounds; round++) begin
+        for (int flow = 0; flow < CONTEXTS; flow++) begin
+          send(byte_beats(flow, LANES_BYTES / 8, 0, 3));
+        end
+      end
+      wait (beats_taken >= beats_before + LANES_SKIP * beats_round);
+      start_time = $realtime;
+      start_gap = ($realtime - last_input_stall) / PKT_PERIOD;
+      wait (beats_taken >= beats_before + rounds * beats_round);
+      stop_gap = ($realtime - last_input_stall) / PKT_PERIOD;
+      cycles = core_cycles(start_time, $realtime);
+      window_beats = (rounds - LANES_SKIP) * beats_round;
+      rate = 8.0 * window_beats / cycles;
+      wait_idle(40000, $sformatf("four of eight over banks %s", banks));
+
+      lowest = (rate / bound < lowest) ? rate / bound : lowest;
+      $display("four of eight: %0d flows over %0d bank%s (%s), %0d bytes in %0.1f core cycles, %0.3f a cycle of %0.3f, input stalled %0.0f and %0.0f cycles before the ends",
+               CONTEXTS, count, (count == 1) ? "" : "s", banks, 8 * window_beats, cycles, rate, bound, start_gap, stop_gap);
+      if (start_gap > WINDOW_GUARD || stop_gap > WINDOW_GUARD) begin
+        fail($sformatf("four of eight over banks %s: s_axis_tready was not low within %0d cycles before both ends of the window",
+                       banks, WINDOW_GUARD));
+      end
+      if (rate < LANES_SHARE * bound) begin
+        fail($sformatf("flows over %0d banks (%s) walked %0.3f bytes a core cycle, under %0.0f%% of %0.3f",
+                       count, banks, rate, 100.0 * LANES_SHARE, bound));
+      end
+    end
+    $display("four of eight: lowest rate %0.3f of the bound, limit %0.3f", lowest, LANES_SHARE);
+  endtask
+
   task automatic test_bank_share();
     bit [63:0] commands[$];
     start_bench();
     layer_commands(commands);
     send(config_packet(commands));
     bank_share_case();
+  endtask
+
+  task automatic test_four_of_eight();
+    bit [63:0] commands[$];
+    start_bench();
+    layer_commands(commands);
+    send(config_packet(commands));
+    four_of_eight_case();
   endtask
 
   task automatic test_bank_storm();
