@@ -400,3 +400,64 @@ control logic (bar 70%)              19 of 20 caught (95%)        19 of 20 caugh
 survivors proved equivalent          100                          18, 25 and 100
                                      (``check-next-valid``)       (own checks)
 ===================================  ===========================  ===========================
+
+Stage 1's four of eight
+-----------------------
+
+Runs: ``+test=four_of_eight`` and ``+test=review`` in the simulator, one seed
+a run, on the RTL of ``1e2ebc8`` and on a copy of it in the build folder with
+one line of ``sunshine_scheduler`` changed, where each bank's rank starts at 1
+instead of 0 (``rank[b] = 3'd1``). The 48-context rows come from the
+bench-48 build (``make bench-48`` for the RTL, its file list with the changed
+copy for the mutant), and the 1,000/800 rows from ``+period_ns=1.0``. Without this step the
+mutant passes the review run, and at 48 contexts the bank-share run (longest
+gap 9.0 core cycles, as on the RTL) and the bank-storm run. No survivor of
+the draws in this record is this mutant.
+
+Stage 1 grants up to four ready contexts whose reads fall in distinct banks,
+one a lane, and a context issues once in seven cycles (specification,
+Pipeline and Throughput). In the new step, which is also the last step of
+``+test=review``, every flow keeps its walk in one bank (the busy layer of the
+hand-made tables, with no accepting byte). The flows are dealt in turn over k
+consecutive banks, for k from 1 to 8, and each flow gets four to seven segments
+of 32 bytes, round after round. Once three rounds of beats have been taken,
+the byte buffer is full and the input is held back. The window runs from
+there to the last beat taken, and its bytes over its core cycles give the walk
+rate. Both ends must see ``s_axis_tready`` low within 16 ``clk_pkt`` cycles,
+and the rate must reach 90% of min(k, 4) bytes a core cycle, less where a bank
+holds fewer than seven flows. A rank that starts at 1 gives the first
+requesting bank lane 1, and the fourth bank then ranks 4 and is not granted.
+So only three banks are granted a cycle while four to seven banks ask. With all
+eight asking, the eighth ranks 8, which wraps to 0, and is granted too.
+
+===============================  ==================  ==================  ==================
+Rate over the bound              RTL, 32 contexts    RTL, 48 contexts    RTL, 1,000/800
+===============================  ==================  ==================  ==================
+1 to 3 banks                     0.999 to 1.000      1.000               0.999 to 1.000
+4 to 8 banks                     0.999 to 1.000      0.991 to 1.000      0.993 to 1.000
+verdict                          passes              passes              passes
+===============================  ==================  ==================  ==================
+
+===============================  ==================  ==================  ==================
+Bytes a core cycle (bound 4)     Mutant, 32          Mutant, 48          Mutant, 1,000/800
+===============================  ==================  ==================  ==================
+4 to 7 banks                     2.994 to 3.009      2.968 to 3.000      2.987 to 3.001
+8 banks                          3.517               3.998               3.486
+verdict                          fails, 5 errors     fails, 4 errors     fails, 5 errors
+===============================  ==================  ==================  ==================
+
+The rows for 32 contexts come from ``+test=review``. The standalone
+``+test=four_of_eight`` gave the same verdicts, and on the RTL its lowest
+share over seeds 1 to 7 was 0.998. On 1 to 3 banks the mutant gives the
+RTL's rates, since those banks rank 1 to 3 and are all granted. The window's
+guard was seen to fail once on a bad input: with the window opened after
+two rounds, the buffer was not yet full at 3 or more banks, and the step
+failed on ``s_axis_tready`` (238 cycles since the input was last held back)
+while reading 4.185 bytes a cycle.
+
+``make ci-bench`` on ``1e2ebc8`` passed ``lock``, ``design``, ``bench`` (16
+of 16 items), ``coverage`` and ``mutants``. The draw is unchanged: it lists the
+same three survivors (17, 25 and 100), and the own checks prove each
+equivalent. The new step was not run on the synthesized or routed netlists,
+whose last gate-level runs were those of the tenth whole sign-off run on
+``b8ec320``.

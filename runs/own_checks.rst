@@ -49,10 +49,13 @@ Check                      Holds                               Result, commit ``
                            slot lost, round-robin picks (a                                         context 0 picked a second time while
                            requester waits at most 31 picks)                                       context 4 waits``; a queue head not
                                                                                                    advanced: FAIL
-``make bench-48``          the testbench's bank-share and      PASS, longest gap 9.0 core cycles   the RTL before the stage-1 rank mend
-                           bank-storm steps on a slice of 48   (limit 66.3), 320 storm records     (``352ba8a``): gaps of 211.5 to 232.9
-                           contexts                            (``d988e9e``)                       core cycles, and "no record for 6000
-                                                                                                   cycles while 1726 are owed"
+``make bench-48``          the testbench's bank-share,         PASS, longest gap 9.0 core cycles   the RTL before the stage-1 rank mend
+                           bank-storm and four-of-eight steps  (limit 66.3), 320 storm records,    (``352ba8a``): gaps of 211.5 to 232.9
+                           on a slice of 48 contexts           four of eight at 0.991 of its       core cycles, and "no record for 6000
+                                                               bound or more (``1e2ebc8``)         cycles while 1726 are owed"; a rank
+                                                                                                   that starts at 1: four of eight at
+                                                                                                   2.968 to 3.000 bytes a cycle on 4 to
+                                                                                                   7 banks, 4 errors (runs/bench.rst)
 ``check-bank-strip``       routed metal inside each bank       PASS, 0 shapes at all eight banks,  a wire drawn 60 nm into a bank of the
                            matches the kit's abstract: only    frozen and ECO (``48ca165``); 374   scratch pair: 1 finding, 84 nm from the
                            pins, no via pad allowance; every   on release 1.0 (R12)                pin edge; the routed layout of release

@@ -47,6 +47,7 @@ Run                           Commit   Stage reached       WNS   TNS      Hold  
 `signoff`_ (tenth), ECO       b8ec320  sign-off PASS       +152  0        +9.1  0         0    11,872 um2 cells
 `signoff`_ (tenth), 1 GHz     b8ec320  sign-off PASS       +138  0        +8.7  0         0    12,216 um2 cells
 `signoff`_ (lock and size)    dbb37f2  synthesis, part     -     -        -     -         -    59,816 synthesized cells
+`bench`_ (four of eight)      1e2ebc8  bench, mutants      -     -        -     -         -    -
 ============================  =======  ==================  ====  =======  ====  ========  ===  ===========================
 
 The synthesis slack is the synthesis estimate before any buffering, on nets of

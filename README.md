@@ -45,7 +45,8 @@ rows:
 
 The own checks are those of that build, with `make check-size` run again
 under the current limits on a synthesis of the same RTL (59,816 cells, as in
-that build). No sign-off check is open, and
+that build). The testbench's four-of-eight step came later and has run on
+the RTL only. No sign-off check is open, and
 every row of `signoff/pending` is one of the project's own. The simulation
 models of the macros and the clock gate are locked (`signoff run --only lock`
 in CI compares them).
@@ -143,9 +144,18 @@ banned cells and is proved equal to the frozen netlist with the scan chains
   slowed ([runs/bench.rst](runs/bench.rst)).
 - The bank-share step catches the stage-1 rank fault only for the 8 of its 70
   choices in which the four busy banks are consecutive, and it tries one free
-  bank for the lone flow in each. `make bench-48` runs the bank-share and
-  bank-storm steps alone, in the simulator, with one seed
+  bank for the lone flow in each. `make bench-48` runs the bank-share,
+  bank-storm and four-of-eight steps alone, in the simulator, with one seed
   ([runs/bank_rank.rst](runs/bank_rank.rst)).
+- The four-of-eight step, the last of the review run, reads the walk rate at
+  `s_axis` with the flows in one to eight banks and asks for 90% of min(k, 4)
+  bytes a core cycle. The RTL gives 0.991 of that bound or more, and a rank
+  that starts at 1, which grants three banks a cycle, fails it at 2.97 to
+  3.01. It tries one set of consecutive banks for each count, and a pick
+  fault that costs under a tenth of the rate passes it. It came after the
+  tenth whole run, so it ran on the RTL only (`make ci-bench` on `1e2ebc8`,
+  `make bench-48`), not on the synthesized or routed netlists
+  ([runs/bench.rst](runs/bench.rst), "Stage 1's four of eight").
 - The accept rate up to which every workload of the stated traffic holds 3.5
   bytes a cycle is 2.0%. Between 2.0% and 2.5% the rate depends on the table
   and the seed: 6 of the bench's 200 seeds fall below 3.5 at 900/800 (2.54% to
@@ -323,8 +333,9 @@ The test command, which CI runs, is:
 
 It runs the sign-off command on the RTL and bench (`lock`, `design`,
 `bench`, `coverage`, `mutants`), the RTL simulations of the scan exit, the
-record path and the buffer controller's pick, the bank-share and bank-storm
-runs of the testbench on a slice of 48 contexts (`bench-48`), then the flow through global
+record path and the buffer controller's pick, the bank-share, bank-storm and
+four-of-eight runs of the testbench on a slice of 48 contexts (`bench-48`),
+then the flow through global
 placement with its checks: the placed-design check, the floorplan and scan
 checks, `signoff run --early` on the placed DEF and the equivalence proofs.
 
