@@ -455,8 +455,11 @@ two rounds, the buffer was not yet full at 3 or more banks, and the step
 failed on ``s_axis_tready`` (238 cycles since the input was last held back)
 while reading 4.185 bytes a cycle.
 
-``make ci-bench`` on ``1e2ebc8`` passed ``lock``, ``design``, ``bench`` (16
-of 16 items), ``coverage`` and ``mutants``. The draw is unchanged: it lists the
+``make ci`` on a clean clone of ``023b483``, whose testbench is that of
+``1e2ebc8``, passed. Its sign-off part passed ``lock``, ``design``, ``bench``
+(16 of 16 items), ``coverage`` and ``mutants``. The twelve bench runs of that
+build take 28.9 s one after another, 6.1 s of them in ``+test=review``, under
+the 40 s that sign-off asks for. The draw is unchanged: it lists the
 same three survivors (17, 25 and 100), and the own checks prove each
 equivalent. The new step was not run on the synthesized or routed netlists,
 whose last gate-level runs were those of the tenth whole sign-off run on
